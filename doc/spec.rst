@@ -1,0 +1,472 @@
+=================================================
+Zoom range-Doppler refiner (rdr): specification
+=================================================
+
+The refiner ``rdr`` is one hard macro of the radio unit's sensing path on
+ASAP7. It takes one coarse detection at a time from the FFT/CFAR block, with
+its patch of 32 range samples by 64 chirps, computes a 16 by 16 fine map
+around it by a direct chirp-z zoom (first over chirps, then over range), and
+extracts up to eight targets from that map with a CLEAN loop. Each target is
+confirmed against the ring mean of the final residual and sent south as a
+refined detection. A 256-bit fronthaul bus crosses the block from west to
+east through two register stages.
+
+The ports, the register map, the link rules and the resets are specified in
+the interface specification. This document specifies the
+arithmetic, the units, the throughput, the clocking and the floorplan. The
+Python reference model in ``model/`` follows this document bit for bit.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Intake
+     - ``rdr_intake``
+     - Skid buffers of the descriptor and patch links, the descriptor queue
+       (two entries), and the writes of patch beats into the free slot.
+   * - Echo banks
+     - 8 x ``sram_256x64``
+     - Two slots of four banks. Slot 0 is banks E0 to E3, slot 1 is E4 to E7.
+   * - Core
+     - ``rdr_core``
+     - Holds the sequencer, the zoom engine, the CLEAN engine and CFAR
+       confirm, and owns the residual banks.
+   * - Sequencer
+     - ``rdr_seq``
+     - Starts a detection, runs the passes, frees the slot.
+   * - Zoom engine
+     - ``rdr_zoom``, ``LANES`` x ``rdr_lane``, ``rdr_twiddle``
+     - Chirp pass and range pass. Each lane has a 32-bit phase accumulator,
+       a quarter-wave table lookup, a complex multiplier and 40-bit I and Q
+       accumulators.
+   * - Residual banks
+     - 2 x ``sram_256x64``
+     - R0 and R1: the intermediate result, then the fine map, ping-ponged.
+   * - CLEAN engine
+     - ``rdr_clean``
+     - Peak coefficient, window term, subtraction, squared magnitude,
+       running maximum, and the two window tables.
+   * - CFAR confirm
+     - ``rdr_cfar``
+     - Ring mean around each extracted target, and the confirm decision.
+   * - Output queue
+     - ``rdr_outq``
+     - Eight entries of refined detections, and the ``refined_`` output
+       register.
+   * - Registers
+     - ``rdr_regs``, ``rdr_cfg_port``
+     - Register file in the compute domain; the request/acknowledge port in
+       the configuration domain and its crossing.
+   * - Pass-through
+     - ``rdr_passthru``
+     - Two register stages from ``fh_in_`` to ``fh_out_``.
+   * - Wrappers
+     - ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - The only modules that instantiate kit cells or macros.
+
+``LANES`` (1 to 4) is a parameter of ``rdr``. Its value is set from the first
+synthesis, as recorded in the run records, and every unit is built at full
+size for every value.
+
+Number formats and operators
+============================
+
+Samples are complex, with I and Q as two's complement integers. A patch
+sample is Q1.15 (16 bits each). The chirp-pass result is 16 bits each, the
+range-pass result and every later map cell 24 bits each. The squared
+magnitude of a cell, ``pow(z) = I*I + Q*Q``, is a 48-bit unsigned integer.
+
+Rounding is half to even on a right shift. For an integer ``a`` and a shift
+``s``:
+
+- ``rhe(a, 0) = a``
+- for ``s > 0``: ``q = floor(a / 2**s)`` and ``r = a - q * 2**s``; the result
+  is ``q + 1`` if ``r > 2**(s-1)``, or if ``r == 2**(s-1)`` and ``q`` is odd,
+  else ``q``.
+
+``satN(x)`` clamps ``x`` to ``[-2**(N-1), 2**(N-1) - 1]``. Both act on I and
+Q separately. Every intermediate sum below is exact: the 40-bit accumulators
+cannot overflow for any input (the largest chirp-pass sum is below 2**38).
+
+Twiddles
+--------
+
+The twiddle table holds a quarter wave of 256 entries::
+
+    T[i] = round(32767 * sin(2 * pi * (i + 0.5) / 1024)),  i = 0 .. 255
+
+(rounded to the nearest integer; no entry lies on a half). A 32-bit phase
+``p`` is truncated to its top 10 bits ``u = p[31:22]``, with quadrant
+``u[9:8]`` and index ``i = u[7:0]``:
+
+================  ==================
+quadrant          ``sn(u)``
+================  ==================
+0                 ``T[i]``
+1                 ``T[255 - i]``
+2                 ``-T[i]``
+3                 ``-T[255 - i]``
+================  ==================
+
+and ``cs(u) = sn((u + 256) mod 1024)``. The twiddle is
+``w(p) = cs(u) - j sn(u)``, and the product of a sample ``x = xi + j xq``
+with it is::
+
+    re = xi * cs + xq * sn
+    im = xq * cs - xi * sn
+
+There is no interpolation. The half-step offset in ``T`` places each of the
+1024 table phases at the centre of its phase interval.
+
+Phase plan
+----------
+
+All phase arithmetic is modulo ``2**32``. A frequency word ``f`` is also read
+as a signed 32-bit value ``fs``. The phase of each output starts about the
+centre of the aperture, so that a target on a fine cell gives a real, zero-phase
+response at its neighbours:
+
+- chirp pass (64 chirps): ``start(f) = floor(-63 * fs / 2) mod 2**32``
+- range pass (32 samples): ``start(f) = floor(-31 * fs / 2) mod 2**32``
+
+and the phase at step ``n`` is ``start(f) + n * f``. The floor of a negative
+half-integer rounds down (an arithmetic right shift).
+
+Chirp pass
+----------
+
+The descriptor carries the Doppler centre ``D`` (``desc_data[15:8]``) and the
+range centre ``R`` (``desc_data[7:0]``), both in units of ``2**24`` phase per
+step. For fine Doppler bin ``k`` (0 to 15)::
+
+    fk = (D * 2**24 + (k - 8) * ZSTEP_D) mod 2**32
+
+For range sample ``r`` (0 to 31) and chirp ``c`` (0 to 63), with the patch
+sample ``x[r][c]``::
+
+    A[r][k] = sum over c of x[r][c] * w(start(fk) + c * fk)
+    Y[r][k] = sat16(rhe(A[r][k], SHIFT_C))
+
+Range pass
+----------
+
+For fine range bin ``m`` (0 to 15)::
+
+    gm = (R * 2**24 + (m - 8) * ZSTEP_R) mod 2**32
+    B[m][k] = sum over r of Y[r][k] * w(start(gm) + r * gm)
+    Z[m][k] = sat24(rhe(B[m][k], SHIFT_R))
+
+The 32 range samples of a patch are taken as the fast-time samples of the
+coarse range cell, so the range pass is a zoom in fine range. A target with
+a fast-time frequency of ``nu`` (phase per sample, in units of ``2**32``) and
+a slow-time frequency of ``mu`` peaks at the cell whose ``gm`` and ``fk`` are
+nearest to them.
+
+Peak search
+-----------
+
+The peak of a map is the cell with the largest ``pow``. Of several equal
+cells, the one with the lowest address ``16 * m + k`` is the peak. This holds
+for the range pass and for every CLEAN iteration, for every value of
+``LANES`` and whatever the order in which cells reach the running maximum.
+
+CLEAN
+-----
+
+``N = min(ITER, 8)`` iterations at most. Iteration ``i`` (from 0) takes the
+peak ``P`` at ``(m0, k0)`` of the current map, with ``pw = pow(P)``:
+
+1. If ``pw < FLOOR * 2**16`` the loop ends, and ``P`` is not a target.
+2. Target ``i`` is recorded as ``(m0, k0, pw)``.
+3. The peak coefficient is ``c = sat24(rhe(GAIN * P, 15))``, with ``GAIN``
+   signed Q1.15.
+4. Every cell ``(m, k)`` of the map is replaced by::
+
+       dm = (m - m0) mod 32,  dk = (k - k0) mod 32
+       wp = sat16(rhe(WIN_R[dm] * WIN_D[dk], 15))
+       Z'[m][k] = sat24(rhe(Z[m][k] * 2**15 - c * wp, 15))
+
+   so each result is rounded and saturated once, before it is written and
+   before its ``pow`` enters the running maximum.
+5. The peak of the new map is the next ``P``.
+
+The window tables hold signed Q1.15 entries, indexed by the 5-bit two's
+complement difference. The final residual ``F`` is the map after the last
+subtraction, or the range-pass map if no subtraction ran.
+
+CFAR confirm
+------------
+
+For each recorded target, in the order of ``i``, the ring is the set of cells
+``(m, k)`` of ``F`` with ``max(|m - m0|, |k - k0|) == 2`` that lie inside the
+16 by 16 map. There are 16 such cells in the middle of the map and at least 5
+at a corner. With ``q = pow(F[m][k]) >> 16`` (32 bits), ``S`` the sum of
+``q`` over the ring and ``n`` the number of ring cells, the target is
+confirmed when::
+
+    256 * n * (pw >> 16)  >  CFAR_SCALE * S
+
+with ``CFAR_SCALE`` unsigned UQ8.8. This is the comparison of the peak power
+with the scaled ring mean, with no division.
+
+Refined detection
+-----------------
+
+Each confirmed target leaves as one 64-bit word, in the order of ``i``, after
+all targets of the previous detection:
+
+==========  ======================================
+Bits        Field
+==========  ======================================
+63:48       descriptor tag (``desc_data[31:16]``)
+47:44       ``m0``
+43:40       ``k0``
+39:37       iteration index ``i``
+36:0        ``pw[47:11]``
+==========  ======================================
+
+A detection with no confirmed target sends nothing.
+
+Memories
+========
+
+All ten memories are ``fakeram_256x64`` (256 words of 64 bits, one port,
+16.72 um by 42.0 um) behind the wrapper ``sram_256x64``. The wrapper
+registers the enable, write enable, address and write data, so read data
+appear at the macro's output two cycles after the request is presented to
+the wrapper. Every user registers the read data before any arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Contents
+     - Word layout
+   * - Echo bank ``4s + j`` (slot ``s``)
+     - chirps ``16j`` to ``16j + 15`` of the patch in slot ``s``
+     - address ``{c[3:0], p}``; bits 31:0 range bin ``2p``, 63:32 bin
+       ``2p + 1``; each sample I in the upper half, Q in the lower
+   * - R0 after the chirp pass
+     - ``Y``
+     - address ``{r, k[3:1]}``; bits 31:0 ``k`` even, 63:32 ``k`` odd
+   * - R1 after the range pass, then R0 and R1 in turn
+     - the fine map ``Z``
+     - address ``{m, k}``; I in bits 47:24, Q in 23:0, 63:48 zero
+
+The range pass reads R0 and writes R1. CLEAN iteration ``i`` reads R1 and
+writes R0 when ``i`` is even, and the reverse when ``i`` is odd. CFAR reads
+the bank that holds ``F``.
+
+Sequencing and throughput
+=========================
+
+A detection starts when the head descriptor's slot holds its whole patch, no
+detection is running, ``CTRL.HOLD`` is clear and no held register write
+waits. Its settings are bound for its whole length, because writes to them
+are held until the sequencer is idle (interface specification, Held writes). The slot is freed
+when the chirp pass has read it, so the intake can fill it while the rest of
+the detection runs.
+
+The chirp pass runs the lanes over adjacent fine Doppler bins of one range
+sample. Each cycle one echo word is read and its sample is broadcast to all
+lanes. The range pass runs the lanes over adjacent fine range bins of one
+Doppler bin. Each lane accumulator loads the first product of an output group
+in place of adding, so there is no bubble between groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles for L lanes
+     - L = 2
+   * - Chirp pass
+     - 32 x ceil(16/L) x 64
+     - 16,384
+   * - Range pass
+     - 16 x ceil(16/L) x 32
+     - 4,096
+   * - CLEAN, 8 iterations
+     - 8 x (256 + at most 16)
+     - at most 2,176
+   * - CFAR confirm
+     - at most 8 x 24
+     - at most 192
+   * - Pass changes and drain
+     - at most 400
+     - at most 400
+   * - Total
+     -
+     - at most 23,248
+
+The target is at most 23,500 cycles per detection with 8 iterations,
+measured as the mean interval between the ends of successive detections
+with patches offered back to back and ``refined_ready`` high.
+
+CLEAN timing rules
+------------------
+
+- The running maximum's compare and select is a single-cycle loop.
+- From the cycle a residual-bank read is presented to the wrapper to the
+  cycle the updated ``pow`` of that cell enters the running maximum takes at
+  most 12 cycles.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.889 ns (1.125 GHz)
+     - everything but the configuration side of the register port
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - ``rdr_cfg_port``'s configuration side, asynchronous to ``clk``
+
+Each domain has an active-low reset (``rst_n``, ``cfg_rst_n``), synchronized
+by a ``reset_sync`` that asserts and releases on its clock. All other
+flip-flops take its output as a synchronous reset, because the kit's scan
+flip-flops have no asynchronous reset. The lengths and effects of the resets
+are in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.889 ns, ``cfg_clk`` 5.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+Scan is full: every flip-flop but those of the reset synchronizers is a scan
+flip-flop. There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
+declared in the RTL with the outputs tied low until the chains are stitched
+after placement. Chain 15 holds the configuration domain alone; chains 0 to
+14 are balanced over the compute domain. In ``test_mode`` the reset
+synchronizers are bypassed. Clock gating uses ``clock_gate`` (an ICG cell
+whose test enable is ``scan_en``) on each lane, the CLEAN and CFAR
+datapaths, the window tables, the output queue and each pass-through stage.
+
+Timing plan
+===========
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps of setup
+uncertainty, a stage between scan flip-flops has about 710 ps of logic with
+LVT flip-flops, or 680 ps with RVT. Paths meant for the later swap to RVT need
+about 25% slack, because RVT cells are 23 to 36% slower than LVT at SS.
+
+- Each lane multiplier is split over two stages, the partial products being
+  registered before the final add. The 40-bit accumulate is a lane's only
+  loop.
+- The twiddle lookup takes two stages after the phase accumulator.
+- The broadcast sample and the peak coefficient are registered once for each
+  lane, so that no net fans out across the die in one cycle.
+- SRAM read data are registered before any arithmetic (about 240 ps of read
+  with the 10% derate of its typical-only view).
+- SRAM inputs need 50 ps of hold. They are driven from the wrapper's
+  flip-flops in the macro's pin channel, and hold repair adds delay cells on
+  the channel side (740 to 1,500 cells, counted in the placed cell count).
+
+Unit boundaries
+===============
+
+The top ``rdr`` instantiates the wrappers of all ten memories, the intake,
+the core, the output queue, the registers and the pass-through, and joins
+the echo banks' ports. All signals are in the ``clk`` domain, with the
+synchronous reset ``rst`` (active high) from the compute ``reset_sync``.
+
+Memory wrapper
+--------------
+
+``sram_256x64`` has ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``
+and ``rdata[63:0]``. It registers ``ce``, ``we``, ``addr`` and ``wdata``
+without reset and drives ``fakeram_256x64`` from those registers; ``rdata``
+is the macro's output, valid two cycles after the request.
+
+Echo banks
+----------
+
+For bank ``j`` (0 to 7) the top drives ``ce = wr_en[j] | (rd_ce & rd_bank == j)``,
+``we = wr_en[j]`` and the address and data of whichever is active. The two
+never meet on one bank, because the intake writes only a free slot and the
+core reads only the slot of its detection. ``echo_rd_data`` is the output of
+the bank that was read two cycles before, selected by a copy of ``rd_bank``
+delayed by two cycles.
+
+Core
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``job_valid``, ``job_desc[31:0]``, ``job_slot``
+     - in
+     - The head descriptor and its slot, whose patch is complete
+   * - ``job_take``
+     - out
+     - One-cycle pulse: the detection starts and the descriptor is popped
+   * - ``slot_free``
+     - out
+     - One-cycle pulse: the chirp pass has read the job's slot
+   * - ``start_allowed``
+     - in
+     - From the registers: ``HOLD`` is clear and no held write waits
+   * - ``idle``, ``det_done``
+     - out
+     - No detection running; one-cycle pulse at the end of each detection
+   * - ``echo_rd_ce``, ``echo_rd_bank[2:0]``, ``echo_rd_addr[7:0]``
+     - out
+     - Echo read request; ``echo_rd_bank = {slot, bank}``
+   * - ``echo_rd_data[63:0]``
+     - in
+     - Echo read data, two cycles after the request
+   * - ``res_ce[1:0]``, ``res_we[1:0]``, ``res_addr0[7:0]``,
+       ``res_addr1[7:0]``, ``res_wdata0[63:0]``, ``res_wdata1[63:0]``
+     - out
+     - Ports of R0 and R1
+   * - ``res_rdata0[63:0]``, ``res_rdata1[63:0]``
+     - in
+     - Read data of R0 and R1, two cycles after the request
+   * - ``zstep_d[31:0]``, ``zstep_r[31:0]``, ``shift_c[4:0]``,
+       ``shift_r[4:0]``, ``gain[15:0]``, ``floor_level[31:0]``,
+       ``iter[3:0]``, ``cfar_scale[15:0]``
+     - in
+     - Detection parameters from the registers
+   * - ``win_we``, ``win_sel``, ``win_idx[4:0]``, ``win_wdata[15:0]``
+     - in
+     - Window table write (``win_sel`` 0 for ``WIN_R``, 1 for ``WIN_D``)
+   * - ``win_rdata[15:0]``
+     - out
+     - Entry ``win_idx`` of the table ``win_sel``, combinational
+   * - ``tgt_valid``, ``tgt_data[63:0]``
+     - out
+     - A confirmed target for the output queue
+   * - ``tgt_ready``
+     - in
+     - The output queue has a free entry
+   * - ``scan_en``
+     - in
+     - Test enable of the core's clock gates
