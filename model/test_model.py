@@ -315,7 +315,8 @@ def check_cases(reference, scratch):
     shutil.rmtree(fresh, ignore_errors=True)
     gc.generate(fresh, quiet=True)
     differences = gc.compare(reference, fresh)
-    return "%d cases regenerated" % len(os.listdir(fresh)), ["%s differs" % name for name in differences]
+    count = sum(os.path.isdir(os.path.join(fresh, name)) for name in os.listdir(fresh))
+    return "%d cases regenerated" % count, ["%s differs" % name for name in differences]
 
 
 def spoiled_copy(scratch):
