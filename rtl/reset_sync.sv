@@ -1,0 +1,20 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst,
+  output logic port_rst
+);
+
+  logic [3:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[2:0], rst_n};
+  end
+
+  // the port reset covers the logic reset by one cycle on each side, so no
+  // transfer is taken at a port while the logic behind it is in reset
+  assign rst = test_mode ? !rst_n : !stage[2];
+  assign port_rst = test_mode ? !rst_n : (!stage[1] || !stage[3]);
+
+endmodule

@@ -1,0 +1,37 @@
+// behavioural model of the kit macro: a write replaces the addressed word,
+// and a read returns the word held before a write in the same cycle
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]       rd_out;
+  input  wire [ADDR_WIDTH-1:0] addr_in;
+  input  wire                  we_in;
+  input  wire [BITS-1:0]       wd_in;
+  input  wire                  clk;
+  input  wire                  ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      // the output is undefined while the macro is not enabled
+      rd_out <= {BITS{1'bx}};
+    end
+  end
+
+endmodule
