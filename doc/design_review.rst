@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added R10 to
+R14. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. The status of each test is in the
+README and in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``refined_ready`` lets the queue see ready a cycle late,
+       so a rising edge sends a detection twice and a falling edge loses one.
+     - serious
+     - ``refined_ready`` drives the output register's load enable and the
+       queue pop directly. The input links give a registered ready in front
+       of a two-entry skid buffer.
+     - Bench run ``test=stalls`` (random ready and valid gaps, every word
+       once and in order); placed timing of the ``refined_ready`` paths.
+   * - R2
+     - A chirp-z over FFT range bins transforms the range profile instead of
+       zooming it, so off-grid targets all peak on one or two cells.
+     - serious
+     - No change to the zoom, which the requirements fix. The specification
+       takes the 32 range samples as the fast-time samples of the coarse
+       range cell, where the range pass is a fine-range zoom.
+     - Model test, fine position: targets at fractional positions are found
+       within one fine cell.
+   * - R3
+     - A parameter write in mid-detection splits one map between the old
+       and the new settings.
+     - serious
+     - Writes to detection parameters are held, with their acknowledge,
+       until the sequencer is idle, and no detection starts while one waits.
+     - Bench run ``test=held``.
+   * - R4
+     - A reset edge reaching synchronous-reset logic asynchronously lets a
+       port accept a transfer that the reset then drops, and can stop the
+       fronthaul.
+     - serious
+     - Reset synchronizers assert and release on their clock. Ready and
+       acknowledge registers are cleared a cycle before the logic behind
+       them and released a cycle after. The pass-through has no reset.
+     - Bench runs ``test=reset_compute`` and ``test=reset_config``, and the
+       fronthaul monitor in every run.
+   * - R5
+     - A compute reset while the acknowledge crosses clears the read data,
+       and a configuration reset clears the held address and data under a
+       write in progress.
+     - serious
+     - Held address, write data and read data have no reset. An access that
+       meets a compute reset is performed again after it, and reads have no
+       side effects. After a configuration reset a new request waits for the
+       acknowledge to be seen low.
+     - Bench run ``test=reset_sweep`` (each reset in each cycle of a
+       transfer, from a random start state).
+   * - R6
+     - A compute reset in mid-patch leaves the upstream sender in the middle
+       of a patch, so every later patch is spliced.
+     - serious
+     - ``rst_n`` also resets the upstream sender of ``desc_`` and
+       ``patch_``, as the interface specification states.
+     - The bench's upstream model follows the rule in every reset run, and
+       detections after the reset match the model.
+   * - R7
+     - A stage budget that ignores the scan flip-flop misses setup at SS by
+       86 to 120 ps and leaves no slack for the Vt swap.
+     - serious
+     - About 710 ps of logic per stage with LVT flip-flops, and about 25% of
+       slack on paths meant for the RVT swap.
+     - Placed timing at SS with scan flip-flops, clock gates, OCV and
+       uncertainty, in the run records.
+   * - R8
+     - A flip-flop beside an SRAM pin gives 39 to 55 ps of hold at FF
+       against the 58 ps needed.
+     - minor
+     - Delay cells after the wrapper's input flip-flops, on the channel
+       side, counted in the placed cell count.
+     - Hold at FF after routing, reported for the SRAM pins.
+   * - R9
+     - 130 by 195 um starts at 53.9%, not 53%.
+     - minor
+     - The outline is computed from the measured area at 53%, snapped to
+       sites and rows, and fixed at RTL freeze.
+     - The floorplan check reports the starting utilization.
+   * - R10
+     - With the phase counted from the first chirp, a target on a fine cell
+       leaves a neighbour at 0.637 and -88.6 degrees, so the real window
+       subtraction leaves 0.89 there and CLEAN extracts a false target.
+     - serious
+     - Each output's phase starts about the aperture centre (-31.5 steps in
+       the chirp pass, -15.5 in the range pass).
+     - Model test, aperture centre: the residual after one iteration is
+       checked against theory, and the check fails with the phase counted
+       from zero.
+   * - R11
+     - Software that rewrites a group of parameters under traffic lets
+       detections start between the writes and run with mixed settings.
+     - serious
+     - ``CTRL.HOLD`` stops new detections and ``STATUS.IDLE`` shows when
+       none runs. The interface specification gives the procedure.
+     - Bench run ``test=held``, group procedure.
+   * - R12
+     - A configuration reset during a held write lets a second write reuse
+       the shared address and data registers while the first still waits.
+     - serious
+     - The compute side cancels a held write when its synchronized request
+       falls. The minimum configuration reset (6 cycles of ``cfg_clk``)
+       makes that level always seen.
+     - Bench runs ``test=reset_config`` and ``test=reset_sweep``.
+   * - R13
+     - CLEAN's subtraction can leave 24 bits, and keeping the low bits turns
+       a large negative cell into a large positive one.
+     - serious
+     - Each CLEAN result is rounded half to even and saturated to 24 bits
+       once, before the write and before its power.
+     - Model test and bench case ``overflow``.
+   * - R14
+     - Equal peaks are resolved by arrival order, which differs between the
+       range pass, CLEAN and the lane count.
+     - minor
+     - The lowest address ``16 m + k`` wins a tie, in every pass and for
+       every lane count.
+     - Model test and bench case ``tie`` (saturated equal peaks).
