@@ -154,19 +154,37 @@ def tapered_writes(zstep_d, zstep_r, det=0, **settings):
                             win_d=taper_window(hann(rm.CHIRPS), zstep_d), **settings)
 
 
-def random_scene(generator, params, seed, count, noise, low=2.0, high=13.0, weakest=400, strongest=5000):
+def scene(params, doppler, range_centre, targets, noise, seed, tapered=True):
+    """Patch of targets (m, k, amplitude, phase) at fractional fine positions."""
+    waves = [(frequency(range_centre, params.zstep_r, m), frequency(doppler, params.zstep_d, k), amplitude, phase)
+             for m, k, amplitude, phase in targets]
+    if tapered:
+        return synthesize(waves, noise, seed, hann(rm.SAMPLES), hann(rm.CHIRPS))
+    return synthesize(waves, noise, seed)
+
+
+def random_scene(generator, params, seed, count, noise, weakest=400, strongest=5000):
     doppler = generator.randrange(256)
     range_centre = generator.randrange(256)
-    targets = []
-    for _ in range(count):
-        m = generator.uniform(low, high)
-        k = generator.uniform(low, high)
-        targets.append((frequency(range_centre, params.zstep_r, m),
-                        frequency(doppler, params.zstep_d, k),
-                        generator.uniform(weakest, strongest),
-                        generator.uniform(0, 2 * math.pi)))
-    patch = synthesize(targets, noise, seed, hann(rm.SAMPLES), hann(rm.CHIRPS))
-    return doppler, range_centre, patch
+    targets = [(generator.uniform(2.0, 13.0), generator.uniform(2.0, 13.0),
+                generator.uniform(weakest, strongest), generator.uniform(0, 2 * math.pi))
+               for _ in range(count)]
+    return doppler, range_centre, scene(params, doppler, range_centre, targets, noise, seed)
+
+
+def centred(phase, mu, nu):
+    """Target phase that puts its zoom response at the given phase."""
+    return phase - 2 * math.pi * (31.5 * mu + 15.5 * nu) / 2**32
+
+
+def flat_window(steps, step):
+    return taper_window(flat(steps), step)
+
+
+def mixed(case):
+    """True when the case has both confirmed and unconfirmed targets."""
+    results = [result["confirmed"] for trace in case.traces for result in trace.cfar]
+    return any(results) and not all(results)
 
 
 # cases
@@ -179,21 +197,162 @@ def case_workload():
     for det, count in enumerate((1, 3, 2, 3)):
         doppler, range_centre, patch = random_scene(generator, params, 1000 + det, count, 500)
         case.add(descriptor(0xA100 + 17 * det, doppler, range_centre), patch)
-    return case.run()
+    case.run()
+    assert all(len(trace.targets) == 8 for trace in case.traces)
+    assert mixed(case)
+    return case
 
 
 def case_stalls():
-    case = Case("stalls", "varied scenes, one of them filling the output queue",
+    case = Case("stalls", "varied scenes, the first filling the output queue",
                 tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x0800))
     generator = random.Random(202)
     params = case.params(0)
     for det, (count, noise) in enumerate(((3, 400), (1, 60), (2, 250))):
         doppler, range_centre, patch = random_scene(generator, params, 2000 + det, count, noise)
         case.add(descriptor(0x5700 + 0x101 * det, doppler, range_centre), patch)
-    return case.run()
+    case.run()
+    assert len(case.traces[0].words) == 8
+    assert mixed(case)
+    return case
 
 
-CASES = [case_workload, case_stalls]
+def case_held():
+    # the writes of det 1 and det 2 are issued while the detection before
+    # them runs, so each must change that detection's words if taken early
+    writes = tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x0C00)
+    writes += [(1, rm.GAIN, 0x6000), (1, rm.CFAR_SCALE, 0x0500), (1, rm.ITER, 6)]
+    writes += parameter_writes(2, zstep_d=BIN_D // 4, zstep_r=BIN_R // 4, shift_c=19, shift_r=12,
+                               gain=0x5000, iterations=7, cfar_scale=0x0A00,
+                               win_r=taper_window(hann(rm.SAMPLES), BIN_R // 4),
+                               win_d=taper_window(hann(rm.CHIRPS), BIN_D // 4))
+    case = Case("held", "parameters written for det 1 and det 2, held while the one before runs", writes)
+    generator = random.Random(303)
+    for det, count in enumerate((2, 2, 3)):
+        doppler, range_centre, patch = random_scene(generator, case.params(det), 3000 + det, count, 300)
+        case.add(descriptor(0x4E00 + 0x33 * det, doppler, range_centre), patch)
+    case.run()
+    for det in (0, 1):
+        early = rm.refine(case.descs[det], case.patches[det], case.params(det + 1))
+        assert early != case.traces[det].words, "det %d does not show the held writes" % det
+    return case
+
+
+def case_fractional():
+    case = Case("fractional", "targets between fine cells, tapered and untapered",
+                tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x1400, iterations=4))
+    case.writes += parameter_writes(2, zstep_d=BIN_D // 2, zstep_r=BIN_R // 2, cfar_scale=0x1400, iterations=4,
+                                    win_r=flat_window(rm.SAMPLES, BIN_R // 2),
+                                    win_d=flat_window(rm.CHIRPS, BIN_D // 2))
+    scenes = [
+        (17, 201, [(5.5, 9.5, 3000, 0.4)], True),
+        (250, 3, [(3.25, 11.75, 4000, 2.0), (11.6, 4.3, 2500, 5.1)], True),
+        (128, 64, [(8.5, 6.3, 2000, 1.1), (10.8, 12.5, 3000, 3.3)], False),
+    ]
+    for det, (doppler, range_centre, targets, tapered) in enumerate(scenes):
+        params = case.params(det)
+        case.add(descriptor(0xF0A0 + det, doppler, range_centre),
+                 scene(params, doppler, range_centre, targets, 100, 4000 + det, tapered))
+    case.run()
+    for (doppler, range_centre, targets, _), trace in zip(scenes, case.traces):
+        found = {(m0, k0) for _, m0, k0, _ in trace.targets}
+        for m, k, _, _ in targets:
+            assert any(abs(m0 - m) <= 1 and abs(k0 - k) <= 1 for m0, k0 in found), (m, k, found)
+    return case
+
+
+def case_edge():
+    case = Case("edge", "targets in the corners and on the edges of the map, with cut rings",
+                tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x1800, iterations=8))
+    scenes = [
+        (90, 30, [(0.0, 0.0, 3000, 0.2), (15.0, 15.0, 2500, 1.7)]),
+        (91, 31, [(0.0, 15.0, 2800, 2.9), (15.0, 0.2, 3200, 4.4)]),
+        (92, 32, [(0.1, 7.0, 3000, 0.9), (8.0, 14.9, 2000, 3.8), (1.0, 1.0, 1500, 5.5)]),
+    ]
+    for det, (doppler, range_centre, targets) in enumerate(scenes):
+        case.add(descriptor(0xED00 + 0x0F * det, doppler, range_centre),
+                 scene(case.params(0), doppler, range_centre, targets, 150, 5000 + det))
+    case.run()
+    cut = {result["cells"] for trace in case.traces for result in trace.cfar
+           if result["confirmed"] and result["cells"] < 16}
+    assert 5 in cut and len(cut) >= 2, cut
+    return case
+
+
+def case_floor():
+    writes = tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x1800, iterations=8, floor=0x0004_0000)
+    writes += [(1, rm.FLOOR, 0), (1, rm.ITER, 5)]
+    writes += [(2, rm.FLOOR, 0x0000_2000), (2, rm.ITER, 12)]
+    case = Case("floor", "CLEAN stopped by FLOOR, then ITER of 5 and of 12", writes)
+    generator = random.Random(606)
+    for det, count in enumerate((2, 3, 3)):
+        doppler, range_centre, patch = random_scene(generator, case.params(det), 6000 + det, count, 200)
+        case.add(descriptor(0xF100 + 0x45 * det, doppler, range_centre), patch)
+    case.run()
+    first, second, third = case.traces
+    assert first.stopped_by_floor and 1 < len(first.targets) < 8, len(first.targets)
+    assert len(second.targets) == 5 and not second.stopped_by_floor
+    assert len(third.targets) == 8
+    return case
+
+
+def case_tie():
+    # a strong target at 45 degrees saturates I and Q alike on its main lobe
+    shift_r = 8
+    writes = parameter_writes(zstep_d=BIN_D // 2, zstep_r=BIN_R // 2, shift_r=shift_r, iterations=3,
+                              cfar_scale=0x0100, win_r=flat_window(rm.SAMPLES, BIN_R // 2),
+                              win_d=flat_window(rm.CHIRPS, BIN_D // 2))
+    case = Case("tie", "saturated equal peaks, resolved to the lowest address", writes)
+    params = case.params(0)
+    for det, (doppler, range_centre, m, k, amplitude) in enumerate(((20, 40, 7, 9, 3000), (21, 41, 4, 3, 2500))):
+        mu = frequency(doppler, params.zstep_d, k)
+        nu = frequency(range_centre, params.zstep_r, m)
+        case.add(descriptor(0x7100 + 0x22 * det, doppler, range_centre),
+                 synthesize([(nu, mu, amplitude, centred(math.pi / 4, mu, nu))], 0, 7000 + det))
+    case.run()
+    for trace in case.traces:
+        assert trace.z_saturated > 0
+        assert any(trace.peaks[i][3] > 1 for i, _, _, _ in trace.targets), trace.peaks
+    return case
+
+
+def case_overflow():
+    # a negative gain adds the window instead of subtracting it
+    writes = tapered_writes(BIN_D // 2, BIN_R // 2, shift_r=9, gain=-0x7000, iterations=4, cfar_scale=0x0100)
+    writes += [(1, rm.GAIN, 0x8000)]
+    case = Case("overflow", "CLEAN results that leave 24 bits and saturate, in I and in Q", writes)
+    for det, (doppler, range_centre, m, k, amplitude, phase) in enumerate(((60, 70, 8, 8, 5000, 0.0),
+                                                                           (61, 71, 5, 10, 4000, -1.3))):
+        params = case.params(det)
+        mu = frequency(doppler, params.zstep_d, k)
+        nu = frequency(range_centre, params.zstep_r, m)
+        waves = [(nu, mu, amplitude, centred(phase, mu, nu))]
+        case.add(descriptor(0x0F00 + 0x19 * det, doppler, range_centre),
+                 synthesize(waves, 100, 8000 + det, hann(rm.SAMPLES), hann(rm.CHIRPS)))
+    case.run()
+    for trace in case.traces:
+        assert trace.z_saturated == 0 and sum(trace.clean_saturated) > 0, trace.clean_saturated
+    return case
+
+
+def case_none():
+    writes = tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x0C00)
+    writes += [(1, rm.FLOOR, 0x00FF_FFFF)]
+    writes += [(2, rm.FLOOR, 0), (2, rm.ITER, 0)]
+    case = Case("none", "no confirmed target: noise alone, FLOOR above the peak, ITER of 0", writes)
+    params = case.params(0)
+    case.add(descriptor(0x0000, 5, 6), scene(params, 5, 6, [], 800, 9000))
+    for det in (1, 2):
+        case.add(descriptor(0xFFFF - det, 7 * det, 9 * det),
+                 scene(params, 7 * det, 9 * det, [(8.0, 8.0, 5000, 1.0)], 100, 9000 + det))
+    case.run()
+    assert not case.words
+    assert case.traces[0].targets and not case.traces[1].targets and not case.traces[2].targets
+    return case
+
+
+CASES = [case_workload, case_stalls, case_held, case_fractional, case_edge, case_floor, case_tie,
+         case_overflow, case_none]
 
 
 def describe(case):
@@ -226,6 +385,7 @@ def write_index(cases, folder):
 def generate(folder, quiet=False):
     cases = [build() for build in CASES]
     for case in cases:
+        assert len(set(case.words)) == len(case.words), "%s repeats a word" % case.name
         case.write(folder)
         if not quiet:
             print(describe(case))
