@@ -1,8 +1,4 @@
-"""Bit-accurate reference model of the zoom range-Doppler refiner.
-
-Every value in the datapath is an integer. Floating point is used only to
-build the twiddle table.
-"""
+"""Bit-accurate reference model of the zoom range-Doppler refiner."""
 
 import math
 

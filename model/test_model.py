@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the reference model.
-
-Each check is run on the model, where it must pass, and on a model with one
-deliberate fault, where it must fail. A check that cannot run fails.
-"""
+"""Checks of the reference model."""
 
 import math
 import os
@@ -313,10 +309,13 @@ def check_cases(reference, scratch):
         return "", ["no cases in %s" % reference]
     fresh = os.path.join(scratch, "fresh")
     shutil.rmtree(fresh, ignore_errors=True)
-    gc.generate(fresh, quiet=True)
-    differences = gc.compare(reference, fresh)
-    count = sum(os.path.isdir(os.path.join(fresh, name)) for name in os.listdir(fresh))
-    return "%d cases regenerated" % count, ["%s differs" % name for name in differences]
+    cases = gc.generate(fresh, quiet=True)
+    differences = ["%s differs" % name for name in gc.compare(reference, fresh)]
+    table = "".join(line + "\n" for line in gc.case_table(cases))
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "README.rst")) as handle:
+        if table not in handle.read():
+            differences.append("the case table in the model's README is out of date")
+    return "%d cases regenerated" % len(cases), differences
 
 
 def spoiled_copy(scratch):
