@@ -303,6 +303,42 @@ def check_cfar(refiner):
     return "%d ring positions, equal and one above" % len(counts), failures
 
 
+def swapped_halves(beats):
+    return rm.unpack_patch([(beat >> 32) | (beat & rm.MASK32) << 32 for beat in beats])
+
+
+def check_formats(unpack):
+    failures = []
+    xi = np.zeros((32, 64), dtype=np.int64)
+    xq = np.zeros((32, 64), dtype=np.int64)
+    xi[0][0], xq[0][0] = 1, 2
+    xi[1][0], xq[1][0] = -1, -2
+    xi[3][1], xq[3][1] = -32768, 32767
+    beats = rm.pack_patch(xi, xq)
+    expected = {0: 0xFFFF_FFFE_0001_0002, 17: 0x8000_7FFF_0000_0000, 1: 0}
+    for beat, word in expected.items():
+        if beats[beat] != word:
+            failures.append("beat %d is %016x, not %016x" % (beat, beats[beat], word))
+    yi, yq = unpack(beats)
+    if not (np.array_equal(yi, xi) and np.array_equal(yq, xq)):
+        failures.append("unpacking the patch does not give the samples back")
+
+    zi = np.zeros((16, 16), dtype=np.int64)
+    zq = np.zeros((16, 16), dtype=np.int64)
+    zi[2][5], zq[2][5] = -1, 5
+    words = rm.pack_map((zi, zq))
+    if words[37] != 0xFFFFFF_000005 or any(words[:37]) or any(words[38:]):
+        failures.append("map word 37 is %016x" % words[37])
+
+    yi = np.zeros((32, 16), dtype=np.int64)
+    yq = np.zeros((32, 16), dtype=np.int64)
+    yi[1][3], yq[1][3] = 7, -7
+    words = rm.pack_y((yi, yq))
+    if words[9] != 0x0007_FFF9 << 32 or any(words[:9]) or any(words[10:]):
+        failures.append("R0 word 9 is %016x" % words[9])
+    return "patch beats, R0 and residual bank words", failures
+
+
 def check_cases(reference, scratch):
     """Fresh cases against a folder of committed ones."""
     if not os.path.isdir(reference):
@@ -341,18 +377,19 @@ def run(name, check, argument):
 def main():
     model = rm.Refiner()
     checks = [
-        ("rounding and saturation", check_rounding, [RoundHalfUp(), Wrapping()]),
-        ("twiddle table", check_twiddles, [NoHalfStep()]),
-        ("fine position", check_fine_position, [MirroredSteps()]),
-        ("aperture centre", check_aperture_centre, [PhaseFromFirstStep()]),
-        ("CLEAN overflow", check_clean_overflow, [Wrapping()]),
-        ("saturated tie", check_saturated_tie, [HighestAddress()]),
-        ("CFAR ring and comparison", check_cfar, [RingWithoutEdges()]),
+        ("rounding and saturation", check_rounding, model, [RoundHalfUp(), Wrapping()]),
+        ("twiddle table", check_twiddles, model, [NoHalfStep()]),
+        ("fine position", check_fine_position, model, [MirroredSteps()]),
+        ("aperture centre", check_aperture_centre, model, [PhaseFromFirstStep()]),
+        ("CLEAN overflow", check_clean_overflow, model, [Wrapping()]),
+        ("saturated tie", check_saturated_tie, model, [HighestAddress()]),
+        ("CFAR ring and comparison", check_cfar, model, [RingWithoutEdges()]),
+        ("word formats", check_formats, rm.unpack_patch, [swapped_halves]),
     ]
     failed = []
-    for name, check, faulty_models in checks:
+    for name, check, good, faulty_models in checks:
         print(name)
-        note, failures = run(name, check, model)
+        note, failures = run(name, check, good)
         if note:
             print("    " + note)
         for failure in failures:
@@ -360,8 +397,9 @@ def main():
         missed = False
         for faulty in faulty_models:
             _, faults = run(name, check, faulty)
-            print("    with %s: %s" % (type(faulty).__name__,
-                                      "%d failures, as expected" % len(faults) if faults else "no failure"))
+            print("    with %s: %s" % (getattr(faulty, "__name__", type(faulty).__name__),
+                                      "fails as expected (%d findings)" % len(faults) if faults
+                                      else "passes, so the check is blind"))
             missed = missed or not faults
         if failures or missed:
             failed.append(name)
@@ -374,7 +412,7 @@ def main():
         for failure in failures:
             print("    FAIL %s" % failure)
         _, faults = run("cases current", lambda folder: check_cases(spoiled_copy(folder), folder), scratch)
-        print("    with one expected word changed: %s" % (", ".join(faults) or "no failure"))
+        print("    with one expected word changed: %s" % (", ".join(faults) or "passes, so the check is blind"))
         if failures or not faults:
             failed.append("cases current")
 
