@@ -212,7 +212,8 @@ confirmed when::
 
     256 * n * (pw >> 16)  >  CFAR_SCALE * S
 
-with ``CFAR_SCALE`` unsigned UQ8.8. This is the comparison of the peak power
+with ``pw`` the power recorded for the target when it was extracted, and
+``CFAR_SCALE`` unsigned UQ8.8. This is the comparison of the peak power
 with the scaled ring mean, with no division.
 
 Refined detection
@@ -254,7 +255,8 @@ the wrapper. Every user registers the read data before any arithmetic.
        ``2p + 1``; each sample I in the upper half, Q in the lower
    * - R0 after the chirp pass
      - ``Y``
-     - address ``{r, k[3:1]}``; bits 31:0 ``k`` even, 63:32 ``k`` odd
+     - address ``{r, k[3:1]}``; bits 31:0 ``k`` even, 63:32 ``k`` odd;
+       each sample I in the upper half, Q in the lower
    * - R1 after the range pass, then R0 and R1 in turn
      - the fine map ``Z``
      - address ``{m, k}``; I in bits 47:24, Q in 23:0, 63:48 zero
