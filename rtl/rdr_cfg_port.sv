@@ -40,8 +40,10 @@ module rdr_cfg_port (
     .q(ack_seen)
   );
 
-  assign accept = !cfg_rst && req_in && !cross_req && !reg_ack && !ack_seen;
-  assign finish = !cfg_rst && cross_req && ack_seen;
+  // requests are taken and finished only outside the port reset, so
+  // reg_rdata changes only together with a visible acknowledge
+  assign accept = !cfg_port_rst && req_in && !cross_req && !reg_ack && !ack_seen;
+  assign finish = !cfg_port_rst && cross_req && ack_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
