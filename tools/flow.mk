@@ -1,0 +1,27 @@
+# Tool bindings of the flow: synthesis, the router and the equivalence
+# checker. The Makefile calls only these variables and macros.
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIGNOFF := signoff
+
+# synthesis of $(1) into folder $(2) with LANES=$(3)
+define run_synthesis
+	mkdir -p $(2)
+	$(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E "FLOW-040|ERROR" $(2)/synth.log
+endef
+
+# a layout stage: Tcl script $(1), log $(2)
+define run_stage
+	$(STAGE_ENV) $(PIN) $(ROUTER) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# equivalence of netlist $(2) with the RTL $(1), stages of synthesis $(3), in folder $(4)
+define run_equivalence
+	bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
+endef
+
+define run_early
+	$(SIGNOFF) run signoff/rdr.toml --early $(1)
+endef
