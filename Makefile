@@ -1,0 +1,100 @@
+# rdr: synthesis, floorplan and placement. Tool bindings are in tools/flow.mk.
+
+FLOW_BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC := constraints/rdr.sdc
+LANES ?=
+THREADS ?= 8
+CPUS ?= 0-$(shell expr $(THREADS) - 1)
+PLACE_DENSITY ?= 0.65
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+TAP_DISTANCE := 25
+
+B := $(FLOW_BUILD)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef
+STAGE_ENV := FLOW_BUILD=$(abspath $(B)) SDC_FILE=$(abspath $(SDC)) SDC_MODE=func THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
+	TAP_DISTANCE=$(TAP_DISTANCE)
+PIN := taskset -c $(CPUS)
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place picture equiv early check-floorplan ci lanes clean FORCE
+all: place picture
+
+# Each stage reruns only when the content of its inputs changes: a digest
+# file is rewritten only when the digest differs.
+define digest
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@echo "$(LANES) $(PLACE_DENSITY)" >> $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+$(B)/synth.digest: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(if $(RTL),,$(error no RTL: set RTL or add rtl/*.sv))
+	$(digest)
+
+$(B)/synth.v: $(B)/synth.digest
+	rm -rf $(B)/synth
+	$(call run_synthesis,$(RTL),$(B)/synth,$(if $(LANES),$(LANES),default))
+	cp $(B)/synth/synth.v $@
+	python3 scripts/count_cells.py $@ --max-slvt 0.28 --json $(B)/synth.counts.json
+
+$(B)/floorplan.digest: $(B)/synth.v flow/floorplan.json flow/floorplan.py flow/floorplan.tcl \
+		flow/common.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/checks.tcl $(SDC) FORCE
+	$(digest)
+
+$(B)/floorplan.odb: $(B)/floorplan.digest
+	python3 flow/floorplan.py --netlist $(B)/synth.v --settings flow/floorplan.json \
+		--lef $(CELL_LEFS) --tcl $(B)/plan.tcl --json $(B)/plan.json
+	$(call run_stage,flow/floorplan.tcl,$(B)/floorplan.log)
+	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/floorplan.log
+
+$(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl FORCE
+	$(digest)
+
+$(B)/place.odb: $(B)/place.digest
+	$(call run_stage,flow/place.tcl,$(B)/place.log)
+	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/place.log
+	cat $(B)/reports/place.summary.txt
+
+$(B)/place.png: $(B)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/place.def PICTURE_PNG=$@ \
+		openroad -exit flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
+
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+place: $(B)/place.odb
+picture: $(B)/place.png
+
+equiv: $(B)/place.odb
+	$(call run_equivalence,$(RTL),$(B)/place.v,$(B)/synth/stages,$(B)/equiv)
+
+early: $(B)/place.odb
+	$(call run_early,$(B)/place.def)
+
+check-floorplan: $(B)/place.odb
+	python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
+		--def $(B)/place.def --chains $(B)/scan_chains.txt --summary $(B)/reports/place.summary.txt
+	python3 scripts/check_floorplan.py --self-test
+
+ci: place equiv check-floorplan early
+
+# cell counts for each number of lanes, with the RTL's default kept
+LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
+lanes: $(LANE_COUNTS)
+	python3 scripts/count_cells.py --table $(LANE_COUNTS)
+
+$(B)/lanes/%/counts.json: $(RTL) $(SDC) tools/synth.tcl
+	rm -rf $(B)/lanes/$*
+	$(call run_synthesis,$(RTL),$(B)/lanes/$*,$*)
+	python3 scripts/count_cells.py $(B)/lanes/$*/synth.v --json $@
+
+clean:
+	rm -rf $(B)
+
+FORCE:

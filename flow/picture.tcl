@@ -1,0 +1,20 @@
+# openroad -exit flow/picture.tcl, with PICTURE_DEF and PICTURE_PNG set
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PICTURE_DEF)
+
+# supply wires hidden, so that cells and macros show
+set options {}
+foreach {control value} {
+  "Nets/Power" false
+  "Nets/Ground" false
+  "Instances/Physical/*" false
+  "Misc/Instances/Names" false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution 0.27 {*}$options $::env(PICTURE_PNG)

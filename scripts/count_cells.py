@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Count the cells of a gate netlist by threshold flavour and kind."""
+import argparse
+import collections
+import json
+import os
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(", re.M)
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+
+def count(path):
+    text = open(path).read()
+    masters = collections.Counter()
+    for master, _ in INSTANCE.findall(text):
+        if master in ("module", "input", "output", "wire", "assign", "endmodule"):
+            continue
+        masters[master] += 1
+    flavours = collections.Counter()
+    kinds = collections.Counter()
+    for master, number in masters.items():
+        match = FLAVOUR.search(master)
+        if match:
+            flavours[{"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(1)]] += number
+        else:
+            flavours["macro"] += number
+        if master.startswith(("DFF", "SDF")):
+            kinds["flip-flops"] += number
+        elif master.startswith("ICG"):
+            kinds["clock gates"] += number
+    cells = sum(number for flavour, number in flavours.items() if flavour != "macro")
+    return {
+        "cells": cells,
+        "macros": flavours.get("macro", 0),
+        "lvt": flavours.get("LVT", 0),
+        "rvt": flavours.get("RVT", 0),
+        "slvt": flavours.get("SLVT", 0),
+        "slvt_share": round(flavours.get("SLVT", 0) / cells, 4) if cells else 0.0,
+        "flip_flops": kinds.get("flip-flops", 0),
+        "clock_gates": kinds.get("clock gates", 0),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("--table", nargs="+", help="print these counts files as one table")
+    parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells")
+    parser.add_argument("--json", help="write the counts here")
+    args = parser.parse_args()
+    if args.table:
+        print(f"{'lanes':>6} {'cells':>8} {'flops':>7} {'lvt':>7} {'rvt':>7} {'slvt':>7} {'slvt %':>7}")
+        for path in args.table:
+            row = json.load(open(path))
+            lanes = os.path.basename(os.path.dirname(path))
+            print(f"{lanes:>6} {row['cells']:>8} {row['flip_flops']:>7} {row['lvt']:>7} {row['rvt']:>7} "
+                  f"{row['slvt']:>7} {100 * row['slvt_share']:>7.1f}")
+        return
+    if not args.netlist:
+        parser.error("a netlist or --table is needed")
+    result = count(args.netlist)
+    if not result["cells"]:
+        sys.exit(f"{args.netlist}: no cells found")
+    print(" ".join(f"{key}={value}" for key, value in result.items()))
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump(result, handle, indent=1)
+    if args.max_slvt is not None and result["slvt_share"] > args.max_slvt:
+        sys.exit(f"SLVT share {result['slvt_share']:.1%} is over {args.max_slvt:.0%}")
+
+
+if __name__ == "__main__":
+    main()
