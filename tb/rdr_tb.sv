@@ -107,6 +107,7 @@ module rdr_tb;
   // run control and reporting
 
   string test_name = "workload";
+  bit trace = 1'b0;
   string case_dir = "tests/cases";
   longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
   int errors = 0;
@@ -150,7 +151,8 @@ module rdr_tb;
       finish_run();
     end
     if (cycle - last_progress >= stall_cycles) begin
-      fail($sformatf("watchdog: no transfer on any link for %0d cycles", stall_cycles));
+      fail($sformatf("watchdog: no transfer on any link for %0d cycles; %0d of %0d words of case %s received",
+                     stall_cycles, sb_next, sb_end, case_name));
       finish_run();
     end
   end
@@ -359,6 +361,7 @@ module rdr_tb;
   longint rq_ack_cycle = 0;
   longint rq_end_cycle = 0;
   bit last_raised_read = 1'b0;
+  int rq_linger = 0;
 
   always @(negedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -369,7 +372,9 @@ module rdr_tb;
       end
       rq_state = RqIdle;
     end else begin
-      if (rq_state == RqWait && reg_ack === 1'b1) begin
+      if (rq_state == RqWait && reg_ack === 1'b1 && rq_linger > 0) begin
+        rq_linger--;
+      end else if (rq_state == RqWait && reg_ack === 1'b1) begin
         rq_rdata = reg_rdata;
         rq_ack_time = $realtime;
         rq_ack_cycle = cycle;
@@ -379,6 +384,8 @@ module rdr_tb;
         reg_wdata = rand32();
         rq_state = RqDrop;
         rq_done = 1'b1;
+        if (trace) $display("trace %0d: register %s 0x%03h %h", cycle, rq_write ? "write" : "read", rq_addr,
+                            rq_write ? rq_wdata : rq_rdata);
         last_progress = cycle;
       end else if (rq_state == RqDrop && reg_ack === 1'b0) begin
         rq_end_cycle = cycle;
@@ -394,6 +401,7 @@ module rdr_tb;
         rq_raise_time = $realtime;
         rq_raise_cycle = cycle;
         rq_state = RqWait;
+        rq_linger = below(4) == 0 ? below(4) : 0;
       end
     end
   end
@@ -521,6 +529,7 @@ module rdr_tb;
       end
 
       if (desc_fire) begin
+        if (trace) $display("trace %0d: descriptor %0d (%h) taken", cycle, desc_next, desc_data);
         desc_next++;
         desc_valid = 1'b0;
         desc_gap = draw_gap();
@@ -543,6 +552,7 @@ module rdr_tb;
         last_progress = cycle;
         beat_next++;
         if (beat_next == Beats) begin
+          if (trace) $display("trace %0d: patch %0d taken", cycle, patch_next);
           beat_next = 0;
           patch_next++;
           patches_sent = patch_next;
@@ -585,6 +595,7 @@ module rdr_tb;
   function automatic void take_word(logic [63:0] data);
     int det;
     last_progress = cycle;
+    if (trace) $display("trace %0d: refined word %h", cycle + 1, data);
     if (!sb_active) begin
       fail($sformatf("refined word %h while no detection was expected", data));
       return;
@@ -897,6 +908,7 @@ module rdr_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("cases_dir=%s", case_dir));
     void'($value$plusargs("dets=%d", max_dets));
     if ($value$plusargs("seed=%d", seed)) rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
