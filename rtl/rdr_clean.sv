@@ -151,7 +151,7 @@ module rdr_clean (
   // rounding
   function automatic logic [15:0] round_sat16(input logic signed [31:0] value);
     logic signed [17:0] rounded;
-    rounded = 18'(value[31:15]) + 18'({17'd0, value[14] & (|value[13:0] | value[15])});
+    rounded = {value[31], value[31:15]} + {17'd0, value[14] & (|value[13:0] | value[15])};
     if (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) begin
       return rounded[15:0];
     end
@@ -160,7 +160,7 @@ module rdr_clean (
 
   function automatic logic [23:0] round_sat24(input logic signed [40:0] value);
     logic signed [25:0] rounded;
-    rounded = value[40:15] + 26'({25'd0, value[14] & (|value[13:0] | value[15])});
+    rounded = value[40:15] + {25'd0, value[14] & (|value[13:0] | value[15])};
     if (rounded[25:23] == 3'b000 || rounded[25:23] == 3'b111) begin
       return rounded[23:0];
     end
