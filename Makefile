@@ -77,10 +77,12 @@ equiv: $(B)/place.odb
 early: $(B)/place.odb
 	$(call run_early,$(B)/place.def)
 
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
+	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
+
 check-floorplan: $(B)/place.odb
-	python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
-		--def $(B)/place.def --chains $(B)/scan_chains.txt --summary $(B)/reports/place.summary.txt
-	python3 scripts/check_floorplan.py --self-test
+	$(CHECK_FLOORPLAN)
+	$(CHECK_FLOORPLAN) --self-test
 
 ci: place equiv check-floorplan early
 

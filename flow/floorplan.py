@@ -267,10 +267,14 @@ def main():
     for name, (x, y, orient) in sorted(slots.items()):
         lines.append(f"dict set plan_macros {name} {{{x / NM} {y / NM} {orient}}}")
     for bit, edge, layer, x, y in pins:
-        length = 0.48 if layer in ("M5", "M4") else 0.512
-        width = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}[layer]
-        size = f"{width} {length}" if edge in ("north", "south") else f"{length} {width}"
-        lines.append(f"lappend plan_pins {{{{{bit}}} {layer} {x / NM} {y / NM} {{{size}}}}}")
+        # the shape lies inside the die, its outer end on the edge
+        length = 480 if layer in ("M4", "M5") else 512
+        width = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}[layer]
+        inward = {"north": (0, -1), "south": (0, 1), "west": (1, 0), "east": (-1, 0)}[edge]
+        x += inward[0] * length // 2
+        y += inward[1] * length // 2
+        size = (width, length) if edge in ("north", "south") else (length, width)
+        lines.append(f"lappend plan_pins {{{{{bit}}} {layer} {x / NM} {y / NM} {{{size[0] / NM} {size[1] / NM}}}}}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
