@@ -1,10 +1,11 @@
 ROOT := ../..
 BUILD := $(abspath $(ROOT)/build/rtl_periph)
 VERILATOR ?= verilator
+SEED ?= 1
 VFLAGS := --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
 RTL := $(ROOT)/rtl
-MODELS := $(ROOT)/sim/fakeram_256x64.v ICGx1_ASAP7_75t_L.sv
+MODELS := $(ROOT)/sim/fakeram_256x64.v $(ROOT)/tb/icg_cell.v
 
 BENCHES := tb_intake tb_outq tb_regs tb_passthru
 
@@ -22,5 +23,3 @@ $(BENCHES): tb_%:
 	$(VERILATOR) $(VFLAGS) --top-module $@ --Mdir $(BUILD)/$@ -o $@ $($*_SRC) $(MODELS) $@.sv
 	$(BUILD)/$@/$@ +verilator+seed+$(SEED) | tee $(BUILD)/$@.log
 	grep -qx "BENCH PASS" $(BUILD)/$@.log
-
-SEED ?= 1

@@ -126,7 +126,7 @@ module tb_intake;
   always @(posedge clk) begin
     job_take <= 1'b0;
     slot_free <= 1'b0;
-    if (rst) begin
+    if (rst !== 1'b0) begin
       jobs <= 0;
       running <= 1'b0;
     end else if (!running) begin
@@ -168,7 +168,7 @@ module tb_intake;
   int held;
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b0) begin
       if (slot_full == 2'b11 && patch_ready) begin
         $fatal(1, "patch link ready with no free slot");
       end

@@ -50,7 +50,7 @@ module tb_outq;
   int ready_percent = 50;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst !== 1'b0) begin
       tgt_valid <= 1'b0;
       pushed <= 0;
     end else begin
@@ -101,7 +101,7 @@ module tb_outq;
     last_valid <= refined_valid;
     last_take <= refined_valid && refined_ready;
     last_pending <= count != 0;
-    if (rst) begin
+    if (rst !== 1'b0) begin
       received <= 0;
     end
   end

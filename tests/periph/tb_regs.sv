@@ -175,7 +175,7 @@ module tb_regs;
 
   always @(posedge clk) begin
     det_done <= 1'b0;
-    if (rst) begin
+    if (rst !== 1'b0) begin
       idle <= 1'b1;
       remaining <= 0;
       for (int t = 0; t < 2; t++) begin
@@ -227,7 +227,7 @@ module tb_regs;
     desc_count <= 2'($urandom_range(2));
     outq_count <= 4'($urandom_range(8));
     sent <= sent_on && $urandom_range(3) == 0;
-    if (rst) begin
+    if (rst !== 1'b0) begin
       sent_pulses <= 0;
     end else if (sent) begin
       sent_pulses <= sent_pulses + 1;
