@@ -6,9 +6,10 @@ module ICGx1_ASAP7_75t_L (
   input CLK
 );
 
-  reg open_q;
+  logic open_q;
 
-  always @(CLK or ENA or SE) if (!CLK) open_q = ENA | SE;
+  // an always_latch keeps the gated clock in the same evaluation as clk; an event list delays it past the flip-flops on clk
+  always_latch if (!CLK) open_q = ENA | SE;
 
   assign GCLK = CLK & open_q;
 

@@ -1161,12 +1161,14 @@ module rdr_tb;
   logic [11:0] sweep_regs [10] = '{12'h013, 12'h010, 12'h014, 12'h000, 12'h045, 12'h07e, 12'h012, 12'h015, 12'h016, 12'h011};
 
   function automatic logic [31:0] sweep_value(logic [11:0] addr, int which);
-    logic [31:0] value;
-    value = (which == 0) ? 32'h6a5c_3b17 : 32'h1d93_c4e8;
-    value = (value ^ (32'(addr) * 32'h0101_0101)) & reg_mask(addr);
-    if (value == reset_value(addr)) value = ~value & reg_mask(addr);
-    if (which == 1 && value == sweep_value(addr, 0)) value = value ^ 32'h1;
-    return value;
+    logic [31:0] first;
+    logic [31:0] second;
+    first = (32'h6a5c_3b17 ^ (32'(addr) * 32'h0101_0101)) & reg_mask(addr);
+    if (first == reset_value(addr)) first = ~first & reg_mask(addr);
+    second = (32'h1d93_c4e8 ^ (32'(addr) * 32'h0101_0101)) & reg_mask(addr);
+    if (second == reset_value(addr)) second = ~second & reg_mask(addr);
+    if (second == first) second = (second ^ 32'h1) & reg_mask(addr);
+    return (which == 0) ? first : second;
   endfunction
 
   task automatic check_read_back(logic [11:0] addr, logic [31:0] option1, logic [31:0] option2, string what);
