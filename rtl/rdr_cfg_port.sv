@@ -28,14 +28,13 @@ module rdr_cfg_port (
   logic [31:0] read_hold;
 
   // configuration side
-  // the acknowledge synchronizer has no reset, so after a configuration
-  // reset it shows the compute side's real acknowledge and no new request
-  // is taken while the old one is still acknowledged
+  // neither synchronizer has a reset, so each shows the other side's real
+  // level as soon as its own reset ends, and no request is taken while the
+  // old one is still acknowledged
   sync_2ff #(
     .WIDTH(1)
   ) u_ack_sync (
     .clk(cfg_clk),
-    .rst(1'b0),
     .d(cross_ack),
     .q(ack_seen)
   );
@@ -84,13 +83,12 @@ module rdr_cfg_port (
   end
 
   // compute side
-  // a compute reset clears the request synchronizer and the acknowledge, so
-  // a request still raised after the reset is performed again
+  // a compute reset clears the acknowledge, so a request still raised after
+  // the reset is performed again
   sync_2ff #(
     .WIDTH(1)
   ) u_req_sync (
     .clk(clk),
-    .rst(rst),
     .d(cross_req),
     .q(req_seen)
   );
