@@ -144,19 +144,6 @@ module rdr_tb;
       $display("BENCH FAIL %s: clk cycle %0d (%0t): %s", test_name, cycle, $realtime, what);
   endfunction
 
-  always @(posedge clk) begin
-    if (errors >= MaxErrors) finish_run();
-    if (cycle >= watchdog_cycles) begin
-      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
-      finish_run();
-    end
-    if (cycle - last_progress >= stall_cycles) begin
-      fail($sformatf("watchdog: no transfer on any link for %0d cycles; %0d of %0d words of case %s received",
-                     stall_cycles, sb_next, sb_end, case_name));
-      finish_run();
-    end
-  end
-
   // reset windows, counted in rising edges of each clock since the reset changed
 
   int rst_low_edges = 0;
@@ -663,6 +650,21 @@ module rdr_tb;
                        desc_ready_rose ? "rose" : "stayed low", patch_ready_rose ? "rose" : "stayed low"));
     end else begin
       refined_ready = 1'b0;
+    end
+  end
+
+  // watchdogs
+
+  always @(posedge clk) begin
+    if (errors >= MaxErrors) finish_run();
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (cycle - last_progress >= stall_cycles) begin
+      fail($sformatf("watchdog: no transfer on any link for %0d cycles; %0d of %0d words of case %s received",
+                     stall_cycles, sb_next, sb_end, case_name));
+      finish_run();
     end
   end
 
