@@ -16,9 +16,9 @@ module rdr_outq (
   logic        push;
   logic        pop;
   logic        load;
-  logic [2:0]  wr_ptr;
-  logic [2:0]  rd_ptr;
-  logic [3:0]  count_next;
+  logic [3:0]  wr_ptr;
+  logic [3:0]  rd_ptr;
+  logic        filled;
   logic [63:0] entry [8];
 
   assign push = tgt_valid && tgt_ready;
@@ -30,7 +30,7 @@ module rdr_outq (
 
     clock_gate u_gate (
       .clk(clk),
-      .en(push && wr_ptr == 3'(i)),
+      .en(push && wr_ptr[2:0] == 3'(i)),
       .test_en(scan_en),
       .gclk(entry_clk)
     );
@@ -45,21 +45,23 @@ module rdr_outq (
   // refined_ready acts in its own cycle: the register takes the head as
   // the current word leaves, so the link runs without gaps
   assign load = !refined_valid || refined_ready;
-  assign pop = load && count != 4'd0;
-  assign count_next = count + {3'd0, push} - {3'd0, pop};
+  assign pop = load && filled;
   assign sent = refined_valid && refined_ready;
+
+  // the pointers carry a wrap bit, so the count needs no update from
+  // refined_ready, which arrives late
+  assign count = wr_ptr - rd_ptr;
+  assign filled = wr_ptr != rd_ptr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= 3'd0;
-      rd_ptr <= 3'd0;
-      count <= 4'd0;
+      wr_ptr <= 4'd0;
+      rd_ptr <= 4'd0;
       tgt_ready <= 1'b0;
     end else begin
-      wr_ptr <= wr_ptr + {2'd0, push};
-      rd_ptr <= rd_ptr + {2'd0, pop};
-      count <= count_next;
-      tgt_ready <= count_next != 4'd8;
+      wr_ptr <= wr_ptr + {3'd0, push};
+      rd_ptr <= pop ? rd_ptr + 4'd1 : rd_ptr;
+      tgt_ready <= pop || count + {3'd0, push} != 4'd8;
     end
   end
 
@@ -68,13 +70,13 @@ module rdr_outq (
     if (port_rst) begin
       refined_valid <= 1'b0;
     end else if (load) begin
-      refined_valid <= count != 4'd0;
+      refined_valid <= filled;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      refined_data <= entry[rd_ptr];
+      refined_data <= entry[rd_ptr[2:0]];
     end
   end
 
