@@ -227,7 +227,9 @@ module rdr_cfar (
   end
 
   // decision
-  // 256 * n * (pw >> 16) > CFAR_SCALE * S, with the scale split into bytes.
+  // 256 * n * (pw >> 16) > CFAR_SCALE * S, with the sum cut into halves and
+  // the scale into bytes. The scale is registered here first, as it comes
+  // from the far side of the block.
   logic        total_valid;
   logic [35:0] total_sum;
   logic [4:0]  total_cells;
@@ -249,10 +251,11 @@ module rdr_cfar (
     end
   end
 
+  logic [15:0] scale;
+  logic [17:0] sum_half [2];
+  logic [25:0] ring_part [2][2];
   logic        mul_valid;
   logic [36:0] peak_part;
-  logic [43:0] ring_hi;
-  logic [43:0] ring_lo;
   logic [2:0]  mul_target;
   logic        add_valid;
   logic [36:0] peak_side;
@@ -261,6 +264,9 @@ module rdr_cfar (
   logic        verdict_valid;
   logic        verdict;
   logic [2:0]  verdict_target;
+
+  assign sum_half[0] = total_sum[17:0];
+  assign sum_half[1] = total_sum[35:18];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,12 +283,16 @@ module rdr_cfar (
   end
 
   always_ff @(posedge gclk) begin
-    peak_part      <= 37'(total_cells * store_pw[total_target][36:5]);
-    ring_hi        <= 44'(total_sum * cfar_scale[15:8]);
-    ring_lo        <= 44'(total_sum * cfar_scale[7:0]);
+    scale     <= cfar_scale;
+    peak_part <= 37'(total_cells * store_pw[total_target][36:5]);
+    for (int h = 0; h < 2; h++) begin
+      for (int b = 0; b < 2; b++) begin
+        ring_part[h][b] <= sum_half[h] * scale[8 * b +: 8];
+      end
+    end
     mul_target     <= total_target;
     peak_side      <= peak_part;
-    ring_side      <= (52'(ring_hi) << 8) + 52'(ring_lo);
+    ring_side      <= (52'(ring_part[1][1]) << 26) + (52'(ring_part[1][0]) << 18) + (52'(ring_part[0][1]) << 8) + 52'(ring_part[0][0]);
     add_target     <= mul_target;
     verdict_target <= add_target;
   end

@@ -202,46 +202,56 @@ module rdr_clean (
 
   // peak coefficient
   // The peak is held for the whole iteration, so the coefficient pipeline
-  // runs freely and settles before the first cell needs it.
+  // runs freely and settles before the first cell needs it. The gain is
+  // registered here because it comes from the far side of the block. Both
+  // factors are cut into bytes, the high one signed, to keep each product
+  // small.
   logic signed [15:0] gain_s;
-  logic signed [11:0] peak_i_hi;
-  logic signed [12:0] peak_i_lo;
-  logic signed [11:0] peak_q_hi;
-  logic signed [12:0] peak_q_lo;
-  logic signed [27:0] gi_hi;
-  logic signed [27:0] gi_lo;
-  logic signed [27:0] gq_hi;
-  logic signed [27:0] gq_lo;
+  logic signed [8:0]  gain_byte [2];
+  logic signed [8:0]  peak_i_byte [3];
+  logic signed [8:0]  peak_q_byte [3];
+  logic signed [17:0] gi_part [2][3];
+  logic signed [17:0] gq_part [2][3];
+  logic signed [32:0] gi_half [2];
+  logic signed [32:0] gq_half [2];
   logic signed [40:0] gi;
   logic signed [40:0] gq;
   logic signed [23:0] coef_i;
   logic signed [23:0] coef_q;
 
-  assign gain_s = gain;
-  assign peak_i_hi = peak_i[23:12];
-  assign peak_i_lo = {1'b0, peak_i[11:0]};
-  assign peak_q_hi = peak_q[23:12];
-  assign peak_q_lo = {1'b0, peak_q[11:0]};
+  assign gain_byte[0] = {1'b0, gain_s[7:0]};
+  assign gain_byte[1] = {gain_s[15], gain_s[15:8]};
+  assign peak_i_byte[0] = {1'b0, peak_i[7:0]};
+  assign peak_i_byte[1] = {1'b0, peak_i[15:8]};
+  assign peak_i_byte[2] = {peak_i[23], peak_i[23:16]};
+  assign peak_q_byte[0] = {1'b0, peak_q[7:0]};
+  assign peak_q_byte[1] = {1'b0, peak_q[15:8]};
+  assign peak_q_byte[2] = {peak_q[23], peak_q[23:16]};
 
   always_ff @(posedge gclk) begin
-    gi_hi  <= gain_s * peak_i_hi;
-    gi_lo  <= 28'(gain_s * peak_i_lo);
-    gq_hi  <= gain_s * peak_q_hi;
-    gq_lo  <= 28'(gain_s * peak_q_lo);
-    gi     <= (41'(gi_hi) <<< 12) + 41'(gi_lo);
-    gq     <= (41'(gq_hi) <<< 12) + 41'(gq_lo);
+    gain_s <= gain;
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 3; p++) begin
+        gi_part[g][p] <= gain_byte[g] * peak_i_byte[p];
+        gq_part[g][p] <= gain_byte[g] * peak_q_byte[p];
+      end
+      gi_half[g] <= (33'(gi_part[g][2]) <<< 16) + (33'(gi_part[g][1]) <<< 8) + 33'(gi_part[g][0]);
+      gq_half[g] <= (33'(gq_part[g][2]) <<< 16) + (33'(gq_part[g][1]) <<< 8) + 33'(gq_part[g][0]);
+    end
+    gi     <= (41'(gi_half[1]) <<< 8) + 41'(gi_half[0]);
+    gq     <= (41'(gq_half[1]) <<< 8) + 41'(gq_half[0]);
     coef_i <= round_sat24(gi);
     coef_q <= round_sat24(gq);
   end
 
   // cell pipeline flags
   // Stage n holds the cell whose read was presented n cycles before. Cells
-  // from outside enter at stage 7, after the subtraction.
-  logic [5:0] cell_pipe;
+  // from outside enter at stage 8, after the subtraction.
+  logic [6:0] cell_pipe;
   logic       write_valid;
   logic [2:0] any_pipe;
   logic [2:0] max_pipe;
-  logic [7:0] addr_pipe [7];
+  logic [7:0] addr_pipe [8];
 
   assign busy = |cell_pipe | |any_pipe;
 
@@ -252,19 +262,19 @@ module rdr_clean (
       any_pipe    <= '0;
       max_pipe    <= '0;
     end else begin
-      cell_pipe   <= {cell_pipe[4:0], issue};
-      write_valid <= cell_pipe[5];
-      any_pipe    <= {any_pipe[1:0], cell_pipe[5] | sq_valid};
-      max_pipe    <= {max_pipe[1:0], cell_pipe[5] | (sq_valid & sq_max)};
+      cell_pipe   <= {cell_pipe[5:0], issue};
+      write_valid <= cell_pipe[6];
+      any_pipe    <= {any_pipe[1:0], cell_pipe[6] | sq_valid};
+      max_pipe    <= {max_pipe[1:0], cell_pipe[6] | (sq_valid & sq_max)};
     end
   end
 
   always_ff @(posedge gclk) begin
     addr_pipe[0] <= cell_addr;
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 7; i++) begin
       addr_pipe[i] <= addr_pipe[i - 1];
     end
-    addr_pipe[6] <= cell_pipe[5] ? addr_pipe[5] : sq_addr;
+    addr_pipe[7] <= cell_pipe[6] ? addr_pipe[6] : sq_addr;
   end
 
   // window term
@@ -294,35 +304,50 @@ module rdr_clean (
   end
 
   // subtraction
+  // The coefficient times the window term takes two stages, four products
+  // of 13 by 9 bits and then their sum.
   logic signed [23:0] z4_i;
   logic signed [23:0] z4_q;
   logic signed [23:0] z5_i;
   logic signed [23:0] z5_q;
+  logic signed [23:0] z6_i;
+  logic signed [23:0] z6_q;
   logic [47:0]        src_word;
-  logic signed [7:0]  wp_hi;
-  logic signed [8:0]  wp_lo;
-  logic signed [31:0] cw_i_hi;
-  logic signed [31:0] cw_i_lo;
-  logic signed [31:0] cw_q_hi;
-  logic signed [31:0] cw_q_lo;
+  logic signed [8:0]  wp_byte [2];
+  logic signed [12:0] coef_i_half [2];
+  logic signed [12:0] coef_q_half [2];
+  logic signed [21:0] cw_i_part [2][2];
+  logic signed [21:0] cw_q_part [2][2];
+  logic signed [40:0] cw_i;
+  logic signed [40:0] cw_q;
   logic signed [40:0] diff_i;
   logic signed [40:0] diff_q;
 
   assign src_word = src_bank ? res_data1 : res_data0;
-  assign wp_hi = wp[15:8];
-  assign wp_lo = {1'b0, wp[7:0]};
+  assign wp_byte[0] = {1'b0, wp[7:0]};
+  assign wp_byte[1] = {wp[15], wp[15:8]};
+  assign coef_i_half[0] = {1'b0, coef_i[11:0]};
+  assign coef_i_half[1] = {coef_i[23], coef_i[23:12]};
+  assign coef_q_half[0] = {1'b0, coef_q[11:0]};
+  assign coef_q_half[1] = {coef_q[23], coef_q[23:12]};
 
   always_ff @(posedge gclk) begin
-    z4_i    <= src_word[47:24];
-    z4_q    <= src_word[23:0];
-    z5_i    <= z4_i;
-    z5_q    <= z4_q;
-    cw_i_hi <= coef_i * wp_hi;
-    cw_i_lo <= 32'(coef_i * wp_lo);
-    cw_q_hi <= coef_q * wp_hi;
-    cw_q_lo <= 32'(coef_q * wp_lo);
-    diff_i  <= (41'(z5_i) <<< 15) - (41'(cw_i_hi) <<< 8) - 41'(cw_i_lo);
-    diff_q  <= (41'(z5_q) <<< 15) - (41'(cw_q_hi) <<< 8) - 41'(cw_q_lo);
+    z4_i <= src_word[47:24];
+    z4_q <= src_word[23:0];
+    z5_i <= z4_i;
+    z5_q <= z4_q;
+    z6_i <= z5_i;
+    z6_q <= z5_q;
+    for (int c = 0; c < 2; c++) begin
+      for (int w = 0; w < 2; w++) begin
+        cw_i_part[c][w] <= coef_i_half[c] * wp_byte[w];
+        cw_q_part[c][w] <= coef_q_half[c] * wp_byte[w];
+      end
+    end
+    cw_i   <= (41'(cw_i_part[1][1]) <<< 20) + (41'(cw_i_part[1][0]) <<< 12) + (41'(cw_i_part[0][1]) <<< 8) + 41'(cw_i_part[0][0]);
+    cw_q   <= (41'(cw_q_part[1][1]) <<< 20) + (41'(cw_q_part[1][0]) <<< 12) + (41'(cw_q_part[0][1]) <<< 8) + 41'(cw_q_part[0][0]);
+    diff_i <= (41'(z6_i) <<< 15) - cw_i;
+    diff_q <= (41'(z6_q) <<< 15) - cw_q;
   end
 
   // new cell
@@ -332,7 +357,7 @@ module rdr_clean (
   logic signed [23:0] zn_q;
 
   always_ff @(posedge gclk) begin
-    if (cell_pipe[5]) begin
+    if (cell_pipe[6]) begin
       zn_i <= round_sat24(diff_i);
       zn_q <= round_sat24(diff_q);
     end else begin
@@ -345,8 +370,8 @@ module rdr_clean (
   assign res_ce[1] = (issue & src_bank) | (write_valid & ~src_bank);
   assign res_we[0] = write_valid & src_bank;
   assign res_we[1] = write_valid & ~src_bank;
-  assign res_addr0 = src_bank ? addr_pipe[6] : cell_addr;
-  assign res_addr1 = src_bank ? cell_addr : addr_pipe[6];
+  assign res_addr0 = src_bank ? addr_pipe[7] : cell_addr;
+  assign res_addr1 = src_bank ? cell_addr : addr_pipe[7];
   assign res_wdata = {16'd0, zn_i, zn_q};
 
   // squared magnitude
@@ -358,9 +383,9 @@ module rdr_clean (
   logic signed [35:0] ii_lo;
   logic signed [35:0] qq_hi;
   logic signed [35:0] qq_lo;
-  logic [23:0]        sq8_i;
-  logic [23:0]        sq8_q;
-  logic [7:0]         sq8_addr;
+  logic [23:0]        zn_hold_i;
+  logic [23:0]        zn_hold_q;
+  logic [7:0]         zn_hold_addr;
   logic [47:0]        pow_sum;
   logic [47:0]        pow;
   logic [23:0]        pow_i;
@@ -377,18 +402,18 @@ module rdr_clean (
     ii_lo    <= 36'(zn_i * zn_i_lo);
     qq_hi    <= zn_q * zn_q_hi;
     qq_lo    <= 36'(zn_q * zn_q_lo);
-    sq8_i    <= zn_i;
-    sq8_q    <= zn_q;
-    sq8_addr <= addr_pipe[6];
+    zn_hold_i    <= zn_i;
+    zn_hold_q    <= zn_q;
+    zn_hold_addr <= addr_pipe[7];
   end
 
   assign pow_sum = (48'(ii_hi) << 12) + 48'(ii_lo) + (48'(qq_hi) << 12) + 48'(qq_lo);
 
   always_ff @(posedge gclk) begin
     pow      <= pow_sum;
-    pow_i    <= sq8_i;
-    pow_q    <= sq8_q;
-    pow_addr <= sq8_addr;
+    pow_i    <= zn_hold_i;
+    pow_q    <= zn_hold_q;
+    pow_addr <= zn_hold_addr;
   end
 
   assign pow_valid = any_pipe[2] & ~max_pipe[2];
