@@ -31,7 +31,9 @@ module rdr_lane (
   // at the seventh.
   logic       adv;
   logic       wrap;
-  logic [4:0] first_pipe;
+  logic [3:0] first_pipe;
+  logic       first_i;
+  logic       first_q;
   logic [5:0] last_pipe;
 
   always_ff @(posedge clk) begin
@@ -39,11 +41,15 @@ module rdr_lane (
       adv        <= 1'b0;
       wrap       <= 1'b0;
       first_pipe <= '0;
+      first_i    <= 1'b0;
+      first_q    <= 1'b0;
       last_pipe  <= '0;
     end else begin
       adv        <= step_valid;
       wrap       <= step_valid & step_last;
-      first_pipe <= {first_pipe[3:0], step_valid & step_first};
+      first_pipe <= {first_pipe[2:0], step_valid & step_first};
+      first_i    <= first_pipe[3];
+      first_q    <= first_pipe[3];
       last_pipe  <= {last_pipe[4:0], step_valid & step_last};
     end
   end
@@ -135,16 +141,20 @@ module rdr_lane (
 
   // accumulators
   // The first product of a group loads in place of adding, so groups follow
-  // each other with no bubble.
+  // each other with no bubble. Each accumulator has its own copy of the
+  // load flag, which drives 40 selects.
   logic signed [39:0] acc_i;
   logic signed [39:0] acc_q;
 
   always_ff @(posedge gclk) begin
-    if (first_pipe[4]) begin
+    if (first_i) begin
       acc_i <= 40'(re);
-      acc_q <= 40'(im);
     end else begin
       acc_i <= acc_i + 40'(re);
+    end
+    if (first_q) begin
+      acc_q <= 40'(im);
+    end else begin
       acc_q <= acc_q + 40'(im);
     end
   end

@@ -39,8 +39,9 @@ module rdr_zoom #(
   localparam logic [4:0] LAST_BASE = 5'((GROUPS - 1) * LANES);
   localparam logic [4:0] LANE_STEP = 5'(LANES);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    SETUP,
     PREP,
     RUN,
     DRAIN
@@ -53,22 +54,24 @@ module rdr_zoom #(
   assign start = start_chirp | start_range;
 
   // pass settings
-  logic [31:0] step_sel;
-  logic [7:0]  centre_sel;
-  logic [31:0] base_sel;
   logic [31:0] freq_step;
+  logic [7:0]  centre;
   logic [31:0] base;
+  logic [31:0] base_next;
   logic [4:0]  shift;
+  logic        setup;
 
-  assign step_sel = start_range ? zstep_r : zstep_d;
-  assign centre_sel = start_range ? centre_r : centre_d;
-  assign base_sel = {centre_sel, 24'd0} - {step_sel[28:0], 3'd0};
+  assign setup = state == SETUP;
+  assign base_next = {centre, 24'd0} - {freq_step[28:0], 3'd0};
 
   always_ff @(posedge clk) begin
     if (start) begin
-      freq_step <= step_sel;
-      base      <= base_sel;
+      freq_step <= start_range ? zstep_r : zstep_d;
+      centre    <= start_range ? centre_r : centre_d;
       shift     <= start_range ? shift_r : shift_c;
+    end
+    if (setup) begin
+      base <= base_next;
     end
   end
 
@@ -94,7 +97,7 @@ module rdr_zoom #(
       put_valid  <= 1'b0;
     end else begin
       put_valid <= prep_busy;
-      if (start) begin
+      if (setup) begin
         prep_busy  <= 1'b1;
         prep_lane  <= '0;
         prep_group <= '0;
@@ -116,8 +119,8 @@ module rdr_zoom #(
   assign start_phase = {prep_freq[31], prep_freq[31:1]} - (range_pass ? prep_freq << 4 : prep_freq << 5);
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      prep_freq <= base_sel;
+    if (setup) begin
+      prep_freq <= base_next;
     end else if (prep_busy) begin
       if (prep_lane == LAST_LANE && prep_group == LAST_GROUP) begin
         prep_freq <= base;
@@ -183,12 +186,15 @@ module rdr_zoom #(
       case (state)
         IDLE: begin
           if (start) begin
-            state      <= PREP;
+            state      <= SETUP;
             range_pass <= start_range;
             step       <= '0;
             group      <= '0;
             outer      <= '0;
           end
+        end
+        SETUP: begin
+          state <= PREP;
         end
         PREP: begin
           if (!prep_busy && !put_valid) begin
@@ -210,7 +216,7 @@ module rdr_zoom #(
             end
           end
         end
-        DRAIN: begin
+        default: begin
           if (empty) begin
             state <= IDLE;
             done  <= 1'b1;
@@ -328,36 +334,32 @@ module rdr_zoom #(
     ra_outer <= out_outer;
   end
 
-  logic [30:0] below_mask;
-  logic [30:0] sticky_mask;
-  logic [30:0] half_mask;
-  logic        round_i;
-  logic        round_q;
-  logic signed [39:0] shifted_i;
-  logic signed [39:0] shifted_q;
+  // The sum is shifted with 31 bits of fraction below it, so the half bit
+  // and the sticky bits fall out of the shift for every SHIFT.
+  logic signed [70:0] wide_i;
+  logic signed [70:0] wide_q;
 
-  assign below_mask = ~({31{1'b1}} << shift);
-  assign sticky_mask = below_mask >> 1;
-  assign half_mask = below_mask ^ sticky_mask;
-  assign shifted_i = ra_i >>> shift;
-  assign shifted_q = ra_q >>> shift;
-  assign round_i = |(ra_i[30:0] & half_mask) & (|(ra_i[30:0] & sticky_mask) | shifted_i[0]);
-  assign round_q = |(ra_q[30:0] & half_mask) & (|(ra_q[30:0] & sticky_mask) | shifted_q[0]);
+  assign wide_i = signed'({ra_i, 31'd0}) >>> shift;
+  assign wide_q = signed'({ra_q, 31'd0}) >>> shift;
 
   logic signed [39:0] rb_i;
   logic signed [39:0] rb_q;
-  logic               rb_round_i;
-  logic               rb_round_q;
+  logic               rb_half_i;
+  logic               rb_half_q;
+  logic               rb_sticky_i;
+  logic               rb_sticky_q;
   logic [4:0]         rb_bin;
   logic [4:0]         rb_outer;
 
   always_ff @(posedge clk) begin
-    rb_i       <= shifted_i;
-    rb_q       <= shifted_q;
-    rb_round_i <= round_i;
-    rb_round_q <= round_q;
-    rb_bin     <= ra_bin;
-    rb_outer   <= ra_outer;
+    rb_i        <= wide_i[70:31];
+    rb_q        <= wide_q[70:31];
+    rb_half_i   <= wide_i[30];
+    rb_half_q   <= wide_q[30];
+    rb_sticky_i <= |wide_i[29:0];
+    rb_sticky_q <= |wide_q[29:0];
+    rb_bin      <= ra_bin;
+    rb_outer    <= ra_outer;
   end
 
   logic signed [39:0] rc_i;
@@ -366,8 +368,8 @@ module rdr_zoom #(
   logic [4:0]         rc_outer;
 
   always_ff @(posedge clk) begin
-    rc_i     <= rb_i + 40'(rb_round_i);
-    rc_q     <= rb_q + 40'(rb_round_q);
+    rc_i     <= rb_i + {39'd0, rb_half_i & (rb_sticky_i | rb_i[0])};
+    rc_q     <= rb_q + {39'd0, rb_half_q & (rb_sticky_q | rb_q[0])};
     rc_bin   <= rb_bin;
     rc_outer <= rb_outer;
   end
