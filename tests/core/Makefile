@@ -7,7 +7,7 @@ CASES ?= workload stalls held fractional edge floor tie overflow none
 
 RTL := $(addprefix rtl/,rdr_core.sv rdr_seq.sv rdr_zoom.sv rdr_lane.sv rdr_twiddle.sv \
 	rdr_twiddle_table.sv rdr_clean.sv rdr_cfar.sv clock_gate.sv)
-MODELS := tests/periph/ICGx1_ASAP7_75t_L.sv
+MODELS := tb/icg_cell.v
 OBJ := $(BUILD)/lanes$(LANES)
 
 $(OBJ)/tb_core: $(RTL) $(MODELS) tests/core/tb_core.sv

@@ -23,6 +23,7 @@ module tb_core;
   logic [63:0] expect_lines [MaxWords];
   logic [31:0] count_lines [3 + MaxDets];
   int cfg_count;
+  int errors = 0;
   int det_count;
   int word_count;
   int stall_percent;
@@ -220,7 +221,7 @@ module tb_core;
   int loaded;
   int started;
   int finished;
-  longint cycle;
+  longint cycle = 0;
   longint done_cycle [MaxDets];
 
   always_ff @(posedge clk) begin
@@ -228,7 +229,6 @@ module tb_core;
   end
 
   initial begin
-    cycle = 0;
     regs[12'h010] = 32'h0080_0000;
     regs[12'h011] = 32'h0100_0000;
     regs[12'h012] = 32'h0000_0C14;
@@ -279,7 +279,6 @@ module tb_core;
 
   // results
   int received;
-  int errors;
 
   always @(negedge clk) begin
     tgt_ready <= ($urandom_range(99) >= stall_percent);
@@ -338,7 +337,6 @@ module tb_core;
   // end of run
   initial begin
     received = 0;
-    errors = 0;
     wait (det_count > 0 && finished == det_count);
     repeat (20) @(posedge clk);
     if (received != word_count) begin
