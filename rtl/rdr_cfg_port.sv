@@ -28,9 +28,9 @@ module rdr_cfg_port (
   logic [31:0] read_hold;
 
   // configuration side
-  // neither synchronizer has a reset, so each shows the other side's real
-  // level as soon as its own reset ends, and no request is taken while the
-  // old one is still acknowledged
+  // neither synchronizer has a reset. Each shows the other side's level as
+  // soon as its own reset ends, and no request is taken while the old one is
+  // still acknowledged.
   sync_2ff #(
     .WIDTH(1)
   ) u_ack_sync (
@@ -39,8 +39,8 @@ module rdr_cfg_port (
     .q(ack_seen)
   );
 
-  // requests are taken and finished only outside the port reset, so
-  // reg_rdata changes only together with a visible acknowledge
+  // requests are taken and finished only outside the port reset, to keep
+  // reg_rdata from changing without a visible acknowledge
   assign accept = !cfg_port_rst && req_in && !cross_req && !reg_ack && !ack_seen;
   assign finish = !cfg_port_rst && cross_req && ack_seen;
 
@@ -83,8 +83,8 @@ module rdr_cfg_port (
   end
 
   // compute side
-  // a compute reset clears the acknowledge, so a request still raised after
-  // the reset is performed again
+  // a compute reset clears the acknowledge, and a request still raised
+  // after the reset is performed again
   sync_2ff #(
     .WIDTH(1)
   ) u_req_sync (

@@ -83,7 +83,7 @@ module rdr_intake (
   end
 
   // the skid entries count against the two descriptors held beyond the one
-  // in progress, so a descriptor always finds room in the queue
+  // in progress, and the queue always has room for the skid's head
   assign desc_total_next = desc_total + {1'b0, desc_push} - {1'b0, job_take};
 
   always_ff @(posedge clk) begin
@@ -137,7 +137,7 @@ module rdr_intake (
   end
 
   // room counts the beat places in free slots that no accepted beat holds,
-  // so a beat never waits in the skid buffer for its slot
+  // because a beat must never wait in the skid buffer for its slot
   logic [11:0] room;
   logic        room_one;
   logic        room_many;

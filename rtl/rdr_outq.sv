@@ -42,14 +42,13 @@ module rdr_outq (
     assign entry[i] = word;
   end
 
-  // refined_ready acts in its own cycle: the register takes the head as
-  // the current word leaves, so the link runs without gaps
+  // refined_ready loads the head in the same cycle the current word leaves
   assign load = !refined_valid || refined_ready;
   assign pop = load && filled;
   assign sent = refined_valid && refined_ready;
 
-  // the pointers carry a wrap bit, so the count needs no update from
-  // refined_ready, which arrives late
+  // the pointers carry a wrap bit and give the count, to keep the late
+  // refined_ready out of it
   assign count = wr_ptr - rd_ptr;
   assign filled = wr_ptr != rd_ptr;
 

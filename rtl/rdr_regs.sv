@@ -100,7 +100,8 @@ module rdr_regs (
   end
 
   // starts are held off from the cycle an access arrives until it is known
-  // not to be a held write, so a held write that meets a waiting job goes first
+  // not to be a held write, because a held write that meets a waiting job
+  // must go first
   logic clear;
 
   always_ff @(posedge clk) begin

@@ -12,8 +12,8 @@ module reset_sync (
     stage <= {stage[2:0], rst_n};
   end
 
-  // the port reset covers the logic reset by one cycle on each side, so no
-  // transfer is taken at a port while the logic behind it is in reset
+  // the port reset asserts a cycle before the logic reset and releases a
+  // cycle after it, which keeps each port closed while its logic is in reset
   assign rst = test_mode ? !rst_n : !stage[2];
   assign port_rst = test_mode ? !rst_n : (!stage[1] || !stage[3]);
 

@@ -1,5 +1,3 @@
-// behavioural model of the kit macro: a write replaces the addressed word,
-// and a read returns the word held before a write in the same cycle
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -24,6 +22,7 @@ module fakeram_256x64 (
 
   always @(posedge clk) begin
     if (ce_in) begin
+      // a write replaces the word, where the kit's model ORs it into the old one
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -115,7 +115,7 @@ module tb_intake;
     end
   end
 
-  // core stand-in: takes each job, frees its slot, then finishes
+  // core stand-in that takes each job, frees its slot and finishes
   int  jobs;
   bit  running;
   int  free_wait;
@@ -182,7 +182,7 @@ module tb_intake;
     end
   end
 
-  // reset edges: ready low from the 4th edge after the fall until at least
+  // reset edges, with ready low from the 4th edge after the fall until at least
   // the 4th edge after the rise, and high again by the 8th
   task automatic pulse_reset(int low_cycles, real phase);
     bit desc_rose;
@@ -237,7 +237,7 @@ module tb_intake;
     pulse_reset(34, 0.3);
     senders_on = 1'b1;
 
-    // streaming: one beat a cycle into a free slot
+    // streaming at one beat a cycle into a free slot
     gap_percent = 0;
     hold_off = 1;
     repeat (4) @(posedge clk);

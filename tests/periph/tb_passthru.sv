@@ -31,7 +31,7 @@ module tb_passthru;
     in_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   end
 
-  // reference: two stages, data held while valid is low
+  // reference of two stages, with data held while valid is low
   always @(posedge clk) begin
     valid_d1 <= in_valid;
     valid_d2 <= valid_d1;

@@ -347,7 +347,7 @@ module tb_regs;
     end
   endtask
 
-  // resets; reg_ack is checked against the reset's edges
+  // resets, with reg_ack checked against their edges
   realtime rst_fall;
   realtime rst_rise;
 
@@ -562,7 +562,7 @@ module tb_regs;
       end
     end
 
-    // configuration reset across accesses: once or not at all
+    // configuration reset across accesses, each write done once or not at all
     repeat (40) begin
       int offset;
       int changes_before;
