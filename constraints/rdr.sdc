@@ -41,10 +41,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the memory has a typical view only, so it takes twice the cells' derate
+# The memory has a typical view only, so it takes twice the cells' derate.
+# Its checks are derated late only, since an early derate would shrink hold.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # drive and load
