@@ -59,8 +59,8 @@ module rdr_cfar (
   end
 
   // ring walk
-  // Each target takes 16 slots, one for each cell at distance 2. Cells off
-  // the map keep their slot but are not read.
+  // each target takes 16 slots, one for each cell at distance 2, and cells
+  // off the map keep their slot but are not read
   logic [3:0]        target;
   logic [3:0]        position;
   logic [1:0]        pending;
@@ -136,8 +136,8 @@ module rdr_cfar (
     end
   end
 
-  // Targets between their first read and their result, the queue included,
-  // never exceed two, so the two-entry queue never overflows.
+  // at most two targets are between their first read and their pop, so
+  // the two-entry queue never overflows
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
@@ -177,8 +177,8 @@ module rdr_cfar (
   assign res_addr = rq_addr;
 
   // powers
-  // Read data are in the core's register three cycles after the request,
-  // and their power returns three cycles after that.
+  // read data are in the core's register three cycles after the request,
+  // and their power returns three cycles later
   logic [2:0] read_pipe;
   logic [5:0] slot_pipe;
   logic [5:0] first_pipe;
@@ -227,9 +227,8 @@ module rdr_cfar (
   end
 
   // decision
-  // 256 * n * (pw >> 16) > CFAR_SCALE * S, with the sum cut into halves and
-  // the scale into bytes. The scale is registered here first, as it comes
-  // from the far side of the block.
+  // 256 * n * (pw >> 16) > CFAR_SCALE * S, with the scale registered here
+  // because it comes from the far side of the block
   logic        total_valid;
   logic [35:0] total_sum;
   logic [4:0]  total_cells;

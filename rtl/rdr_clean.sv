@@ -47,8 +47,8 @@ module rdr_clean (
   state_t state;
 
   // window tables
-  // The tables are registers of the register map, so they reset to zero and
-  // their clock runs during reset.
+  // the tables are registers of the register map, so they reset to zero and
+  // their clock runs during reset
   logic        win_clk;
   logic [15:0] win_r [32];
   logic [15:0] win_d [32];
@@ -145,7 +145,7 @@ module rdr_clean (
     end
   end
 
-  // The map after n subtractions is in R1 when n is even.
+  // the map after n subtractions is in R1 when n is even
   assign final_bank = ~count[0];
 
   // rounding
@@ -201,11 +201,9 @@ module rdr_clean (
   assign rec_pw = peak_pw;
 
   // peak coefficient
-  // The peak is held for the whole iteration, so the coefficient pipeline
-  // runs freely and settles before the first cell needs it. The gain is
-  // registered here because it comes from the far side of the block. Both
-  // factors are cut into bytes, the high one signed, to keep each product
-  // small.
+  // the peak holds for the whole iteration, so this pipeline runs freely and
+  // settles before the first cell needs it, and the gain is registered here
+  // because it comes from the far side of the block
   logic signed [15:0] gain_s;
   logic signed [8:0]  gain_byte [2];
   logic signed [8:0]  peak_i_byte [3];
@@ -245,8 +243,8 @@ module rdr_clean (
   end
 
   // cell pipeline flags
-  // Stage n holds the cell whose read was presented n cycles before. Cells
-  // from outside enter at stage 8, after the subtraction.
+  // stage n holds the cell whose read was presented n cycles before, and
+  // cells from outside enter at stage 8, after the subtraction
   logic [6:0] cell_pipe;
   logic       write_valid;
   logic [2:0] any_pipe;
@@ -304,8 +302,6 @@ module rdr_clean (
   end
 
   // subtraction
-  // The coefficient times the window term takes two stages, four products
-  // of 13 by 9 bits and then their sum.
   logic signed [23:0] z4_i;
   logic signed [23:0] z4_q;
   logic signed [23:0] z5_i;
@@ -351,8 +347,7 @@ module rdr_clean (
   end
 
   // new cell
-  // The result is rounded and saturated once, and the same value is written
-  // and squared.
+  // rounded and saturated once, and the same value is written and squared
   logic signed [23:0] zn_i;
   logic signed [23:0] zn_q;
 
@@ -420,8 +415,8 @@ module rdr_clean (
   assign pow_hi = pow[47:16];
 
   // running maximum
-  // The key is the power over the inverted address, so one compare also
-  // gives the lowest address among equal powers.
+  // the key is the power over the inverted address, so one compare also
+  // gives the lowest address among equal powers
   logic [55:0] pow_key;
 
   assign pow_key = {pow, ~pow_addr};

@@ -22,7 +22,7 @@ module rdr_core #(
   output logic [63:0] res_wdata0,
   output logic [63:0] res_wdata1,
   input  logic [63:0] res_rdata0,
-  // R1 only ever holds map words, whose top 16 bits are zero.
+  // R1 holds only map words, whose top 16 bits are zero
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] res_rdata1,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -48,8 +48,7 @@ module rdr_core #(
   localparam logic [1:0] OWNER_ZOOM = 2'd0;
   localparam logic [1:0] OWNER_CLEAN = 2'd1;
 
-  // read data
-  // Every memory output is registered here before any unit uses it.
+  // read data registers
   logic [63:0] echo_data;
   logic [63:0] res_data0;
   logic [47:0] res_data1;
@@ -248,8 +247,8 @@ module rdr_core #(
   );
 
   // squarer feed
-  // The range pass sends each new cell to the running maximum, and CFAR
-  // borrows the squarer for its ring cells.
+  // the range pass feeds its cells to the running maximum, and CFAR borrows
+  // the squarer for its ring cells
   assign sq_valid = owner == OWNER_ZOOM ? map_valid : cfar_sq_valid;
   assign sq_max = owner == OWNER_ZOOM;
   assign sq_addr = map_addr;

@@ -26,9 +26,9 @@ module rdr_lane (
   );
 
   // step control
-  // Steps arrive one cycle after the read request. The phase advances in
-  // the next cycle, the accumulator loads at the sixth and the sum is taken
-  // at the seventh.
+  // a step arrives one cycle after its read request, its phase is used a
+  // cycle later, its product reaches the accumulator in the sixth cycle and
+  // the sum is taken in the seventh
   logic       adv;
   logic       wrap;
   logic [3:0] first_pipe;
@@ -94,8 +94,7 @@ module rdr_lane (
   end
 
   // partial products
-  // Each twiddle is split into a signed high byte and an unsigned low byte,
-  // so every product is one 16 by 8 tree.
+  // each twiddle splits into a signed high byte and an unsigned low byte
   logic signed [7:0]  cs_hi;
   logic signed [8:0]  cs_lo;
   logic signed [7:0]  sn_hi;
@@ -140,9 +139,9 @@ module rdr_lane (
   end
 
   // accumulators
-  // The first product of a group loads in place of adding, so groups follow
-  // each other with no bubble. Each accumulator has its own copy of the
-  // load flag, which drives 40 selects.
+  // the first product of a group loads in place of adding, so groups follow
+  // with no bubble, and each accumulator has its own copy of the load flag
+  // to halve its fan-out
   logic signed [39:0] acc_i;
   logic signed [39:0] acc_q;
 

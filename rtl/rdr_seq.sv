@@ -91,8 +91,8 @@ module rdr_seq (
   end
 
   // descriptor fields
-  // The queue pops as the detection starts, so the fields the passes read
-  // later are kept here.
+  // the queue pops as the detection starts, so the fields read later are
+  // kept here
   always_ff @(posedge clk) begin
     if (state == IDLE && job_valid && start_allowed) begin
       tag      <= job_desc[31:16];

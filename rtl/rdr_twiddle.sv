@@ -6,8 +6,8 @@ module rdr_twiddle (
 );
 
   // quadrant fold
-  // The cosine is the sine a quadrant later, so its index mirrors in the
-  // even quadrants and its sign follows quadrants 1 and 2.
+  // the cosine is the sine a quadrant later, so its index mirrors in the
+  // even quadrants and it is negative in quadrants 1 and 2
   logic [7:0] sn_idx;
   logic [7:0] cs_idx;
   logic       sn_neg;

@@ -76,8 +76,8 @@ module rdr_zoom #(
   end
 
   // lane frequencies
-  // The words of the next group are computed one lane a cycle while the
-  // current group runs, and wait in each lane until its last step.
+  // the next group's words are formed one lane a cycle while the current
+  // group runs, and wait in each lane until its last step
   logic        prep_go;
   logic        prep_busy;
   logic [1:0]  prep_lane;
@@ -115,7 +115,7 @@ module rdr_zoom #(
   end
 
   // start phase about the aperture centre
-  // floor(-(n - 1) * f / 2) equals floor(f / 2) - (n / 2) * f for even n.
+  // floor(-(n - 1) * f / 2) is floor(f / 2) - (n / 2) * f for an even n
   assign start_phase = {prep_freq[31], prep_freq[31:1]} - (range_pass ? prep_freq << 4 : prep_freq << 5);
 
   always_ff @(posedge clk) begin
@@ -250,8 +250,7 @@ module rdr_zoom #(
   assign echo_rd_addr = {step[3:0], outer[4:1]};
 
   // sample select
-  // Read data reach the core's register three cycles after the request, and
-  // the half of the word follows the low bit of the outer counter.
+  // read data reach the core's register three cycles after the request
   logic [2:0]  half_pipe;
   logic [63:0] source;
   logic [31:0] sample;
@@ -293,8 +292,7 @@ module rdr_zoom #(
   end
 
   // output order
-  // Sums are taken one lane a cycle, starting the cycle after the lanes
-  // capture them, and keep the order in which the groups were issued.
+  // sums leave one lane a cycle, in the order the groups were issued
   always_ff @(posedge clk) begin
     if (rst) begin
       ser_busy  <= 1'b0;
@@ -334,8 +332,8 @@ module rdr_zoom #(
     ra_outer <= out_outer;
   end
 
-  // The sum is shifted with 31 bits of fraction below it, so the half bit
-  // and the sticky bits fall out of the shift for every SHIFT.
+  // the sum is shifted with 31 fraction bits below it, which then hold the
+  // half and sticky bits for any shift
   logic signed [70:0] wide_i;
   logic signed [70:0] wide_q;
 
@@ -377,11 +375,10 @@ module rdr_zoom #(
   // saturation
   logic [23:0] sat_i;
   logic [23:0] sat_q;
-
-  logic fits16_i;
-  logic fits16_q;
-  logic fits24_i;
-  logic fits24_q;
+  logic        fits16_i;
+  logic        fits16_q;
+  logic        fits24_i;
+  logic        fits24_q;
 
   assign fits16_i = &rc_i[39:15] | ~|rc_i[39:15];
   assign fits16_q = &rc_q[39:15] | ~|rc_q[39:15];
@@ -425,8 +422,8 @@ module rdr_zoom #(
   end
 
   // result writes
-  // The chirp pass pairs an even bin with the odd one after it into one R0
-  // word. Bins past 15, which exist when LANES does not divide 16, are dropped.
+  // an even bin waits for the odd one after it to fill an R0 word, and bins
+  // past 15, which exist when LANES does not divide 16, are dropped
   logic        keep;
   logic [31:0] even_word;
   logic [7:0]  w0_addr;

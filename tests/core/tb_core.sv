@@ -133,8 +133,8 @@ module tb_core;
   );
 
   // memories
-  // Each behaves as the wrapper and macro together: the request is
-  // registered, and read data appear two cycles after it.
+  // each stands for the wrapper and its macro, with read data two cycles
+  // after the request
   logic [63:0] echo_mem [8][256];
   logic [63:0] res_mem0 [256];
   logic [63:0] res_mem1 [256];
@@ -267,7 +267,7 @@ module tb_core;
     end
   end
 
-  // The next patch goes into a slot as soon as the slot is freed.
+  // the next patch goes into a slot as soon as it is freed
   always @(posedge clk) begin
     if (!rst && slot_free) begin
       if (loaded < det_count) begin
