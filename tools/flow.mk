@@ -3,25 +3,20 @@
 
 SYNTHESIS := gatesyn
 ROUTER := laypnr
-SIGNOFF := signoff
 
 # synthesis of $(1) into folder $(2) with LANES=$(3)
 define run_synthesis
 	mkdir -p $(2)
-	$(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	/usr/bin/time -f '%e s, %M kB' -o $(2)/synth.time $(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-040|ERROR" $(2)/synth.log
 endef
 
 # a layout stage: Tcl script $(1), log $(2)
 define run_stage
-	$(STAGE_ENV) $(PIN) $(ROUTER) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(STAGE_ENV) $(PIN) /usr/bin/time -f '%e s, %M kB' -o $(2:.log=.time) $(ROUTER) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # equivalence of netlist $(2) with the RTL $(1), stages of synthesis $(3), in folder $(4)
 define run_equivalence
-	bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
-endef
-
-define run_early
-	$(SIGNOFF) run signoff/rdr.toml --early $(1)
+	/usr/bin/time -f '%e s, %M kB' -o $(4).time bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
 endef
