@@ -21,7 +21,7 @@ PIN := taskset -c $(CPUS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture equiv early check-floorplan ci lanes clean FORCE
+.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE
 all: place picture
 
 # Each stage reruns only when the content of its inputs changes: a digest
@@ -66,16 +66,22 @@ $(B)/place.png: $(B)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/place.def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
 
+$(B)/congestion.log: $(B)/place.odb flow/congestion.tcl
+	$(call run_stage,flow/congestion.tcl,$@)
+	grep -E "GRT-0096|overflow|Total" $@ | tail -12
+
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 place: $(B)/place.odb
 picture: $(B)/place.png
+congestion: $(B)/congestion.log
 
 equiv: $(B)/place.odb
 	$(call run_equivalence,$(RTL),$(B)/place.v,$(B)/synth/stages,$(B)/equiv)
 
 early: $(B)/place.odb
-	$(call run_early,$(B)/place.def)
+	test -f signoff/rdr.toml
+	/usr/bin/time -f '%e s, %M kB' -o $(B)/early.time signoff run signoff/rdr.toml --early $(B)/place.def
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
 	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
@@ -84,7 +90,20 @@ check-floorplan: $(B)/place.odb
 	$(CHECK_FLOORPLAN)
 	$(CHECK_FLOORPLAN) --self-test
 
-ci: place equiv check-floorplan early
+# the stage checks must stop the flow on a damaged design or constraint
+check-flow: $(B)/place.odb
+	mkdir -p $(B)/selftest
+	sed -e 's/\[get_ports {desc_valid /[get_ports {no_such_port desc_valid /' \
+		-e '/set_output_delay .* $$refined_out/d' $(SDC) > $(B)/selftest/damaged.sdc
+	$(MAKE) --no-print-directory run-selftest SDC=$(B)/selftest/damaged.sdc
+	grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/selftest/checks.log
+	@echo "flow check self-test: a constraint that matches nothing is caught"
+
+run-selftest:
+	$(call run_stage,flow/checks_selftest.tcl,$(B)/selftest/checks.log)
+	grep "flow check self-test" $(B)/selftest/checks.log
+
+ci: place check-flow check-floorplan equiv early
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)

@@ -46,6 +46,7 @@ proc report_stage {name} {
   report_units $dir/$name.units.txt
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $dir/$name.setup.txt
+  report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 > $dir/$name.ends.txt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/$name.hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.drv.txt
   set summary [open $dir/$name.summary.txt w]
