@@ -564,6 +564,7 @@ module rdr_tb;
   // refined receiver and scoreboard
 
   int ready_percent = 100;
+  longint ready_blocked_until = 0;
   int ready_burst = 0;
   bit sb_active = 1'b0;
   int sb_next = 0;
@@ -608,7 +609,9 @@ module rdr_tb;
           fail($sformatf("refined_data changed from %h to %h while waiting for refined_ready", refined_held, refined_data));
       end
 
-      if (ready_percent >= 100) begin
+      if (cycle < ready_blocked_until) begin
+        refined_ready = 1'b0;
+      end else if (ready_percent >= 100) begin
         refined_ready = 1'b1;
       end else begin
         if (ready_burst == 0) ready_burst = 1 + below(below(4) == 0 ? 3000 : 24);
@@ -972,11 +975,24 @@ module rdr_tb;
     end
   endtask
 
+  // refined_ready stays low at first until the output queue is full and the second detection waits in CFAR confirm
   task automatic test_stalls();
+    int finished;
+    int sent;
+    logic [31:0] status;
     gap_percent = 20;
     gap_long = 600;
     ready_percent = 40 + below(40);
+    ready_blocked_until = cycle + 70_000;
     start_case("stalls", max_dets);
+    if (n_run >= 3 && det_first[2] > 9) begin
+      while (cycle < ready_blocked_until - 2_000) @(negedge clk);
+      read_count(finished, sent);
+      read_status(status);
+      if (finished != 1 || status[0] || sent != 0)
+        fail($sformatf("with refined_ready low, COUNT reads %0d detections and %0d words and STATUS %h; expected 1, 0 and a detection running",
+                       finished, sent, status));
+    end
     finish_case();
   endtask
 
