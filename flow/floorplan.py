@@ -216,8 +216,10 @@ def main():
             found += take(rf"scan_in\[{index}\]$") + take(rf"scan_out\[{index}\]$")
         return found
 
-    west_part = chains(0, 7) + take(r"refined_") + take(r"(test_mode|scan_en|rst_n|clk)$")
-    east_part = take(r"(cfg_clk|cfg_rst_n)$") + take(r"reg_") + chains(8, 15)
+    west_part = chains(0, 7) + take(r"refined_")
+    for name in ("test_mode", "scan_en", "rst_n", "clk"):
+        west_part += take(name + "$")
+    east_part = take(r"cfg_clk$") + take(r"cfg_rst_n$") + take(r"reg_") + chains(8, 15)
     if south_bits:
         sys.exit(f"south pins left over: {sorted(south_bits)[:8]}")
     halo = um(settings["halo_other_um"])

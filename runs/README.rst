@@ -1,0 +1,76 @@
+===========
+Run records
+===========
+
+Each run that decided something has a record of its own beside this table.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in func mode, with ideal
+clocks, 5% derates and 25 ps of setup uncertainty, on placement parasitics.
+Overflow is that of a global route of the placed design. No run has been
+routed in detail yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Die (um2)
+     - Cell area (um2)
+   * - `Side columns <floorplan_columns.rst>`_
+     - floorplan arithmetic (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,229 (synthesis)
+   * - `North band 12% <north_band.rst>`_
+     - placement
+     - +28.8
+     - 0
+     - -6.4
+     - 10
+     - n/a
+     - 27,075
+     - 6,656
+   * - `North band 5% <north_band.rst>`_, LANES = 2
+     - placement
+     - +25.2
+     - 0
+     - -6.5
+     - 6
+     - n/a
+     - 27,075
+     - 6,630
+   * - `LANES = 3 <lanes.rst>`_
+     - placement
+     - +27.0
+     - 0
+     - +2.6
+     - 8
+     - n/a
+     - 28,367
+     - 7,424
+   * - `LANES = 4 <lanes.rst>`_
+     - placement
+     - +25.1
+     - 0
+     - -6.0
+     - 19
+     - n/a
+     - 29,994
+     - 8,144
+   * - `Early sign-off <early_signoff.rst>`_
+     - placement, constraints judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,075
+     - 6,630
