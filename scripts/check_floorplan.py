@@ -71,11 +71,17 @@ def read_def(path):
         box = [int(v) / units for v in layer.groups()[1:]]
         pins[name.replace("\\", "")] = {"layer": layer.group(1), "x": x, "y": y,
                                         "box": [x + box[0], y + box[1], x + box[2], y + box[3]]}
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1) if section else "", re.M | re.S):
+        name, body = match.groups()
+        nets[name.replace("\\", "")] = [tuple(part.replace("\\", "").split())
+                                         for part in re.findall(r"\( ([^)]*) \)", body)]
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = (int(v) for v in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units))
-    return {"die": die, "components": components, "pins": pins, "rows": rows}
+    return {"die": die, "components": components, "pins": pins, "rows": rows, "nets": nets}
 
 
 def read_chains(path):
@@ -98,6 +104,62 @@ def box_of(component, sizes):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def trace_chains(design):
+    """Follows each chain from scan_in to scan_out through SI and QN, past
+    buffers and inverters; returns the chains' flops and any faults."""
+    components = design["components"]
+    pin_net = {}
+    port_net = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            if member[0] == "PIN":
+                port_net[member[1]] = net
+            else:
+                pin_net[member] = net
+    drivers = {}
+    for (inst, pin), net in pin_net.items():
+        master = components.get(inst, {}).get("master", "")
+        if (master.startswith("SDFH") and pin == "QN") or (master.startswith(("BUF", "INV", "HB")) and pin == "Y"):
+            drivers[net] = (inst, pin)
+
+    def source(net, depth=0):
+        for member in design["nets"].get(net, []):
+            if member[0] == "PIN" and member[1].startswith("scan_in["):
+                return member[1]
+        driver = drivers.get(net)
+        if driver is None or depth > 20:
+            return None
+        inst, pin = driver
+        if pin == "QN":
+            return inst
+        return source(pin_net.get((inst, "A")), depth + 1)
+
+    successor = {}
+    faults = []
+    for (inst, pin), net in pin_net.items():
+        if pin != "SI" or not components.get(inst, {}).get("master", "").startswith("SDFH"):
+            continue
+        origin = source(net)
+        if origin is None:
+            faults.append(f"scan input of {inst} comes from no flop or scan port")
+        elif origin in successor:
+            faults.append(f"{origin} feeds two scan inputs")
+        else:
+            successor[origin] = inst
+    traced = []
+    for index in range(16):
+        flops = []
+        at = successor.get(f"scan_in[{index}]")
+        while at is not None and len(flops) <= len(components):
+            flops.append(at)
+            at = successor.get(at)
+        end = source(port_net.get(f"scan_out[{index}]"))
+        if not flops or end != flops[-1]:
+            faults.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+        traced.append(flops)
+    return traced, faults
 
 
 def check(design, plan, settings, chains, sizes, signal_layers):
@@ -253,6 +315,19 @@ def check(design, plan, settings, chains, sizes, signal_layers):
                 fault(f"chain {c['index']} ends on a flop that is not a placed scan flop")
     if len(plain) != 8:
         fault(f"{len(plain)} plain flops, not the 8 of the reset synchronizers")
+    if design["nets"]:
+        traced, trace_faults = trace_chains(design)
+        for text in trace_faults[:5]:
+            fault(text)
+        seen = [flop for flops in traced for flop in flops]
+        if len(seen) != len(set(seen)) or set(seen) != scan:
+            fault(f"the chains pass {len(set(seen))} of {len(scan)} scan flops")
+        for index, flops in enumerate(traced):
+            if index < len(chains) and flops and (len(flops) != chains[index]["length"] or
+                                                  flops[0] != chains[index]["head"]):
+                fault(f"chain {index} in the layout differs from the chain report")
+    else:
+        fault("the DEF has no nets to trace the chains by")
     return faults
 
 
@@ -289,6 +364,12 @@ def damage(design, plan, chains):
     c = copy.deepcopy(chains)
     c[3]["length"] += 40
     yield "chains unbalanced", design, plan, c
+    d = copy.deepcopy(design)
+    for net, members in d["nets"].items():
+        if any(m[1:] == ("SI",) and m[0] == chains[5]["tail"] for m in members):
+            d["nets"][net] = [m for m in members if not (m[0] == chains[5]["tail"] and m[1] == "SI")]
+            break
+    yield "chain broken", d, plan, chains
     d = copy.deepcopy(design)
     d["components"] = {n: v for n, v in d["components"].items() if not (v["master"].startswith("TAPCELL") and v["x"] > 60)}
     yield "taps missing", d, plan, chains
