@@ -22,6 +22,7 @@ EDGE_RULES = [
 ]
 TAP_REACH_UM = 30.0
 PLACED_GROWTH = 0.06
+MAX_SCAN_EN_FANOUT = 64
 
 
 class Fault(Exception):
@@ -160,6 +161,30 @@ def trace_chains(design):
             faults.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
         traced.append(flops)
     return traced, faults
+
+
+def scan_enable_tree(design):
+    """Leaf pins and the largest fan-out of the buffer tree behind scan_en."""
+    components = design["components"]
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            if member[0] != "PIN":
+                pin_net[member] = net
+    roots = [net for net, members in design["nets"].items() if ("PIN", "scan_en") in members]
+    leaves, widest, frontier = 0, 0, roots
+    while frontier:
+        following = []
+        for net in frontier:
+            loads = [m for m in design["nets"][net] if m[0] != "PIN" and m[1] not in ("Y", "QN")]
+            widest = max(widest, len(loads))
+            for inst, pin in loads:
+                if components[inst]["master"].startswith(("BUF", "INV", "HB")):
+                    following.append(pin_net[(inst, "Y")])
+                else:
+                    leaves += 1
+        frontier = following
+    return leaves, widest
 
 
 def check(design, plan, settings, chains, sizes, signal_layers):
@@ -326,6 +351,12 @@ def check(design, plan, settings, chains, sizes, signal_layers):
             if index < len(chains) and flops and (len(flops) != chains[index]["length"] or
                                                   flops[0] != chains[index]["head"]):
                 fault(f"chain {index} in the layout differs from the chain report")
+        leaves, widest = scan_enable_tree(design)
+        gates = sum(1 for c in cells.values() if c["master"].startswith("ICG"))
+        if leaves != len(scan) + gates:
+            fault(f"scan_en reaches {leaves} pins, not the {len(scan) + gates} of the scan flops and clock gates")
+        if widest > MAX_SCAN_EN_FANOUT:
+            fault(f"scan_en has no buffer tree: a net of it drives {widest} pins")
     else:
         fault("the DEF has no nets to trace the chains by")
     return faults
@@ -370,6 +401,13 @@ def damage(design, plan, chains):
             d["nets"][net] = [m for m in members if not (m[0] == chains[5]["tail"] and m[1] == "SI")]
             break
     yield "chain broken", d, plan, chains
+    d = copy.deepcopy(design)
+    root = next(net for net, members in d["nets"].items() if ("PIN", "scan_en") in members)
+    for net, members in d["nets"].items():
+        if net != root and any(m[1] == "SE" for m in members):
+            d["nets"][root] += [m for m in members if m[1] == "SE"]
+            d["nets"][net] = [m for m in members if m[1] != "SE"]
+    yield "scan_en without a tree", d, plan, chains
     d = copy.deepcopy(design)
     d["components"] = {n: v for n, v in d["components"].items() if not (v["master"].startswith("TAPCELL") and v["x"] > 60)}
     yield "taps missing", d, plan, chains
