@@ -41,7 +41,7 @@ scan twin. Taps, clock tree and repair buffers come on top.
    * - Starting utilization
      - 52.6%
    * - Utilization after placement
-     - 53.9%
+     - 54.1%
 
 The core width is rounded up to a multiple of 0.432 um and its height to a
 multiple of 2.16 um. Memory corners lie on the same grid, measured from the
@@ -227,7 +227,7 @@ The fronthaul bus needs 257 horizontal tracks across the echo field, where
 M4 and below are blocked by the memories. The field is 91.68 um tall, which
 gives 1,432 M6 tracks at the 0.064 um pitch, so the bus takes 18% of them.
 The global route after placement used 23% of M6 and 21% of M4, with an
-overflow of 6 on M6 and none elsewhere.
+overflow of 9 on M6 and none elsewhere.
 
 Power grid
 ==========

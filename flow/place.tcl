@@ -17,7 +17,7 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -ran
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 30
 detailed_placement
 improve_placement
 check_placement

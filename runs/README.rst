@@ -47,6 +47,15 @@ routed in detail yet, so no DRC count exists.
      - n/a
      - 27,075
      - 6,630
+   * - `Setup margin <setup_margin.rst>`_, LANES = 2
+     - placement
+     - +52.8
+     - 0
+     - -6.5
+     - 9
+     - n/a
+     - 27,075
+     - 6,685
    * - `LANES = 3 <lanes.rst>`_
      - placement
      - +27.0

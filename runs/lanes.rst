@@ -46,7 +46,7 @@ The counts hold the ten memories apart and take 15 clock gates at every
 value. Each lane adds about 5,000 cells, of which 656 are flip-flops.
 
 Each value was also taken through placement, at the same 53% starting
-utilization.
+utilization, before the repair aimed at a setup margin.
 
 .. list-table::
    :header-rows: 1

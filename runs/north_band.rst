@@ -40,7 +40,7 @@ stayed as they were.
 
 The placed slack moved by 3.6 ps, which is within the noise of a placement
 draw; the wire length fell by 5% and the overflow with it, so the smaller
-band was kept. ``place_lanes2.png`` is the placement with it.
+band was kept.
 
 Worst paths at placement (LANES = 2)::
 
