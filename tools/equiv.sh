@@ -1,6 +1,4 @@
 #!/bin/bash
-# tools/equiv.sh WORK_DIR NETLIST STAGES_DIR LANES RTL_FILES..
-# Proves a placed netlist (scan stitched) equal to the RTL in functional mode.
 set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")

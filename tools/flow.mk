@@ -1,6 +1,3 @@
-# Tool bindings of the flow: synthesis, the router and the equivalence
-# checker. The Makefile calls only these variables and macros.
-
 SYNTHESIS := gatesyn
 ROUTER := laypnr
 

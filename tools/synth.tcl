@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR LANES|default SDC RTL_FILES..
 lassign $argv out_dir lanes sdc_file
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -22,9 +21,9 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 
 # cells
-# Flip-flops are LVT and only those with a scan twin (DFFHQNx1 to x3), so that
-# the swap to SDFH after the floorplan keeps size and polarity. Scan and clock
-# gate cells are placed by the layout flow or the RTL, never by synthesis.
+# flip-flops are LVT and only those with a scan twin (DFFHQNx1 to x3), so the
+# swap to SDFH keeps size and polarity; scan flops and clock gates come from
+# the layout flow or the RTL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
