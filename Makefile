@@ -1,5 +1,3 @@
-# rdr: synthesis, floorplan and placement. Tool bindings are in tools/flow.mk.
-
 FLOW_BUILD ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/rdr.sdc
@@ -24,8 +22,8 @@ include tools/flow.mk
 .PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE
 all: place picture
 
-# Each stage reruns only when the content of its inputs changes: a digest
-# file is rewritten only when the digest differs.
+# a stage reruns only when the content of its inputs changes, since the
+# digest file is rewritten only when the digest differs
 define digest
 	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -119,3 +117,6 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# clock tree, routing and hand-off stages, where present
+-include flow/backend.mk

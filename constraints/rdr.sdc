@@ -1,6 +1,4 @@
-# Timing constraints of rdr, in ps and fF. The mode comes from SIGNOFF_MODE or
-# SDC_MODE (func or shift), func by default.
-
+# mode: func or shift, from sign-off's SIGNOFF_MODE or the flow's SDC_MODE
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) ne ""} {
@@ -26,8 +24,8 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode pins
-# test_mode and scan_en are static within a mode, so they are held by case
-# analysis, which selects the functional or the shift paths.
+# test_mode and scan_en are static within a mode, so case analysis holds them
+# and selects the functional or the shift paths
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -41,8 +39,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The memory has a typical view only, so it takes twice the cells' derate.
-# Its checks are derated late only, since an early derate would shrink hold.
+# the memory has a typical view only, so it takes twice the cells' derate;
+# its checks are derated late only, since an early derate would shrink hold
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
@@ -89,9 +87,9 @@ set_output_delay {*}$cfg_outside -max 2250 $reg_out
 set_output_delay {*}$cfg_outside -min 0 $reg_out
 
 # scan ports
-# Chains 0 to 14 shift on clk and chain 15 on cfg_clk. Their ports keep a
-# fifth of the period outside in both modes, so that shift timing holds and
-# the scan-data pins, which have setup checks whatever scan_en is, stay timed.
+# chains 0 to 14 shift on clk and chain 15 on cfg_clk; the ports keep a fifth
+# of the period outside in both modes, since the scan-data pins have setup
+# checks whatever scan_en is
 set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $scan_clk_in
@@ -104,10 +102,9 @@ set_output_delay {*}$cfg_outside -max [expr {0.2 * $cfg_period}] [get_ports {sca
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n and cfg_rst_n are asynchronous to their clocks and enter only the first
-# stage of their reset synchronizers (and, in test mode, the bypass). The
-# bound keeps the wire short, and hold is meaningless for an asynchronous
-# input.
+# rst_n and cfg_rst_n are asynchronous and enter only the first stage of their
+# reset synchronizers (and the bypass in test mode); the bound keeps the wire
+# short, and hold means nothing for an asynchronous input
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
@@ -116,10 +113,10 @@ set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] $cfg_period
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register port crossing
-# The request and acknowledge pass sync_2ff synchronizers, and address, write
-# data and read data are held stable for at least two cycles of the receiving
-# clock before they are sampled. A bound of one clk period keeps the skew
-# between the bits well under that, and hold does not apply across the domains.
+# request and acknowledge pass two-flop synchronizers, and address, write data
+# and read data stay stable for at least two cycles of the receiving clock
+# before they are sampled; a bound of one clk period keeps the skew between
+# the bits well under that, and hold does not apply across the domains
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] $clk_period

@@ -1,5 +1,3 @@
-# stage checks: each stops the flow with an error
-
 proc check_constraints {stage} {
   set file $::build_dir/reports/$stage.check_setup.txt
   file mkdir [file dirname $file]

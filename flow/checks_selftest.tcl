@@ -1,5 +1,3 @@
-# Damages the placed design and its constraints one way at a time; each
-# stage check must then fail.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/checks.tcl
 read_db $build_dir/place.odb
@@ -19,6 +17,8 @@ proc expect_failure {what script} {
 
 check_macros
 check_supplies selftest_clean
+
+# each damage below must stop its check
 
 # the constraints given have lost the output delays of refined_
 expect_failure "unconstrained outputs" { check_constraints selftest }

@@ -1,4 +1,4 @@
-# libraries, views and parasitics shared by every stage (slow corner)
+# slow corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set flow_dir [file dirname [file normalize [info script]]]

@@ -1,4 +1,3 @@
-# openroad -exit flow/picture.tcl, with PICTURE_DEF and PICTURE_PNG set
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -1,7 +1,3 @@
-# Stitches the scan flops into 16 chains by their places after the first
-# global placement. Chain 15 holds the cfg_clk flops; chains 0 to 14 share the
-# clk flops in vertical strips, each chain up one half of its strip and down
-# the other, so that both of its ends lie at the south edge.
 source [file join [file dirname [info script]] scan_lib.tcl]
 
 set block [ord::get_db_block]
@@ -51,7 +47,8 @@ proc remove_dead {net} {
   foreach input [lsort -unique $inputs] { remove_dead $input }
 }
 
-# order of one chain: up the western half of its flops, down the eastern half
+# a chain runs up the western half of its strip and down the eastern half,
+# so that both of its ends lie near the scan pins on the south edge
 proc u_order {flops} {
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
@@ -79,7 +76,7 @@ if {![llength $cfg_flops] || ![llength $clk_flops]} {
   error "scan stitch: [llength $clk_flops] clk and [llength $cfg_flops] cfg_clk flops"
 }
 
-# strips of equal count, west to east
+# chains 0 to 14 in clk strips of equal count, west to east; chain 15 cfg_clk
 set chains {}
 set by_x [lsort -integer -index 1 $clk_flops]
 set count [llength $by_x]

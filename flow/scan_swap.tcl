@@ -1,6 +1,3 @@
-# Every flop but those of the reset synchronizers becomes its scan twin
-# (DFFHQNxN to SDFHxN, both QN only), with SE on scan_en and SI left open
-# until the chains are stitched.
 source [file join [file dirname [info script]] scan_lib.tcl]
 
 set block [ord::get_db_block]
@@ -12,6 +9,7 @@ if {[llength $keep_plain] < 2} {
   error "scan swap: expected the flops of two reset synchronizers"
 }
 
+# DFFHQNxN becomes SDFHxN, both QN only; SI stays open until stitching
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed rdr to its floorplan and scan targets.
-
-Checks utilization, outline, macro slots and orientation, keep-outs, pin
-edges and layers, fronthaul alignment, taps, scan chains and routing layers.
-With --self-test it also damages the inputs in memory, one fault at a time,
-and fails unless each fault is caught.
-"""
+"""Holds a placed rdr to its floorplan and scan targets."""
 import argparse
 import copy
 import json
@@ -421,7 +415,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--signal-layers", default="M2-M7")
     parser.add_argument("--lef", nargs="*")
-    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--self-test", action="store_true",
+                        help="damage the inputs one way at a time and fail unless each is caught")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
