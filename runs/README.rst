@@ -83,3 +83,48 @@ routed in detail yet, so no DRC count exists.
      - n/a
      - 27,075
      - 6,630
+
+The pictures are drawn by ``make picture`` from the placed DEF.
+``place_lanes2.png`` is the latest placement with ``LANES`` = 2, and
+``place_lanes2_north12.png`` the one before the north band was cut.
+
+Stage run times
+===============
+
+Each stage runs on 8 threads pinned to 8 cores. The times are those of the
+latest run of each stage with ``LANES`` = 2, taken from a clean build
+folder, as CI does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Wall time
+     - Peak memory
+   * - ``synth``
+     - 6.9 s
+     - 0.5 GB
+   * - ``floorplan`` (arithmetic, grid, pins, scan swap)
+     - 1.1 s
+     - 0.3 GB
+   * - ``place`` (two global placements, stitching, repair)
+     - 12.7 s
+     - 0.7 GB
+   * - ``congestion``
+     - 1.2 s
+     - 0.5 GB
+   * - ``check-flow``
+     - 1.5 s
+     - 0.3 GB
+   * - ``check-floorplan`` (with its self-test)
+     - 11 s
+     - 0.4 GB
+   * - ``equiv``
+     - 11.7 s
+     - 1.3 GB
+   * - ``early``
+     - 81.8 s
+     - 0.8 GB
+   * - ``ci`` in all
+     - 2 min 7 s
+     -
