@@ -70,9 +70,10 @@ Units
      - ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - The only modules that instantiate kit cells or macros.
 
-``LANES`` (1 to 4) is a parameter of ``rdr``. Its value is set from the first
-synthesis, as recorded in the run records, and every unit is built at full
-size for every value.
+``LANES`` (1 to 4) is a parameter of ``rdr``, and every unit is built at full
+size for every value. It is 4, the value whose placed cell count (52,329)
+came nearest the planned 51,000 at the first placement of each value, as the
+run records show. Every value from 2 up meets the throughput target.
 
 Number formats and operators
 ============================
@@ -287,24 +288,31 @@ in place of adding, so there is no bubble between groups.
    * - Phase
      - Cycles for L lanes
      - L = 2
+     - L = 4
    * - Chirp pass
      - 32 x ceil(16/L) x 64
      - 16,384
+     - 8,192
    * - Range pass
      - 16 x ceil(16/L) x 32
      - 4,096
+     - 2,048
    * - CLEAN, 8 iterations
      - 8 x (256 + at most 16)
+     - at most 2,176
      - at most 2,176
    * - CFAR confirm
      - at most 8 x 24
      - at most 192
+     - at most 192
    * - Pass changes and drain
+     - at most 400
      - at most 400
      - at most 400
    * - Total
      -
      - at most 23,248
+     - at most 13,008
 
 The target is at most 23,500 cycles per detection with 8 iterations,
 measured as the mean interval between the ends of successive detections

@@ -1,5 +1,5 @@
 module rdr_core #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst,
