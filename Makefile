@@ -52,12 +52,14 @@ $(B)/floorplan.odb: $(B)/floorplan.digest
 	$(call run_stage,flow/floorplan.tcl,$(B)/floorplan.log)
 	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/floorplan.log
 
-$(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl FORCE
+$(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
+		scripts/scan_order.py scripts/check_floorplan.py FORCE
 	$(digest)
 
 $(B)/place.odb: $(B)/place.digest
 	$(call run_stage,flow/place.tcl,$(B)/place.log)
 	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/place.log
+	python3 scripts/scan_order.py --def $(B)/place.def --out $(B)/scan_order.txt
 	cat $(B)/reports/place.summary.txt
 
 $(B)/place.png: $(B)/place.odb flow/picture.tcl

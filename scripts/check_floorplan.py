@@ -103,7 +103,9 @@ def overlaps(a, b):
 
 def trace_chains(design):
     """Follows each chain from scan_in to scan_out through SI and QN, past
-    buffers and inverters; returns the chains' flops and any faults."""
+    buffers and inverters. Returns the chains, each a list of (flop,
+    inversions on the way into its SI), the inversions on the way out to
+    scan_out, and the faults found."""
     components = design["components"]
     pin_net = {}
     port_net = {}
@@ -119,42 +121,44 @@ def trace_chains(design):
         if (master.startswith("SDFH") and pin == "QN") or (master.startswith(("BUF", "INV", "HB")) and pin == "Y"):
             drivers[net] = (inst, pin)
 
-    def source(net, depth=0):
+    def source(net, depth=0, inversions=0):
         for member in design["nets"].get(net, []):
             if member[0] == "PIN" and member[1].startswith("scan_in["):
-                return member[1]
+                return member[1], inversions
         driver = drivers.get(net)
         if driver is None or depth > 20:
-            return None
+            return None, inversions
         inst, pin = driver
         if pin == "QN":
-            return inst
-        return source(pin_net.get((inst, "A")), depth + 1)
+            return inst, inversions + 1
+        inverting = components[inst]["master"].startswith("INV")
+        return source(pin_net.get((inst, "A")), depth + 1, inversions + inverting)
 
     successor = {}
     faults = []
     for (inst, pin), net in pin_net.items():
         if pin != "SI" or not components.get(inst, {}).get("master", "").startswith("SDFH"):
             continue
-        origin = source(net)
+        origin, inversions = source(net)
         if origin is None:
             faults.append(f"scan input of {inst} comes from no flop or scan port")
         elif origin in successor:
             faults.append(f"{origin} feeds two scan inputs")
         else:
-            successor[origin] = inst
-    traced = []
+            successor[origin] = (inst, inversions)
+    traced, exits = [], []
     for index in range(16):
-        flops = []
+        links = []
         at = successor.get(f"scan_in[{index}]")
-        while at is not None and len(flops) <= len(components):
-            flops.append(at)
-            at = successor.get(at)
-        end = source(port_net.get(f"scan_out[{index}]"))
-        if not flops or end != flops[-1]:
+        while at is not None and len(links) <= len(components):
+            links.append(at)
+            at = successor.get(at[0])
+        end, inversions = source(port_net.get(f"scan_out[{index}]"))
+        if not links or end != links[-1][0]:
             faults.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
-        traced.append(flops)
-    return traced, faults
+        traced.append(links)
+        exits.append(inversions)
+    return traced, exits, faults
 
 
 def scan_enable_tree(design):
@@ -335,9 +339,10 @@ def check(design, plan, settings, chains, sizes, signal_layers):
     if len(plain) != 8:
         fault(f"{len(plain)} plain flops, not the 8 of the reset synchronizers")
     if design["nets"]:
-        traced, trace_faults = trace_chains(design)
+        traced, _, trace_faults = trace_chains(design)
         for text in trace_faults[:5]:
             fault(text)
+        traced = [[flop for flop, _ in links] for links in traced]
         seen = [flop for flops in traced for flop in flops]
         if len(seen) != len(set(seen)) or set(seen) != scan:
             fault(f"the chains pass {len(set(seen))} of {len(scan)} scan flops")
