@@ -11,7 +11,7 @@ and the south edge, around R0 and R1, and the output queue and the
 registers sit beside their pins on the south edge. The fronthaul bus crosses
 from the west edge to the east edge over the echo field.
 
-The numbers below are those of the default build (``LANES`` = 2). The
+The numbers below are those of the default build (``LANES`` = 4). The
 floorplan arithmetic recomputes them from the synthesized netlist at every
 run, and the floorplan check holds the placed layout to them.
 
@@ -29,19 +29,19 @@ scan twin. Taps, clock tree and repair buffers come on top.
    * - Quantity
      - Value
    * - Cell area of the scan netlist
-     - 6,459 um2
+     - 7,938 um2
    * - Memory area (10 x 16.72 um x 42.0 um)
      - 7,022 um2
    * - Core area needed at 53%
-     - 25,437 um2
+     - 28,228 um2
    * - Core (width x height)
-     - 130.464 um x 196.56 um
+     - 137.376 um x 207.36 um
    * - Die, with 2.16 um on every side
-     - 134.784 um x 200.88 um
+     - 141.696 um x 211.68 um
    * - Starting utilization
-     - 52.6%
+     - 52.5%
    * - Utilization after placement
-     - 54.1%
+     - 53.9%
 
 The core width is rounded up to a multiple of 0.432 um and its height to a
 multiple of 2.16 um. Memory corners lie on the same grid, measured from the
@@ -62,17 +62,17 @@ Regions
      - To (um)
      - Contents
    * - North
-     - 187.92
      - 198.72
+     - 209.52
      - Intake: skid buffers, descriptor queue, patch writes
    * - Echo field
-     - 95.04
-     - 186.72
+     - 105.84
+     - 197.52
      - Echo banks E0 to E7 and their wrapper flip-flops in the channels;
        fronthaul pass-through at the west and east edges
    * - Zoom
      - 52.8
-     - 95.04
+     - 105.84
      - Zoom lanes and twiddle tables, sequencer
    * - South
      - 2.16
@@ -102,43 +102,43 @@ west and east edges.
      - Orientation
    * - E0
      - ``u_echo0``
-     - 15.120, 144.720
+     - 17.280, 155.520
      - MY
    * - E1
      - ``u_echo1``
-     - 44.064, 144.720
+     - 46.224, 155.520
      - R0
    * - E2
      - ``u_echo2``
-     - 73.872, 144.720
+     - 78.192, 155.520
      - MY
    * - E3
      - ``u_echo3``
-     - 102.816, 144.720
+     - 107.136, 155.520
      - R0
    * - E4
      - ``u_echo4``
-     - 15.120, 95.040
+     - 17.280, 105.840
      - MY
    * - E5
      - ``u_echo5``
-     - 44.064, 95.040
+     - 46.224, 105.840
      - R0
    * - E6
      - ``u_echo6``
-     - 73.872, 95.040
+     - 78.192, 105.840
      - MY
    * - E7
      - ``u_echo7``
-     - 102.816, 95.040
+     - 107.136, 105.840
      - R0
    * - R0
      - ``u_res0``
-     - 44.496, 10.800
+     - 47.952, 10.800
      - MY
    * - R1
      - ``u_res1``
-     - 73.440, 10.800
+     - 76.896, 10.800
      - R0
 
 Slot 0 (E0 to E3) is the upper row and slot 1 (E4 to E7) the lower row.
@@ -153,7 +153,7 @@ each in its slot, so no instance list is typed in by hand.
    * - Pin channel between the macros of a pair
      - 12.224 um
    * - Columns beside and between the pairs
-     - 12.96 um (west), 13.088 um (middle and east)
+     - 15.12 um (west), 15.248 um (middle), 15.68 um (east)
    * - Gap between the two rows of echo banks
      - 7.68 um
    * - R0 and R1 above the south edge of the core
@@ -188,7 +188,7 @@ edge, and every pin centre is on a track of its layer.
      - ``desc_``, ``patch_``
      - 100
      - M5
-     - 1.296 um over the full width
+     - 1.344 um over the full width
    * - South, west of R0
      - ``scan_in``/``scan_out`` 0 to 7, ``refined_``, ``test_mode``,
        ``scan_en``, ``rst_n``, ``clk``
@@ -205,7 +205,7 @@ edge, and every pin centre is on a track of its layer.
      - ``fh_in_``
      - 257
      - M6
-     - 0.32 um, from 99.92 um to 181.84 um
+     - 0.32 um, from 110.672 um to 192.592 um
    * - East
      - ``fh_out_``
      - 257
@@ -226,8 +226,8 @@ only the supply mesh.
 The fronthaul bus needs 257 horizontal tracks across the echo field, where
 M4 and below are blocked by the memories. The field is 91.68 um tall, which
 gives 1,432 M6 tracks at the 0.064 um pitch, so the bus takes 18% of them.
-The global route after placement used 23% of M6 and 21% of M4, with an
-overflow of 9 on M6 and none elsewhere.
+The global route after placement used 24% of M6 and 22% of M4, with an
+overflow of 20 on M6, 2 on M4 and none elsewhere.
 
 Power grid
 ==========
@@ -268,9 +268,9 @@ IR drop estimate
 ----------------
 
 This is an estimate, not a result of the power-grid analysis. The block
-draws about 63 mW at the slow corner after placement (activity 0.1, no
-clock tree yet, half of it in the memories). Taking 80 mW with the clock
-tree, at 0.7 V that is 115 mA, or 0.52 mA for each 10.8 um mesh cell. The
+draws about 72 mW at the slow corner after placement (activity 0.1, no
+clock tree yet, 44% of it in the memories). Taking 90 mW with the clock
+tree, at 0.7 V that is 129 mA, or 0.53 mA for each 10.8 um mesh cell. The
 drop from the M9 straps to the M1 rails then adds up to about 3 mV: 0.5 mV
 in the M8 to M5 stacks, 1.4 mV along the M5 straps between two M8 straps,
 0.6 mV in the M2 to M5 stacks, and 0.2 mV along the rails between two
@@ -293,7 +293,7 @@ global placement.
      - Order
    * - 0 to 14
      - ``clk``
-     - 564 or 565 each
+     - 652 or 653 each
      - One vertical strip of the die each, west to east; up the west half
        of the strip and down the east half, so both ends are at the south
        edge

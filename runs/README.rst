@@ -74,6 +74,15 @@ routed in detail yet, so no DRC count exists.
      - n/a
      - 29,994
      - 8,144
+   * - `Default, LANES = 4 <default_lanes4.rst>`_
+     - placement
+     - +54.7
+     - 0
+     - -5.9
+     - 22
+     - n/a
+     - 29,994
+     - 8,167
    * - `Early sign-off <early_signoff.rst>`_
      - placement, constraints judged
      - n/a
@@ -85,15 +94,17 @@ routed in detail yet, so no DRC count exists.
      - 6,630
 
 The pictures are drawn by ``make picture`` from the placed DEF.
-``place_lanes2.png`` is the latest placement with ``LANES`` = 2, and
+``place_lanes4.png`` is the latest placement, with the default
+``LANES`` = 4. ``place_lanes2.png`` is the last with two lanes, and
 ``place_lanes2_north12.png`` the one before the north band was cut.
 
 Stage run times
 ===============
 
-Each stage runs on 8 threads pinned to 8 cores. The times are those of the
-latest run of each stage with ``LANES`` = 2, taken from a clean build
-folder, as CI does.
+Each stage runs on 8 threads pinned to 8 cores. The times were taken with
+``LANES`` = 2 from a clean build folder, as CI does. With four lanes,
+synthesis took 5.8 s, the floorplan 1.4 s, placement 13.3 s, the
+congestion estimate 1.8 s and the equivalence check 15.8 s.
 
 .. list-table::
    :header-rows: 1

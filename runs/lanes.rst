@@ -75,4 +75,5 @@ utilization, before the repair aimed at a setup margin.
 Every value meets the clock at placement. By the specification's cycle
 table, two lanes finish a detection in at most 23,248 cycles against the
 target of 23,500, three in about 18,000 and four in about 13,000. The RTL's
-default stays at 2.
+default was then set to 4, whose placed cell count comes nearest the
+planned 51,000.
