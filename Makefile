@@ -1,5 +1,7 @@
 FLOW_BUILD ?= build/flow
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# the RTL in the order of the design description, else every file of rtl/
+RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+	$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/rdr.sdc
 LANES ?=
 THREADS ?= 8
