@@ -169,6 +169,10 @@ room for the M4 wires that reach the pins. A pin channel therefore holds
 with a tap cell, and taps repeat at most 25 um apart, so every cell lies
 within the 30 um that the kit allows.
 
+After placement the pin channels are 24% to 62% full, taps included. The
+hold buffers of the memory inputs, about 150 for each memory, take about
+6% more of a channel.
+
 Pins
 ====
 
