@@ -346,8 +346,50 @@ def case_none():
     return case
 
 
+def threshold_scale(trace, index, confirmed):
+    """CFAR_SCALE that confirms a target by the least margin, or rejects it by the least."""
+    result = trace.cfar[index]
+    peak = 256 * result["cells"] * (trace.targets[index][3] >> 16)
+    return -(-peak // result["sum"]) - (1 if confirmed else 0)
+
+
+def case_threshold():
+    # steps a few units past a multiple of 2**22 keep the phases beside the
+    # table's steps, so that every low bit of the frequency words moves a
+    # lookup somewhere; an odd ITER leaves the final residual in R0
+    plan = [
+        (0x0123_4567, 0x0276_8A9B, 4, 1, True),
+        (0x0080_00FF, 0x0100_00FF, 3, 0, True),
+        (0x0080_036B, 0x0100_01D5, 5, 1, False),
+        (0x0080_01A7, 0x0100_025B, 7, 2, False),
+    ]
+    generator = random.Random(1111)
+    writes = []
+    scenes = []
+    for det, (zstep_d, zstep_r, iterations, index, confirmed) in enumerate(plan):
+        params = rm.Params.from_writes(tapered_writes(zstep_d, zstep_r, iterations=iterations), 0)
+        doppler, range_centre, patch = random_scene(generator, params, 11000 + det, 3, 300)
+        desc = descriptor(0x7E00 + 0x29 * det, doppler, range_centre)
+        scale = threshold_scale(rm.run_detection(desc, patch, params), index, confirmed)
+        assert 0 < scale <= 0xFFFF, scale
+        writes += tapered_writes(zstep_d, zstep_r, det=det, iterations=iterations, cfar_scale=scale)
+        scenes.append((desc, patch))
+
+    case = Case("threshold", "CFAR decisions at their threshold, fine steps with low bits set", writes)
+    for desc, patch in scenes:
+        case.add(desc, patch)
+    case.run()
+    for (_, _, iterations, index, confirmed), trace in zip(plan, case.traces):
+        result = trace.cfar[index]
+        peak = 256 * result["cells"] * (trace.targets[index][3] >> 16)
+        assert len(trace.targets) == iterations and result["confirmed"] == confirmed
+        assert abs(peak - trace.params.cfar_scale * result["sum"]) < result["sum"]
+    assert sum(iterations % 2 for _, _, iterations, _, _ in plan) >= 2 and mixed(case)
+    return case
+
+
 CASES = [case_workload, case_stalls, case_held, case_fractional, case_edge, case_floor, case_tie,
-         case_overflow, case_none]
+         case_overflow, case_none, case_threshold]
 
 
 def describe(case):
