@@ -475,6 +475,7 @@ module rdr_tb;
   int restart_det = 0;
   int gap_percent = 0;
   int gap_long = 0;
+  bit desc_late = 1'b0;
   int desc_next = 0;
   int patch_next = 0;
   int beat_next = 0;
@@ -525,6 +526,8 @@ module rdr_tb;
       if (!desc_valid) begin
         if (desc_gap > 0) begin
           desc_gap--;
+        end else if (desc_late && desc_next < desc_limit && patches_sent <= desc_next) begin
+          desc_gap = 16 + below(256);
         end else if (desc_next < desc_limit) begin
           desc_valid = 1'b1;
           desc_data = desc_mem[desc_next];
@@ -914,6 +917,7 @@ module rdr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    desc_late = $test$plusargs("desc_late");
     void'($value$plusargs("cases_dir=%s", case_dir));
     void'($value$plusargs("dets=%d", max_dets));
     if ($value$plusargs("seed=%d", seed)) rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
