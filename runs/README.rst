@@ -139,3 +139,8 @@ congestion estimate 1.8 s and the equivalence check 15.8 s.
    * - ``ci`` in all
      - 2 min 7 s
      -
+
+A run of ``make ci`` on a fresh clone with four lanes took 2 min 45 s: 6.1 s
+of synthesis, 1.2 s of floorplan, 13.1 s of placement, 19.7 s of
+equivalence and 105 s of early sign-off, which then failed as its record
+describes.

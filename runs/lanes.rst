@@ -42,8 +42,9 @@ free. The SLVT share stays far under the 28% allowed at every value.
      - 9.2%
      - 5.7 s
 
-The counts hold the ten memories apart and take 15 clock gates at every
-value. Each lane adds about 5,000 cells, of which 656 are flip-flops.
+The counts hold the ten memories apart. There are 13 clock gates besides
+one for each lane. Each lane adds about 5,000 cells, of which 656 are
+flip-flops.
 
 Each value was also taken through placement, at the same 53% starting
 utilization, before the repair aimed at a setup margin.
