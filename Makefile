@@ -21,7 +21,7 @@ PIN := taskset -c $(CPUS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE
+.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function
 all: place picture
 
 # a stage reruns only when the content of its inputs changes, since the
@@ -105,7 +105,22 @@ run-selftest:
 	$(call run_stage,flow/checks_selftest.tcl,$(B)/selftest/checks.log)
 	grep "flow check self-test" $(B)/selftest/checks.log
 
-ci: place check-flow check-floorplan equiv early
+# model, cases, twiddle table and unit benches
+test-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	python3 scripts/gen_twiddle_table.py --check
+
+test-units:
+	$(MAKE) --no-print-directory -f tests/core/Makefile LANES=4
+	$(MAKE) --no-print-directory -C tests/periph
+
+# design, bench, coverage and mutants by the sign-off command
+SIGNOFF_OUT ?= build/signoff-ci
+function:
+	signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+ci: test-model test-units function place check-flow check-floorplan equiv early
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)

@@ -46,3 +46,14 @@ reason = "four-phase handshake of the register port, each level through a two-fl
 scheme = "qualified"
 from = ["u_cfg_port.acc_write", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata", "u_cfg_port.read_hold"]
 reason = "command and read data are held stable while the synchronized request or acknowledge that qualifies them is raised"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
