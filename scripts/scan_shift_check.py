@@ -362,10 +362,13 @@ def judge(chains, listed, shifts, patterns, log):
 
 
 def kit_models():
-    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+    if "FLOW_HOME" not in os.environ:
+        raise ValueError("FLOW_HOME is not set, so the kit's cell models cannot be found")
+    folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
     models = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*.v")))
-    empty = os.path.join(folder, "empty.v")
-    return models + ([empty] if os.path.isfile(empty) else [])
+    if not models:
+        raise ValueError("no cell models in %s" % folder)
+    return models + [os.path.join(folder, "empty.v")]
 
 
 def check(arguments, text, folder, listed):
@@ -440,7 +443,11 @@ def main():
         print("scan shift check FAIL: %s lists no chain" % arguments.chains)
         return 1
 
-    problems, chains, netlist = check(arguments, text, arguments.out, listed)
+    try:
+        problems, chains, netlist = check(arguments, text, arguments.out, listed)
+    except (OSError, ValueError) as error:
+        print("scan shift check FAIL: %s" % error)
+        return 1
     for problem in problems:
         print("FAIL %s" % problem)
     print("scan shift check %s: %d chains, %d flops" % ("FAIL" if problems else "PASS", len(chains),
