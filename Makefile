@@ -120,7 +120,7 @@ SIGNOFF_OUT ?= build/signoff-ci
 function:
 	signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-ci: test-model test-units function place check-flow check-floorplan equiv early
+ci: test-model test-units function place check-flow check-floorplan equiv early xcheck scan-check
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -136,6 +136,9 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# four-state and scan shift simulations
+include tools/sim.mk
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk
