@@ -1,0 +1,79 @@
+# libraries at the slow and fast corners, and the steps that every stage after
+# placement shares
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+
+# one corner for a timing view, both for the layout stages
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+
+proc read_corner {corner} {
+  set tag [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    foreach group {SIMPLE AO OA} {
+      read_liberty -corner $corner $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  }
+  # the memory has a typical view only, which serves both corners
+  read_liberty -corner $corner $::lib_dir/fakeram_256x64.lib
+}
+foreach corner $corners {
+  read_corner $corner
+}
+
+# The SDC sets port budgets against the mean clock arrival once the tree
+# stands, so every stage after the tree reads it with the flag set.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+proc stage_parasitics {} {
+  source $::platform/setRC.tcl
+  # clock nets run on M5 and above, where the wire is far less resistive
+  # than the platform's clock estimate
+  set_wire_rc -clock -layer M5
+  # M8 and M9 carry only the grid and have no resistance in the platform
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc stage_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF*_R DFF*_SL SDF*_R SDF*_SL DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+}
+
+# The timer drops slews on nets held by case analysis, so the scan enable tree
+# would go unrepaired while sign-off still limits its slew. The mode pins are
+# freed for the repair and held again after it.
+proc repair_limits {} {
+  set mode_pins [get_ports {test_mode scan_en}]
+  set value [expr {$::sdc_mode eq "func" ? 0 : 1}]
+  unset_case_analysis $mode_pins
+  repair_design
+  set_case_analysis $value $mode_pins
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+}
+
+proc report_elapsed {step start} {
+  puts [format "elapsed %-20s %8.1f s" $step [expr {([clock milliseconds] - $start) / 1000.0}]]
+}

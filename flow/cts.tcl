@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] backend.tcl]
+source $flow_dir/reports.tcl
+source $flow_dir/checks.tcl
+set started [clock milliseconds]
+
+read_db $build_dir/place.odb
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+stage_parasitics
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+stage_dont_use
+unset_dont_use $::env(HOLD_CELLS)
+
+# port buffers
+# Every port that switches must meet a buffer alone: an input net with one
+# buffer as its only load, an output net driven by a buffer. Ports that
+# placement left on logic get one here, at the port.
+proc is_buffer {iterm} {
+  regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[llength [get_clocks -quiet $name]] || $name in {test_mode scan_en}} continue
+  set net [[$block findBTerm $name] getNet]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm } else { set driver $iterm }
+  }
+  if {[get_property $port direction] eq "input"} {
+    if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} continue
+  } else {
+    if {$driver ne "" && [is_buffer $driver]} continue
+  }
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  # an output's buffer drives the port alone, off the register's other loads
+  if {[get_property $port direction] eq "input"} {
+    set where [list -net [get_nets -of_objects $port]]
+  } else {
+    set where [list -load_pins $port]
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) {*}$where -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+}
+detailed_placement
+repair_limits
+
+# memories off the tree
+# The tree builder would give the memories a macro tree of their own, clocked
+# well apart from their wrapper registers. Their clock pins are cut here and
+# hung on the register tree once it stands.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  lappend memories $inst
+  [$inst findITerm clk] disconnect
+}
+
+clock_tree_synthesis \
+  -apply_ndr $::env(CTS_NDR) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+report_elapsed clock_tree_synthesis $started
+
+# memories onto the register tree
+# Each memory gets a buffer of its own beside its clock pin, fed from the tree
+# CTS_MEMORY_LEVELS above its enable register's leaf buffer. Hung on the leaf
+# net itself, the pin at the far end of the macro edge was clocked about 60 ps
+# after the wrapper registers, and every memory input needed that much more
+# hold. The read paths keep over 400 ps of slack at SS, so the earlier clock
+# costs nothing.
+foreach inst $memories {
+  set name [$inst getName]
+  set wrapper [lindex [split $name .] 0]
+  set register [$block findInst "$wrapper.ce_q\$_DFF_P_"]
+  if {$register eq "NULL"} {
+    error "no enable register found for $name"
+  }
+  set feed [[$register findITerm CLK] getNet]
+  for {set level 0} {$level < $::env(CTS_MEMORY_LEVELS)} {incr level} {
+    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set pin [$inst findITerm clk]
+  $pin connect $feed
+
+  set box [$pin getBBox]
+  set macro [$inst getBBox]
+  set y [expr {double([$box yMin]) / $dbu - 0.6}]
+  if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+    set x [expr {double([$macro xMin]) / $dbu - 3.0}]
+  } else {
+    set x [expr {double([$macro xMax]) / $dbu + 1.5}]
+  }
+  set slot [string map {u_ ""} $wrapper]
+  insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -load_pins [get_pins $name/clk] \
+    -location [list $x $y] -buffer_name clkbuf_mem_$slot -net_name clknet_mem_$slot
+  puts "memory $name clocked from [$feed getName]"
+}
+detailed_placement
+
+# timing against the built tree
+read_constraints
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+repair_limits
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+report_elapsed repair $started
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+file mkdir $build_dir/reports
+report_cts -out_file $build_dir/reports/cts.tree.txt
+check_supplies cts
+report_stage cts
+save_stage cts
+report_elapsed cts $started
