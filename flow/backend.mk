@@ -12,6 +12,7 @@ CTS_NDR := half
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
 ROUTE_HOLD_MARGIN := 10
+ECO_HOLD_MARGIN := 3
 # options of the router's own, from the tool bindings where they are set
 ROUTE_HOLD_ARGS ?=
 HOLD_CELLS := HB*xp67_ASAP7_75t_*
@@ -19,7 +20,7 @@ ROUTE_ADJUSTMENT := 0.25
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 BACKEND_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS \
-	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_ARGS HOLD_CELLS \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN ROUTE_HOLD_ARGS HOLD_CELLS \
 	ROUTE_ADJUSTMENT FILL_CELLS
 BACKEND_ENV := $(foreach name,$(BACKEND_SETTINGS),$(name)="$($(name))")
 
@@ -28,7 +29,7 @@ VIEWS := $(B)/views
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route final gds views backend
+.PHONY: cts route eco final gds views backend
 
 # a stage reruns when its inputs or the settings change
 define backend_digest
@@ -59,7 +60,14 @@ $(B)/route.odb: $(B)/route.digest
 	$(call run_backend,flow/route.tcl,$(B)/route.log)
 	grep -E "^router violations 0$$" $(B)/route.log
 
-$(B)/final.digest: $(B)/route.odb flow/finish.tcl FORCE
+$(B)/eco.digest: $(B)/route.odb flow/eco.tcl FORCE
+	$(backend_digest)
+
+$(B)/eco.odb: $(B)/eco.digest
+	$(call run_backend,flow/eco.tcl,$(B)/eco.log)
+	grep -E "^router violations 0$$" $(B)/eco.log
+
+$(B)/final.digest: $(B)/eco.odb flow/finish.tcl FORCE
 	$(backend_digest)
 
 $(B)/final.odb: $(B)/final.digest
@@ -103,6 +111,7 @@ $(VIEWS)/rdr.sdc: $(B)/final.sdc | $(VIEWS)
 
 cts: $(B)/cts.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: $(VIEWS)/rdr.gds $(VIEWS)/rdr.lef $(VIEWS)/rdr_slow.lib $(VIEWS)/rdr_fast.lib $(VIEWS)/rdr.v \

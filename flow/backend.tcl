@@ -36,8 +36,9 @@ foreach corner $corners {
   read_corner $corner
 }
 
-# The SDC sets port budgets against the mean clock arrival once the tree
-# stands, so every stage after the tree reads it with the flag set.
+# The SDC sets port budgets against the register nearest the mean clock
+# arrival once the tree stands. It picks that register as it is read, so it is
+# read once wires are estimated or extracted, as sign-off reads it.
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)

@@ -107,8 +107,8 @@ foreach inst $memories {
 detailed_placement
 
 # timing against the built tree
-read_constraints
 estimate_parasitics -placement
+read_constraints
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold

@@ -3,9 +3,7 @@ source $flow_dir/reports.tcl
 source $flow_dir/checks.tcl
 set started [clock milliseconds]
 
-read_db $build_dir/route.odb
-read_constraints
-stage_parasitics
+read_db $build_dir/eco.odb
 
 # fill
 # Fill cells only: decap cells placed after routing can break spacing to the
@@ -23,7 +21,9 @@ save_stage final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+stage_parasitics
 read_spef $build_dir/final.spef
+read_constraints
 write_sdc $build_dir/final.sdc
 report_stage final
 set summary [open $build_dir/reports/final.corners.txt w]

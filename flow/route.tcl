@@ -3,8 +3,11 @@ source $flow_dir/reports.tcl
 set started [clock milliseconds]
 
 read_db $build_dir/cts.odb
-read_constraints
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
 stage_parasitics
+estimate_parasitics -placement
+read_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 stage_dont_use
 unset_dont_use $::env(HOLD_CELLS)
@@ -41,8 +44,12 @@ set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 
 save_stage route
-report_elapsed route $started
 puts "router violations $violations"
 if {$violations} {
   error "the route is not clean, see $build_dir/reports/route.drc.rpt"
 }
+
+# parasitics for the hold check, after the database is saved
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+report_elapsed route $started

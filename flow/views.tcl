@@ -12,9 +12,9 @@ if {$::env(VIEW) eq "abstract"} {
 # The view's SDC has no driving cells: a driver on the clock ports would be
 # counted into every arc of the model.
 set corner $::env(VIEW)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 stage_parasitics
 read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 report_clock_latency
 write_timing_model -corner $corner -library_name rdr_$corner -cell_name rdr $views/rdr_$corner.lib
