@@ -12,7 +12,7 @@ CTS_NDR := half
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
 ROUTE_HOLD_MARGIN := 10
-ECO_HOLD_MARGIN := 3
+ECO_HOLD_MARGIN := 5
 # options of the router's own, from the tool bindings where they are set
 ROUTE_HOLD_ARGS ?=
 HOLD_CELLS := HB*xp67_ASAP7_75t_*
