@@ -5,8 +5,10 @@ Run records
 Each run that decided something has a record of its own beside this table.
 Timing is at the slow corner (SS, 0.63 V, 100 C) in func mode, with ideal
 clocks, 5% derates and 25 ps of setup uncertainty, on placement parasitics.
-Overflow is that of a global route of the placed design. No run has been
-routed in detail yet, so no DRC count exists.
+Overflow is that of a global route of the placed design. Runs past the clock
+tree are timed with the built tree, and routed runs by sign-off on its own
+extraction, with hold at FF. Their overflow counts gcell edges over the
+router's adjusted capacity, and DRC the router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +94,33 @@ routed in detail yet, so no DRC count exists.
      - n/a
      - 27,075
      - 6,630
+   * - `Memory clock <memory_clock.rst>`_, LANES = 2
+     - clock tree
+     - +15.5
+     - 0
+     - +5.6
+     - n/a
+     - n/a
+     - 26,527
+     - 6,865
+   * - `Clock trunk to the centre <clock_trunk.rst>`_ (failed)
+     - clock tree
+     - -21.2
+     - -21.2
+     - +5.0
+     - n/a
+     - n/a
+     - 29,994
+     - 8,777
+   * - `Routed layout <route_signoff.rst>`_
+     - routed, filled, GDS and views
+     - +19.9
+     - 0
+     - +3.1
+     - 27
+     - 0
+     - 29,994
+     - 8,467
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes4.png`` is the latest placement, with the default
