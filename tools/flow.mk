@@ -17,3 +17,7 @@ endef
 define run_equivalence
 	/usr/bin/time -f '%e s, %M kB' -o $(4).time bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
 endef
+
+# hold repair after routing touches only endpoints that miss; without it the
+# router's repair pads about 1,600 paths that already meet hold
+ROUTE_HOLD_ARGS := -hold_missed_only
