@@ -21,7 +21,7 @@ PIN := taskset -c $(CPUS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function
+.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function own-checks signoff
 all: place picture
 
 # a stage reruns only when the content of its inputs changes, since the
@@ -139,6 +139,26 @@ FORCE:
 
 # four-state and scan shift simulations
 include tools/sim.mk
+
+# the project's own checks of the routed design: Vt census, floorplan and
+# pins, unknown control outputs and scan shift on the final netlist. Each
+# check's failure on a bad input is part of its run.
+FINAL_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
+	--def $(B)/final.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
+
+own-checks: $(B)/final.odb
+	python3 scripts/count_cells.py $(B)/final.v --max-slvt 0.28 --json $(B)/final.counts.json
+	! python3 scripts/count_cells.py $(B)/final.v --max-slvt 0.01 > /dev/null
+	$(FINAL_CHECK_FLOORPLAN)
+	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(B)/final.v
+	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(B)/final.v
+	$(MAKE) --no-print-directory sim-selftest SIM_NETLIST=$(B)/final.v
+
+# whole sign-off: the layout from a clean checkout, the sign-off command and
+# the project's own checks; a failing sign-off still runs the own checks
+signoff: gds views
+	status=0; signoff run signoff/rdr.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk

@@ -70,8 +70,10 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1) if section else "", re.M | re.S):
         name, body = match.groups()
+        # connections come first; a routed net's wiring follows the first '+'
+        connections = body.split("\n+", 1)[0].split(" + ", 1)[0]
         nets[name.replace("\\", "")] = [tuple(part.replace("\\", "").split())
-                                         for part in re.findall(r"\( ([^)]*) \)", body)]
+                                         for part in re.findall(r"\( ([^)]*) \)", connections)]
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = (int(v) for v in match.groups())
@@ -198,7 +200,7 @@ def check(design, plan, settings, chains, sizes, signal_layers):
     macro_master = settings["macro_master"]
     macros = {name: c for name, c in components.items() if c["master"] == macro_master}
     cells = {name: c for name, c in components.items()
-             if c["master"] != macro_master and not c["master"].startswith("TAPCELL")}
+             if c["master"] != macro_master and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP"))}
     taps = {name: c for name, c in components.items() if c["master"].startswith("TAPCELL")}
 
     # outline and utilization
@@ -217,6 +219,7 @@ def check(design, plan, settings, chains, sizes, signal_layers):
     placed = (cell_area + macro_area) / core_area
     if placed > settings["utilization"] + PLACED_GROWTH:
         fault(f"placed utilization {placed:.3f} has grown over {settings['utilization'] + PLACED_GROWTH:.2f}")
+    print(f"utilization: starting {plan['utilization']:.3f}, now {placed:.3f} (cells without fill and taps, and macros)")
 
     # macros: slots, orientation, pairs facing their channels
     if len(macros) != 10:

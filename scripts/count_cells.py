@@ -9,6 +9,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(", re.M)
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
 
 def count(path):
@@ -20,7 +21,12 @@ def count(path):
         masters[master] += 1
     flavours = collections.Counter()
     kinds = collections.Counter()
+    physical = 0
     for master, number in masters.items():
+        # fill and taps have no logic, so they stay out of the census
+        if master.startswith(PHYSICAL):
+            physical += number
+            continue
         match = FLAVOUR.search(master)
         if match:
             flavours[{"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(1)]] += number
@@ -38,6 +44,8 @@ def count(path):
         "rvt": flavours.get("RVT", 0),
         "slvt": flavours.get("SLVT", 0),
         "slvt_share": round(flavours.get("SLVT", 0) / cells, 4) if cells else 0.0,
+        "rvt_share": round(flavours.get("RVT", 0) / cells, 4) if cells else 0.0,
+        "fill_and_taps": physical,
         "flip_flops": kinds.get("flip-flops", 0),
         "clock_gates": kinds.get("clock gates", 0),
     }
@@ -48,6 +56,7 @@ def main():
     parser.add_argument("netlist", nargs="?")
     parser.add_argument("--table", nargs="+", help="print these counts files as one table")
     parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells")
+    parser.add_argument("--min-rvt", type=float, help="fail below this share of RVT cells")
     parser.add_argument("--json", help="write the counts here")
     args = parser.parse_args()
     if args.table:
@@ -69,6 +78,8 @@ def main():
             json.dump(result, handle, indent=1)
     if args.max_slvt is not None and result["slvt_share"] > args.max_slvt:
         sys.exit(f"SLVT share {result['slvt_share']:.1%} is over {args.max_slvt:.0%}")
+    if args.min_rvt is not None and result["rvt_share"] < args.min_rvt:
+        sys.exit(f"RVT share {result['rvt_share']:.1%} is under {args.min_rvt:.0%}")
 
 
 if __name__ == "__main__":
