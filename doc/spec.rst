@@ -71,9 +71,10 @@ Units
      - The only modules that instantiate kit cells or macros.
 
 ``LANES`` (1 to 4) is a parameter of ``rdr``, and every unit is built at full
-size for every value. It is 4, the value whose placed cell count (52,329)
-came nearest the planned 51,000 at the first placement of each value, as the
-run records show. Every value from 2 up meets the throughput target.
+size for every value. It is 3, the value whose placed cell count, with the
+clock tree, hold cells and port buffers in, comes nearest the planned 51,000
+(50,524 against 56,355 with four lanes and about 45,800 with two), as the run
+records show. Every value from 2 up meets the throughput target.
 
 Number formats and operators
 ============================
@@ -288,15 +289,15 @@ in place of adding, so there is no bubble between groups.
    * - Phase
      - Cycles for L lanes
      - L = 2
-     - L = 4
+     - L = 3
    * - Chirp pass
      - 32 x ceil(16/L) x 64
      - 16,384
-     - 8,192
+     - 12,288
    * - Range pass
      - 16 x ceil(16/L) x 32
      - 4,096
-     - 2,048
+     - 3,072
    * - CLEAN, 8 iterations
      - 8 x (256 + at most 16)
      - at most 2,176
@@ -312,7 +313,7 @@ in place of adding, so there is no bubble between groups.
    * - Total
      -
      - at most 23,248
-     - at most 13,008
+     - at most 18,128
 
 The target is at most 23,500 cycles per detection with 8 iterations,
 measured as the mean interval between the ends of successive detections
