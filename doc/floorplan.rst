@@ -251,6 +251,14 @@ Power grid
      - Vertical straps, VDD and VSS 0.072 um apart
      - 0.12 um
      - 5.4 um
+   * - M6
+     - Horizontal straps, VDD and VSS 0.096 um apart
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - Vertical straps, VDD and VSS 0.096 um apart
+     - 0.544 um
+     - 10.8 um
    * - M8
      - Horizontal mesh, VDD and VSS 1.0 um apart
      - 1.6 um
@@ -260,10 +268,13 @@ Power grid
      - 1.6 um
      - 10.8 um
 
-The rails join the M5 straps through via stacks, and the M5 straps join M8
-through stacks over M6 and M7. The vias from M5 up to M9 are placed at a
-cut pitch of 0.114 um, because the default via arrays break the spacing
-rules of V6 to V8. The M5 straps also run over the memories and pick up
+The rails join the M5 straps through via stacks, and each layer from M5 up
+joins the next where their straps cross. A stack from M5 straight to M8
+would merge its M6 landings into a bar 1.54 um tall, over the 0.64 um that
+M6 allows, so M6 and M7 carry straps of their own, narrower than that limit.
+They take about 6% of the M6 tracks and 11% of the M7 tracks. The vias from
+M6 up are placed at a cut pitch of 0.078 um (V6) and 0.114 um (V7, V8),
+because the default via arrays break the spacing rules of V6 to V8. The M5 straps also run over the memories and pick up
 their horizontal M4 supply rails, at least three strap pairs for each macro.
 The block's supply pins are its M9 straps, fed along their length by the
 grid above.
