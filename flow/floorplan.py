@@ -135,11 +135,14 @@ def main():
         sys.exit(f"expected 10 instances of {macro}, found {macro_count}")
     macro_area = macro_count * macro_w * macro_h
 
-    # outline
-    core_area = (cell_area + macro_area) / settings["utilization"]
-    core_w = math.sqrt(core_area / settings["aspect"])
-    core_w = snap_up(int(core_w), MACRO_GRID_X)
-    core_h = snap_up(int(core_w * settings["aspect"]), MACRO_GRID_Y)
+    # outline, fixed at RTL freeze
+    if "frozen_core_um" in settings:
+        core_w, core_h = (um(value) for value in settings["frozen_core_um"])
+    else:
+        core_area = (cell_area + macro_area) / settings["utilization"]
+        core_w = math.sqrt(core_area / settings["aspect"])
+        core_w = snap_up(int(core_w), MACRO_GRID_X)
+        core_h = snap_up(int(core_w * settings["aspect"]), MACRO_GRID_Y)
     margin = um(settings["core_margin_um"])
     die_w, die_h = core_w + 2 * margin, core_h + 2 * margin
     core = (margin, margin, margin + core_w, margin + core_h)
@@ -217,8 +220,9 @@ def main():
         return found
 
     west_part = chains(0, 7) + take(r"refined_")
-    for name in ("test_mode", "scan_en", "rst_n", "clk"):
+    for name in ("test_mode", "scan_en", "rst_n"):
         west_part += take(name + "$")
+    clock = take(r"clk$")
     east_part = take(r"cfg_clk$") + take(r"cfg_rst_n$") + take(r"reg_") + chains(8, 15)
     if south_bits:
         sys.exit(f"south pins left over: {sorted(south_bits)[:8]}")
@@ -228,6 +232,11 @@ def main():
     right = slots["res1"][0] + macro_w + halo
     xs = spread(len(east_part), right, core[2], pitch_min, M5_PITCH, M5_OFFSET)
     pins += [(bit, "south", layers["south"][0], x, 0) for bit, x in zip(east_part, xs)]
+
+    # the clock enters at the middle of the south edge, up the channel between
+    # R0 and R1, so that the tree starts near the centre of its sinks
+    clock_x = snap_down(res_left + macro_w + res_channel // 2, M5_PITCH, M5_OFFSET)
+    pins += [(bit, "south", layers["south"][0], clock_x, 0) for bit in clock]
 
     # west and east: fronthaul bit i at the same height on both edges
     west = [bit for port, bit in by_edge["west"]]
