@@ -92,6 +92,9 @@ class Netlist:
             if current in visited:
                 continue
             visited.add(current)
+            # a port buffer drives the port's own net
+            if current.startswith("scan_out["):
+                found.append(("port", current, parity))
             for port, source in self.alias.items():
                 if self.net(source) == current and port.startswith("scan_out["):
                     found.append(("port", port, parity))
