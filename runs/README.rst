@@ -121,10 +121,39 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 29,994
      - 8,467
+   * - `Lane count at the routed layout <lanes_routed.rst>`_, LANES = 3
+     - routed, filled (flow's timing)
+     - +34.2
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 28,367
+     - n/a
+   * - `First whole sign-off <signoff_whole.rst>`_, LANES = 4 (failed)
+     - whole sign-off
+     - +19.9
+     - 0
+     - +3.1
+     - 27
+     - 231 (deck)
+     - 29,994
+     - 8,468
+   * - `Second whole sign-off <signoff_whole.rst>`_, LANES = 3, M6 and M7 straps
+     - whole sign-off, SIGNOFF PASS
+     - +20.9
+     - 0
+     - +4.8
+     - 12
+     - 0
+     - 28,367
+     - 7,648
 
 The pictures are drawn by ``make picture`` from the placed DEF.
-``place_lanes4.png`` is the latest placement, with the default
-``LANES`` = 4. ``place_lanes2.png`` is the last with two lanes, and
+``place_lanes3.png`` is the latest placement, with the default
+``LANES`` = 3, and ``route_lanes3.png`` the same design routed, drawn at
+half the resolution from the final DEF. ``place_lanes4.png`` is the last
+with four lanes, ``place_lanes2.png`` the last with two, and
 ``place_lanes2_north12.png`` the one before the north band was cut.
 
 Stage run times
