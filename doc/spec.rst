@@ -397,6 +397,38 @@ about 25% slack, because RVT cells are 23 to 36% slower than LVT at SS.
   flip-flops in the macro's pin channel, and hold repair adds delay cells on
   the channel side (740 to 1,500 cells, counted in the placed cell count).
 
+RTL freeze
+==========
+
+The RTL is frozen with ``LANES`` = 3. From the freeze on, a change to the RTL
+needs a reason from a report, a review or a failing test, written in its
+commit. The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 138.240 um
+     - 205.200 um
+     - 28,367 um2
+   * - Core
+     - 133.920 um
+     - 200.880 um
+     - 26,902 um2
+
+The core is sized from the three-lane scan netlist: 7,177.5 um2 of cells,
+every flip-flop counted as its scan twin, and 7,022.4 um2 of memories,
+14,199.9 um2 in all. At 53% that needs 26,792 um2, which at 1.5:1 is
+133.65 um by 200.5 um. Rounded up to a multiple of 0.432 um in width and
+2.16 um in height (the grids of the floorplan chapter), the core is
+133.920 um by 200.880 um and starts at 52.8%. The die adds 2.16 um on every
+side. The floorplan settings hold this core size, so a later netlist no
+longer moves it.
+
 Unit boundaries
 ===============
 
