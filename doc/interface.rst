@@ -335,7 +335,10 @@ Configuration reset alone
 - After the reset, the port takes a new request once the compute side's
   acknowledge of the old one is low. The first access after the reset,
   requested in the first cycle allowed, completes normally.
-- ``reg_rdata`` is not changed by the reset.
+- ``reg_rdata`` is not changed by the reset. A read that completes before
+  the reset reaches the port (by the 4th rising edge of ``cfg_clk`` after
+  ``cfg_rst_n`` falls) still loads it, with an acknowledge that the
+  requester, already in reset, does not see.
 
 Both resets together
 --------------------
