@@ -75,6 +75,19 @@ applicable. The figures are in ``runs/signoff.csv``.
      - 12,576
      - 17,690
 
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` on a fresh clone of commit 3eeb344, with an empty build
+folder and no shared lock beside it, rebuilt the layout from the RTL and
+ran the whole sign-off and the project's own checks in 14 minutes. The
+verdict was ``SIGNOFF PASS rdr: 28 passed``, with the lock not applicable
+(no lock folder beside the clone) and the ``record`` check passing, so the
+rebuilt figures lie within 2% of ``runs/signoff.csv``. The own checks
+passed: SLVT 4.9% and RVT 56.0% of 50,200 cells, the floorplan check with
+no fault, no unknown control output on the final netlist, and all 16 chains
+shifting, each with its bad input caught.
+
 What was not checked
 ====================
 
