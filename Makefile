@@ -155,10 +155,15 @@ own-checks: $(B)/final.odb
 	$(MAKE) --no-print-directory sim-selftest SIM_NETLIST=$(B)/final.v
 
 # whole sign-off: the layout from a clean checkout, the sign-off command and
-# the project's own checks; a failing sign-off still runs the own checks
+# the project's own checks, then the Vt recovery ECO and its sign-off; a
+# failing sign-off still runs the rest
 signoff: gds views
 	status=0; signoff run signoff/rdr.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk
+
+# Vt recovery ECO on the routed layout
+-include flow/vt.mk

@@ -14,6 +14,10 @@ VT_SIGNOFF_OUT ?= build/signoff/rdr_vt
 # that this stage never remakes the signed-off layout.
 VT_START := $(abspath $(B))
 
+# on a clean checkout the start is first built by the back end's own rule
+$(VT_START)/final.odb $(VT_START)/final.spef:
+	$(MAKE) --no-print-directory $(B)/final.odb
+
 $(VT)/final.odb: $(VT_START)/final.odb $(VT_START)/final.spef flow/vt_recovery.tcl
 	@mkdir -p $(VT)
 	$(VT_ENV) $(call run_stage,flow/vt_recovery.tcl,$(VT)/vt_recovery.log)
