@@ -148,6 +148,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,648
+   * - `Vt recovery ECO <vt_recovery.rst>`_
+     - routed, ECO, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +4.8
+     - n/a
+     - 0
+     - 28,367
+     - 7,648
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
