@@ -14,12 +14,33 @@ outq_SRC := $(RTL)/reset_sync.sv $(RTL)/clock_gate.sv $(RTL)/rdr_outq.sv
 regs_SRC := $(RTL)/reset_sync.sv $(RTL)/sync_2ff.sv $(RTL)/rdr_cfg_port.sv $(RTL)/rdr_regs.sv
 passthru_SRC := $(RTL)/clock_gate.sv $(RTL)/rdr_passthru.sv
 
-.PHONY: all $(BENCHES)
+.PHONY: all $(BENCHES) mutant-det-count
 
-all: $(BENCHES)
+all: $(BENCHES) mutant-det-count
 
 $(BENCHES): tb_%:
 	mkdir -p $(BUILD)/$@
 	$(VERILATOR) $(VFLAGS) --top-module $@ --Mdir $(BUILD)/$@ -o $@ $($*_SRC) $(MODELS) $@.sv
 	$(BUILD)/$@/$@ +verilator+seed+$(SEED) | tee $(BUILD)/$@.log
 	grep -qx "BENCH PASS" $(BUILD)/$@.log
+
+# det_count[7] stuck at 0, planted in a copy of rdr_regs.sv (rtl/ is left
+# alone): passes only if tb_regs fails on it, at its counter test, with
+# bit 7 the one that differs
+MUT := $(BUILD)/mutant-det-count
+MUT_FROM := det_count <= det_count + {15'd0, det_done_q};
+MUT_TO := det_count <= (det_count + {15'd0, det_done_q}) \& 16'hff7f;
+
+mutant-det-count:
+	rm -rf $(MUT)
+	mkdir -p $(MUT)
+	cp $(RTL)/rdr_regs.sv $(MUT)/rdr_regs.sv
+	sed -i "s/$(MUT_FROM)/$(MUT_TO)/" $(MUT)/rdr_regs.sv
+	@if cmp -s $(RTL)/rdr_regs.sv $(MUT)/rdr_regs.sv; then echo "mutant-det-count: the edit matched nothing"; exit 1; fi
+	grep -c "16'hff7f" $(MUT)/rdr_regs.sv | grep -qx 1
+	diff $(RTL)/rdr_regs.sv $(MUT)/rdr_regs.sv || true
+	$(VERILATOR) $(VFLAGS) --top-module tb_regs --Mdir $(MUT) -o tb_regs $(filter-out %/rdr_regs.sv,$(regs_SRC)) $(MUT)/rdr_regs.sv $(MODELS) tb_regs.sv
+	@if $(MUT)/tb_regs +verilator+seed+$(SEED) > $(MUT).log 2>&1; then echo "mutant-det-count: tb_regs passed on the mutant"; exit 1; fi
+	@if grep -qx "BENCH PASS" $(MUT).log; then echo "mutant-det-count: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
+	grep "counter test: COUNT .* bits 00000080 differ" $(MUT).log
+	@echo "mutant-det-count: killed"

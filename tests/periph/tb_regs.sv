@@ -173,8 +173,13 @@ module tb_regs;
 
   assign win_rdata = win_table[win_sel][win_idx];
 
+  // det_kick and sent_kick let the counter test pulse det_done and sent
+  // itself; they are set on the falling edge of clk
+  bit          det_kick = 1'b0;
+  bit          sent_kick = 1'b0;
+
   always @(posedge clk) begin
-    det_done <= 1'b0;
+    det_done <= det_kick;
     if (rst !== 1'b0) begin
       idle <= 1'b1;
       remaining <= 0;
@@ -226,7 +231,7 @@ module tb_regs;
     slot_full <= 2'($urandom);
     desc_count <= 2'($urandom_range(2));
     outq_count <= 4'($urandom_range(8));
-    sent <= sent_on && $urandom_range(3) == 0;
+    sent <= sent_kick || (sent_on && $urandom_range(3) == 0);
     if (rst !== 1'b0) begin
       sent_pulses <= 0;
     end else if (sent) begin
@@ -629,6 +634,77 @@ module tb_regs;
       end
       write_reg(A_ITER, 32'h5);
       expect_read(A_ITER, 32'h5);
+    end
+
+    // COUNT through 128 and 256 on both counters: det_done and sent pulsed
+    // by the bench, in runs back to back and with gaps, read through the
+    // port at each checkpoint and compared bit for bit
+    begin
+      int det_marks [10] = '{1, 64, 127, 128, 129, 200, 255, 256, 257, 300};
+      int sent_marks [10] = '{2, 60, 126, 127, 128, 255, 256, 257, 300, 333};
+      int det_total;
+      int sent_total;
+      int det_gap;
+      int sent_gap;
+      bit det_spaced;
+      bit sent_spaced;
+      logic [31:0] expected;
+
+      job_avail = 1'b0;
+      sent_on = 1'b0;
+      wait_idle();
+      repeat (5) @(posedge clk);
+      compute_reset(32);
+      repeat (20) @(posedge clk);
+      det_total = 0;
+      sent_total = 0;
+      access(1'b0, A_COUNT, 32'h0, rdata);
+      if (rdata !== 32'h0) begin
+        $fatal(1, "counter test: COUNT %h after reset, expected 00000000", rdata);
+      end
+      foreach (det_marks[m]) begin
+        // on the way to a checkpoint each input pulses either in every
+        // cycle or with gaps of 1 to 5 cycles: det_done with gaps before
+        // checkpoints 2, 5 and 8, sent before the odd ones
+        det_spaced = m % 3 == 2;
+        sent_spaced = m % 2 == 1;
+        det_gap = 0;
+        sent_gap = 0;
+        while (det_total < det_marks[m] || sent_total < sent_marks[m]) begin
+          @(negedge clk);
+          det_kick = 1'b0;
+          sent_kick = 1'b0;
+          if (det_total < det_marks[m]) begin
+            if (det_gap == 0) begin
+              det_kick = 1'b1;
+              det_total++;
+              det_gap = det_spaced ? $urandom_range(5, 1) : 0;
+            end else begin
+              det_gap--;
+            end
+          end
+          if (sent_total < sent_marks[m]) begin
+            if (sent_gap == 0) begin
+              sent_kick = 1'b1;
+              sent_total++;
+              sent_gap = sent_spaced ? $urandom_range(5, 1) : 0;
+            end else begin
+              sent_gap--;
+            end
+          end
+        end
+        @(negedge clk);
+        det_kick = 1'b0;
+        sent_kick = 1'b0;
+        // the pulses reach the counters two edges later
+        repeat (4) @(posedge clk);
+        expected = {16'(sent_total), 16'(det_total)};
+        access(1'b0, A_COUNT, 32'h0, rdata);
+        if (rdata !== expected) begin
+          $fatal(1, "counter test: COUNT %h after %0d det_done and %0d sent pulses, expected %h, bits %h differ", rdata, det_total, sent_total, expected, rdata ^ expected);
+        end
+      end
+      $display("tb_regs: COUNT checked at %0d points up to %0d detections and %0d sent", $size(det_marks), det_total, sent_total);
     end
 
     $display("tb_regs: %0d acknowledges, %0d detections", acks, starts);
