@@ -14,9 +14,9 @@ outq_SRC := $(RTL)/reset_sync.sv $(RTL)/clock_gate.sv $(RTL)/rdr_outq.sv
 regs_SRC := $(RTL)/reset_sync.sv $(RTL)/sync_2ff.sv $(RTL)/rdr_cfg_port.sv $(RTL)/rdr_regs.sv
 passthru_SRC := $(RTL)/clock_gate.sv $(RTL)/rdr_passthru.sv
 
-.PHONY: all $(BENCHES) mutant-det-count
+.PHONY: all $(BENCHES) mutant-det-count mutant-cross-ack
 
-all: $(BENCHES) mutant-det-count
+all: $(BENCHES) mutant-det-count mutant-cross-ack
 
 $(BENCHES): tb_%:
 	mkdir -p $(BUILD)/$@
@@ -44,3 +44,23 @@ mutant-det-count:
 	@if grep -qx "BENCH PASS" $(MUT).log; then echo "mutant-det-count: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
 	grep "counter test: COUNT .* bits 00000080 differ" $(MUT).log
 	@echo "mutant-det-count: killed"
+
+# cross_ack stuck at 0 in acc_valid, planted in a copy of rdr_cfg_port.sv:
+# passes only if tb_regs fails on it at its one-access check
+ACK_MUT := $(BUILD)/mutant-cross-ack
+ACK_FROM := assign acc_valid = req_seen \&\& !cross_ack;
+ACK_TO := assign acc_valid = req_seen;
+
+mutant-cross-ack:
+	rm -rf $(ACK_MUT)
+	mkdir -p $(ACK_MUT)
+	cp $(RTL)/rdr_cfg_port.sv $(ACK_MUT)/rdr_cfg_port.sv
+	sed -i "s/$(ACK_FROM)/$(ACK_TO)/" $(ACK_MUT)/rdr_cfg_port.sv
+	@if cmp -s $(RTL)/rdr_cfg_port.sv $(ACK_MUT)/rdr_cfg_port.sv; then echo "mutant-cross-ack: the edit matched nothing"; exit 1; fi
+	grep -cx "  $(ACK_TO)" $(ACK_MUT)/rdr_cfg_port.sv | grep -qx 1
+	diff $(RTL)/rdr_cfg_port.sv $(ACK_MUT)/rdr_cfg_port.sv || true
+	$(VERILATOR) $(VFLAGS) --top-module tb_regs --Mdir $(ACK_MUT) -o tb_regs $(filter-out %/rdr_cfg_port.sv,$(regs_SRC)) $(ACK_MUT)/rdr_cfg_port.sv $(MODELS) tb_regs.sv
+	@if $(ACK_MUT)/tb_regs +verilator+seed+$(SEED) > $(ACK_MUT).log 2>&1; then echo "mutant-cross-ack: tb_regs passed on the mutant"; exit 1; fi
+	@if grep -qx "BENCH PASS" $(ACK_MUT).log; then echo "mutant-cross-ack: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
+	grep "one-access check: second compute-side access" $(ACK_MUT).log
+	@echo "mutant-cross-ack: killed"

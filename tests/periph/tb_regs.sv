@@ -297,6 +297,48 @@ module tb_regs;
     end
   end
 
+  // one-access check
+  // the count restarts at each rise of reg_req and during a compute reset,
+  // because a request still raised after that reset is performed again
+  logic        req_last = 1'b0;
+  int          accesses = 0;
+  bit          met_reset = 1'b1;
+  logic [31:0] handed;
+  int          checked = 0;
+
+  always @(posedge clk) begin
+    req_last <= reg_req;
+    if (reg_req === 1'b1 && req_last !== 1'b1) begin
+      accesses <= 0;
+      met_reset <= 1'b0;
+    end
+    if (rst !== 1'b0) begin
+      accesses <= 0;
+      met_reset <= 1'b1;
+    end else if (acc_done === 1'b1) begin
+      if (accesses != 0) begin
+        $fatal(1, "one-access check: second compute-side access in one transfer (%0s of %h)", acc_write ? "write" : "read", acc_addr);
+      end
+      accesses <= accesses + 1;
+      handed <= acc_rdata;
+    end else if (accesses != 0 && (reg_req || reg_ack) && u_port.read_hold !== handed) begin
+      $fatal(1, "one-access check: read data crossing to cfg_clk changed from %h to %h before the transfer ended", handed, u_port.read_hold);
+    end
+  end
+
+  // a transfer that met a compute reset may be performed twice
+  always @(posedge cfg_clk) begin
+    if (reg_ack && !last_ack && reg_req && !met_reset) begin
+      if (accesses != 1) begin
+        $fatal(1, "one-access check: transfer to %h acknowledged after %0d compute-side accesses", reg_addr, accesses);
+      end
+      if (!reg_write && reg_rdata !== handed) begin
+        $fatal(1, "one-access check: read of %h acknowledged with %h, the compute side handed %h", reg_addr, reg_rdata, handed);
+      end
+      checked <= checked + 1;
+    end
+  end
+
   task automatic issue(bit write, logic [11:0] addr, logic [31:0] wdata);
     @(negedge cfg_clk);
     cmd_write = write;
@@ -708,6 +750,10 @@ module tb_regs;
     end
 
     $display("tb_regs: %0d acknowledges, %0d detections", acks, starts);
+    if (checked == 0) begin
+      $fatal(1, "one-access check: no transfer checked");
+    end
+    $display("tb_regs: one-access check passed on %0d transfers", checked);
     $display("BENCH PASS");
     $finish;
   end
