@@ -115,6 +115,18 @@ test-units:
 	$(MAKE) --no-print-directory -f tests/core/Makefile LANES=4
 	$(MAKE) --no-print-directory -C tests/periph
 
+# pin table of the integration notes, from the LEF abstract of the released
+# layout, held to the floorplan settings and the flow's pin plan; the check is
+# for CI: the committed table must match, and damaged inputs must be rejected
+PIN_TABLE := python3 scripts/gen_pin_table.py --lef $(B)/vt/views/rdr.lef --plan $(B)/plan.json --out doc/pins.rst
+.PHONY: pin-table pin-table-check
+pin-table:
+	$(PIN_TABLE)
+
+pin-table-check:
+	$(PIN_TABLE) --check
+	$(PIN_TABLE) --self-test
+
 # design, bench, coverage and mutants by the sign-off command
 SIGNOFF_OUT ?= build/signoff-ci
 function:
