@@ -84,3 +84,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_detection"
 max = 23500
+
+[[goal]]
+figure = "die_area_um2"
+max = 28367
