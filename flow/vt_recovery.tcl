@@ -6,43 +6,66 @@ file mkdir $out_dir/reports
 set_thread_count $::env(THREADS)
 set started [clock milliseconds]
 
-# The typical corner joins the two of the layout stages: sign-off times it
-# too, and reads leakage there.
-define_corners slow fast typ
+# Both modes at every corner, as sign-off times them: a scene for each mode
+# and corner, over one set of libraries and the routed parasitics. The
+# typical corner joins the two of the layout stages: sign-off times it too,
+# and reads leakage there.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
+set libraries {}
 foreach {corner tag} {slow SS fast FF typ TT} {
+  set files {}
   foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     foreach group {SIMPLE AO OA} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   }
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  lappend files $lib_dir/fakeram_256x64.lib
+  dict set libraries $corner $files
+  foreach file $files {
+    read_liberty $file
+  }
 }
 
 # routed parasitics
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef -name routed $build_dir/final.spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
+set modes {func shift}
 set corners {slow fast typ}
 set signoff_corner {slow SS fast FF typ TT}
+set scenes {}
+foreach mode $modes {
+  set_mode $mode
+}
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef routed
+    lappend scenes ${mode}_$corner
+  }
+}
+# the constraints take their mode from the environment, as in sign-off
+foreach mode $modes {
+  set ::env(SDC_MODE) $mode
+  read_sdc -mode $mode $::env(SDC_FILE)
+}
 
-proc write_slack {file} {
+proc write_slack {file leakage} {
   set out [open $file w]
   puts $out "\{\"figures\": \{"
-  set lines {}
-  foreach corner $::corners {
+  set lines [list [format "  \"leakage_power_mw\": %.6f" [dict get $leakage total]]]
+  foreach scene $::scenes {
+    lassign [split $scene _] mode corner
     set tag [dict get $::signoff_corner $corner]
     foreach {side key} {max setup min hold} {
-      set ns [expr {[sta::worst_slack -$side -corner $corner] / 1000.0}]
-      lappend lines [format "  \"%s_slack_func_%s_ns\": %.6f" $key $tag $ns]
+      set ns [expr {[sta::worst_slack -$side -scene $scene] / 1000.0}]
+      lappend lines [format "  \"%s_slack_%s_%s_ns\": %.6f" $key $mode $tag $ns]
     }
   }
   puts $out [join $lines ",\n"]
@@ -51,7 +74,7 @@ proc write_slack {file} {
 }
 
 proc leakage_mw {file} {
-  report_power -corner typ -digits 6 > $file
+  report_power -scene func_typ -digits 6 > $file
   set handle [open $file]
   set text [read $handle]
   close $handle
@@ -86,14 +109,14 @@ proc on_clock_net {inst} {
 
 # start figures
 set leakage_before [leakage_mw $out_dir/reports/power_before.txt]
-write_slack $out_dir/reports/slack_before.json
+write_slack $out_dir/reports/slack_before.json $leakage_before
 puts "census before [census]"
 
 # port cells
-# This stage times func mode only. In shift mode the worst setup slack lies
-# on the paths to the output ports, so the fan-in of every output and the
-# cells on input port nets keep their flavour, and with them the ports'
-# timing in the views.
+# The fan-in of every output and the cells on input port nets set the ports'
+# timing in both modes and in the views. With both modes timed they are
+# candidates like any other logic cell; they are counted apart to report how
+# many of them the floors let go to RVT.
 set port_cells {}
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
   dict set port_cells [get_full_name $cell] 1
@@ -114,31 +137,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} continue
   if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)} $base]} continue
-  if {[$master isBlock] || [on_clock_net $inst] || [dict exists $port_cells [$inst getName]]} continue
+  if {[$master isBlock] || [on_clock_net $inst]} continue
   set twin [$db findMaster ${base}_ASAP7_75t_R]
   if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} continue
   dict set candidates [$inst getName] [list $inst $master $twin]
 }
-puts "candidates [dict size $candidates]"
+set port_candidates [llength [lmap name [dict keys $candidates] {
+  expr {[dict exists $port_cells $name] ? $name : [continue]}}]]
+puts "candidates [dict size $candidates], of them port cells $port_candidates"
 
 # floors
-# No endpoint may fall below its corner's worst slack plus a guard, nor lose
-# any slack where it already lies below. The guard covers the gap between
+# No endpoint may fall below its scene's worst slack plus a guard, nor lose
+# any slack where it already lies below. Each mode and corner has floors of
+# its own. The guard covers the gap between
 # this extraction and sign-off's.
 set setup_guard $::env(VT_SETUP_GUARD)
 set hold_guard $::env(VT_HOLD_GUARD)
 set floors {}
 set start_wns {}
 set baseline {}
-foreach corner $corners {
+foreach scene $scenes {
   foreach {side guard} [list max $setup_guard min $hold_guard] {
-    dict set start_wns $corner,$side [sta::worst_slack -$side -corner $corner]
-    set floor [expr {[dict get $start_wns $corner,$side] + $guard}]
-    dict set floors $corner,$side $floor
-    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $floor \
+    dict set start_wns $scene,$side [sta::worst_slack -$side -scene $scene]
+    set floor [expr {[dict get $start_wns $scene,$side] + $guard}]
+    dict set floors $scene,$side $floor
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $floor \
                     -group_path_count 200000 -endpoint_path_count 1] {
       set end [get_full_name [get_property $path endpoint]]
-      dict set baseline $corner,$side,$end [get_property $path slack]
+      dict set baseline $scene,$side,$end [get_property $path slack]
     }
   }
 }
@@ -156,20 +182,20 @@ proc failing_paths {} {
   set failing {}
   set ::lost {}
   set ::lost_by {}
-  foreach corner $::corners {
+  foreach scene $::scenes {
     foreach side {max min} {
-      foreach path [find_timing_paths -path_delay $side -corner $corner \
-                      -slack_max [dict get $::floors $corner,$side] -group_path_count 200000 -endpoint_path_count 1] {
+      foreach path [find_timing_paths -path_delay $side -scenes $scene \
+                      -slack_max [dict get $::floors $scene,$side] -group_path_count 200000 -endpoint_path_count 1] {
         set end [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         set before 1e30
-        if {[dict exists $::baseline $corner,$side,$end]} {
-          set before [dict get $::baseline $corner,$side,$end]
+        if {[dict exists $::baseline $scene,$side,$end]} {
+          set before [dict get $::baseline $scene,$side,$end]
         }
         if {$slack < $before - 0.01} {
           lappend failing [list $path $side]
-          dict incr ::lost_by $corner,$side
-          lappend ::lost [format "%-5s %s %-40s before_ps %9.2f after_ps %9.2f" $corner $side $end \
+          dict incr ::lost_by $scene,$side
+          lappend ::lost [format "%-11s %s %-40s before_ps %9.2f after_ps %9.2f" $scene $side $end \
             [expr {min($before, 9999.0)}] $slack]
         }
       }
@@ -273,31 +299,34 @@ set census_after [census]
 puts "census after $census_after"
 puts "swapped [dict size $swapped] undone $undone"
 set leakage_after [leakage_mw $out_dir/reports/power_after.txt]
-write_slack $out_dir/reports/slack_after.json
+write_slack $out_dir/reports/slack_after.json $leakage_after
 set summary [open $out_dir/reports/vt_recovery.txt w]
 puts $summary "candidates [dict size $candidates]"
 puts $summary "swapped [dict size $swapped]"
+set port_swapped [llength [lmap name [dict keys $swapped] {
+  expr {[dict exists $port_cells $name] ? $name : [continue]}}]]
+puts $summary "port_cells [dict size $port_cells] candidates $port_candidates swapped $port_swapped"
 puts $summary "undone $undone"
 puts $summary "census_after $census_after"
 foreach key {total macro} {
   puts $summary [format "leakage_typ_%s_mw before %.4f after %.4f" $key \
     [dict get $leakage_before $key] [dict get $leakage_after $key]]
 }
-foreach corner $corners {
+foreach scene $scenes {
   foreach side {max min} {
-    puts $summary [format "%-5s %s floor_ps %.1f wns_ps %.1f" $corner $side \
-      [dict get $floors $corner,$side] [sta::worst_slack -$side -corner $corner]]
+    puts $summary [format "%-11s %s floor_ps %.1f wns_ps %.1f" $scene $side \
+      [dict get $floors $scene,$side] [sta::worst_slack -$side -scene $scene]]
   }
 }
 close $summary
 puts [read [set handle [open $out_dir/reports/vt_recovery.txt]]]
 close $handle
 
-# no corner below its start
-foreach corner $corners {
+# no mode and corner below its start
+foreach scene $scenes {
   foreach side {max min} {
-    if {[sta::worst_slack -$side -corner $corner] < [dict get $start_wns $corner,$side] - 0.01} {
-      error "worst $side slack at $corner is below its start"
+    if {[sta::worst_slack -$side -scene $scene] < [dict get $start_wns $scene,$side] - 0.01} {
+      error "worst $side slack in $scene is below its start"
     }
   }
 }
@@ -308,5 +337,8 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
-write_sdc $out_dir/final.sdc
+foreach mode $modes {
+  write_sdc -mode $mode $out_dir/final_$mode.sdc
+}
+file copy -force $out_dir/final_func.sdc $out_dir/final.sdc
 puts [format "elapsed vt_recovery %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
