@@ -106,6 +106,72 @@ foreach inst $memories {
 }
 detailed_placement
 
+# scan order by leaf
+# The chains were ordered by location before the tree stood. A hop between
+# flops on two leaves must absorb their skew with almost no delay, and took a
+# hold cell in one hop of three. Each chain now visits the flops of a leaf in
+# a row, leaves in the order the old chain reached them, with its head and
+# tail kept.
+source $flow_dir/scan_lib.tcl
+proc next_flop {net} {
+  foreach load [net_loads $net] {
+    set cell [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} { return $cell }
+    if {[cell_kind $cell] eq "wire"} {
+      set found [next_flop [[$cell findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+set hops_before 0
+set hops_after 0
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set order {}
+  set net [$port getNet]
+  while {[set flop [next_flop $net]] ne ""} {
+    lappend order $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $order] < 3} {
+    error "scan order: chain $chain has [llength $order] flops"
+  }
+  set head [lindex $order 0]
+  set tail [lindex $order end]
+  set leaves {}
+  foreach flop [lrange $order 1 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set reordered [concat [list $head] {*}[dict values $leaves] [list $tail]]
+
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr hops_before }
+  }
+  set previous $head
+  set old_nets {}
+  foreach flop [lrange $reordered 1 end] {
+    if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr hops_after }
+    set si [$flop findITerm SI]
+    lappend old_nets [[$si getNet] getName]
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+    set previous $flop
+  }
+
+  # buffers left driving nothing, once every link is made
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver ne "" && [cell_kind [$driver getInst]] eq "wire"} {
+      remove_dead $net
+    }
+  }
+}
+puts "scan order: $chain chains, hops between leaves $hops_before before, $hops_after after"
+detailed_placement
+
 # timing against the built tree
 estimate_parasitics -placement
 read_constraints

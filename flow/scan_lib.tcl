@@ -25,6 +25,22 @@ proc net_loads {net} {
   return $loads
 }
 
+# drops a net that nothing reads, with the cells that drove only it
+proc remove_dead {net} {
+  if {$net eq "NULL" || [llength [net_loads $net]] || [llength [$net getBTerms]]} return
+  set driver [net_driver $net]
+  set inputs {}
+  if {$driver ne ""} {
+    set cell [$driver getInst]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $cell
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_dead $input }
+}
+
 # the clock port that reaches a flop or gate through buffers and gates
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]

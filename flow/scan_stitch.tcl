@@ -31,22 +31,6 @@ proc crossing_flop {inst domain domains} {
   return 0
 }
 
-# drops a net that nothing reads, with the cells that drove only it
-proc remove_dead {net} {
-  if {$net eq "NULL" || [llength [net_loads $net]] || [llength [$net getBTerms]]} return
-  set driver [net_driver $net]
-  set inputs {}
-  if {$driver ne ""} {
-    set cell [$driver getInst]
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $cell
-  }
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] { remove_dead $input }
-}
-
 # a chain runs up the western half of its strip and down the eastern half,
 # so that both of its ends lie near the scan pins on the south edge
 proc u_order {flops} {
