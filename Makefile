@@ -21,7 +21,7 @@ PIN := taskset -c $(CPUS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function own-checks signoff
+.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function own-checks signoff release
 all: place picture
 
 # a stage reruns only when the content of its inputs changes, since the
@@ -118,7 +118,7 @@ test-units:
 # pin table of the integration notes, from the LEF abstract of the released
 # layout, held to the floorplan settings and the flow's pin plan; the check is
 # for CI: the committed table must match, and damaged inputs must be rejected
-PIN_TABLE := python3 scripts/gen_pin_table.py --lef $(B)/vt/views/rdr.lef --plan $(B)/plan.json --out doc/pins.rst
+PIN_TABLE := python3 scripts/gen_pin_table.py --lef views/rdr.lef --plan $(B)/plan.json --out doc/pins.rst
 .PHONY: pin-table pin-table-check
 pin-table:
 	$(PIN_TABLE)
@@ -132,7 +132,7 @@ SIGNOFF_OUT ?= build/signoff-ci
 function:
 	signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-ci: test-model test-units function place check-flow check-floorplan equiv early xcheck scan-check
+ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -173,6 +173,13 @@ signoff: gds views
 	status=0; signoff run signoff/rdr.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
+
+# the same at the release bars, with the hand-off views built and held equal
+# to the committed ones
+release:
+	mkdir -p build
+	/usr/bin/time -f '%e s' -o build/release.time $(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	cat build/release.time
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk

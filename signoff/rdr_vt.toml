@@ -64,3 +64,15 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+
+[[rebuilt]]
+committed = "views/rdr.lef"
+built = "build/handoff/rdr.lef"
+
+[[rebuilt]]
+committed = "views/rdr_slow.lib"
+built = "build/handoff/rdr_slow.lib"
+
+[[rebuilt]]
+committed = "views/rdr_fast.lib"
+built = "build/handoff/rdr_fast.lib"
