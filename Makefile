@@ -165,6 +165,7 @@ own-checks: $(B)/final.odb
 	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(B)/final.v
 	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(B)/final.v
 	$(MAKE) --no-print-directory sim-selftest SIM_NETLIST=$(B)/final.v
+	python3 scripts/count_hold_cells.py $(B)/final.v | tee $(B)/reports/hold_cells.txt
 
 # whole sign-off: the layout from a clean checkout, the sign-off command and
 # the project's own checks, then the Vt recovery ECO and its sign-off; a
@@ -174,11 +175,12 @@ signoff: gds views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
 
-# the same at the release bars, with the hand-off views built and held equal
-# to the committed ones
+# the same at the release bars, with the hand-off views built, held equal to
+# the committed ones and read back
 release:
 	mkdir -p build
 	/usr/bin/time -f '%e s' -o build/release.time $(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory read-views
 	cat build/release.time
 
 # clock tree, routing and hand-off stages, where present

@@ -116,3 +116,36 @@ vt-signoff: vt-gds vt-views handoff
 	status=0; signoff run signoff/rdr_vt.toml -j 8 --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/rdr/report.json \
 		VT_AFTER=$(VT_SIGNOFF_OUT)/report.json || status=1; exit $$status
+
+# read-back of the hand-off views: the LEF's size and supply pins, an arc on
+# every signal pin of both models, and each port group's worst slack through
+# the model in a parent of one block against the block's flat timing, with
+# the parent clocked at the mean arrival that sign-off measured
+READBACK := build/readback
+VT_REPORT ?= $(VT_SIGNOFF_OUT)/report.json
+READ_VIEWS = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VT)) $(PIN) $(ROUTER) -exit flow/read_views.tcl
+COMPARE_VIEWS := python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --tolerance-ps 35 \
+	--liberty $(HANDOFF)/rdr_slow.lib --liberty $(HANDOFF)/rdr_fast.lib
+
+.PHONY: read-views
+read-views: $(addprefix $(HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(VT)/final.odb scripts/view_wrapper.py
+	mkdir -p $(READBACK)
+	python3 scripts/view_wrapper.py $(HANDOFF)/rdr_slow.lib -o $(READBACK)/parent.v
+	for corner in slow fast; do \
+		tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
+		VIEW_MODE=flat VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(READBACK))/flat_$$corner.json \
+			$(READ_VIEWS) > $(READBACK)/flat_$$corner.log 2>&1 || { tail $(READBACK)/flat_$$corner.log; exit 1; }; \
+		VIEW_MODE=model VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(READBACK))/model_$$corner.json \
+			VIEW_LIB=$(abspath $(HANDOFF))/rdr_$$corner.lib VIEW_PARENT=$(abspath $(READBACK))/parent.v \
+			VIEW_ARRIVAL_CLK=$$(python3 -c "import json; print(round(1000*json.load(open('$(VT_REPORT)'))['figures']['clock_arrival_clk_func_'+'$$tag'+'_ns'],2))") \
+			VIEW_ARRIVAL_CFG=$$(python3 -c "import json; print(round(1000*json.load(open('$(VT_REPORT)'))['figures']['clock_arrival_cfg_clk_func_'+'$$tag'+'_ns'],2))") \
+			$(READ_VIEWS) > $(READBACK)/model_$$corner.log 2>&1 || { tail $(READBACK)/model_$$corner.log; exit 1; }; \
+	done
+	$(COMPARE_VIEWS) --lef $(HANDOFF)/rdr.lef \
+		--pair SS $(READBACK)/model_slow.json $(READBACK)/flat_slow.json \
+		--pair FF $(READBACK)/model_fast.json $(READBACK)/flat_fast.json | tee $(READBACK)/compare.txt
+	sed 's/^  SIZE .*/  SIZE 138.672 BY 205.2 ;/' $(HANDOFF)/rdr.lef > $(READBACK)/bad.lef
+	python3 -c "import json; d=json.load(open('$(READBACK)/model_slow.json')); d['fh_in']['hold_ps']+=100; json.dump(d, open('$(READBACK)/bad_model.json','w'))"
+	! $(COMPARE_VIEWS) --lef $(READBACK)/bad.lef > /dev/null 2>&1
+	! $(COMPARE_VIEWS) --lef $(HANDOFF)/rdr.lef --pair SS $(READBACK)/bad_model.json $(READBACK)/flat_slow.json > /dev/null 2>&1
+	@echo "read-views self-test: a LEF of the wrong size and a model 100 ps off are caught"

@@ -1,0 +1,105 @@
+# Worst setup and hold slack of each port group, either through a timing
+# model in a parent of one block (VIEW_MODE model) or on the block's routed
+# netlist and parasitics with its own constraints (VIEW_MODE flat), at one
+# corner. The two are compared by scripts/compare_views.py.
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set out_file $::env(VIEW_OUT)
+
+set groups {
+  link_in     {in  {desc_valid desc_data[*] patch_valid patch_data[*]}}
+  link_out    {out {desc_ready patch_ready}}
+  refined_in  {in  {refined_ready}}
+  refined_out {out {refined_valid refined_data[*]}}
+  fh_in       {in  {fh_in_valid fh_in_data[*]}}
+  fh_out      {out {fh_out_valid fh_out_data[*]}}
+  reg_in      {in  {reg_req reg_write reg_addr[*] reg_wdata[*]}}
+  reg_out     {out {reg_ack reg_rdata[*]}}
+  scan_in     {in  {scan_in[*]}}
+  scan_out    {out {scan_out[*]}}
+}
+
+if {$::env(VIEW_MODE) eq "flat"} {
+  set ::env(CORNERS) $corner
+  source [file join [file dirname [info script]] backend.tcl]
+  read_db $build_dir/final.odb
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  set ::env(SDC_MODE) func
+  read_sdc $::env(SDC_FILE)
+} else {
+  # the port budgets of the constraints, counted from the clock pin: the
+  # parent's registers are clocked at the block's mean arrival at its port
+  # registers, which the sign-off run measured
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty $::env(VIEW_LIB)
+  read_verilog $::env(VIEW_PARENT)
+  link_design rdr_parent
+
+  set clk_period 889
+  set cfg_period 5000
+  set arrival_clk $::env(VIEW_ARRIVAL_CLK)
+  set arrival_cfg $::env(VIEW_ARRIVAL_CFG)
+  create_clock -name clk -period $clk_period [get_ports clk]
+  create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 25 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+
+  set budgets [list \
+    link_in {clk 355} link_out {clk 355} refined_in {clk 445} refined_out {clk 445} \
+    fh_in {clk 400} fh_out {clk 445} reg_in {cfg_clk 2250} reg_out {cfg_clk 2250}]
+  foreach {group entry} $budgets {
+    lassign $entry clock budget
+    lassign [dict get $groups $group] direction patterns
+    set arrival [expr {$clock eq "clk" ? $arrival_clk : $arrival_cfg}]
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+      set_input_delay -clock $clock -max [expr {$budget + $arrival}] $ports
+      set_input_delay -clock $clock -min $arrival $ports
+    } else {
+      set_output_delay -clock $clock -max [expr {$budget - $arrival}] $ports
+      set_output_delay -clock $clock -min [expr {-$arrival}] $ports
+    }
+  }
+  # chains 0 to 14 on clk, chain 15 on cfg_clk, a fifth of the period outside
+  foreach {clock ports period arrival} [list \
+      clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}] $clk_period $arrival_clk \
+      cfg_clk [get_ports {scan_in[15]}] $cfg_period $arrival_cfg] {
+    set_input_delay -clock $clock -max [expr {0.2 * $period + $arrival}] $ports
+    set_input_delay -clock $clock -min $arrival $ports
+  }
+  foreach {clock ports period arrival} [list \
+      clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}] $clk_period $arrival_clk \
+      cfg_clk [get_ports {scan_out[15]}] $cfg_period $arrival_cfg] {
+    set_output_delay -clock $clock -max [expr {0.2 * $period - $arrival}] $ports
+    set_output_delay -clock $clock -min [expr {-$arrival}] $ports
+  }
+}
+
+# worst slack of each group
+proc worst {side direction ports} {
+  set where [expr {$direction eq "in" ? "-from" : "-to"}]
+  set paths [find_timing_paths $where $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return null
+  }
+  format %.2f [get_property [lindex $paths 0] slack]
+}
+
+set lines {}
+dict for {group entry} $groups {
+  lassign $entry direction patterns
+  set ports [get_ports $patterns]
+  lappend lines [format {  "%s": {"setup_ps": %s, "hold_ps": %s, "ports": %d}} $group \
+    [worst max $direction $ports] [worst min $direction $ports] [llength $ports]]
+}
+set out [open $out_file w]
+puts $out "\{\n[join $lines ",\n"]\n\}"
+close $out
+puts "read_views: $::env(VIEW_MODE) $corner written to $out_file"
