@@ -24,6 +24,11 @@ scan netlist and the ten memories. The cell area is measured on the
 synthesized netlist, with every plain flip-flop counted at the size of its
 scan twin. Taps, clock tree and repair buffers come on top.
 
+The requirements' rectangle of 1.5:1 at 53% starting utilization is read as
+the core's: the core is 133.920 um by 200.880 um (1.5:1 to within the
+placement grids) and starts at 52.8%. The die adds a margin of 2.16 um on
+every side, so it is 138.240 um by 205.200 um (28,367 um2), which is 1.484:1.
+
 The outline is frozen at RTL freeze. The floorplan settings hold the core
 size, so a later netlist changes the starting utilization but no longer the
 outline. The section RTL freeze of the specification gives the derivation.

@@ -397,6 +397,82 @@ about 25% slack, because RVT cells are 23 to 36% slower than LVT at SS.
   flip-flops in the macro's pin channel, and hold repair adds delay cells on
   the channel side (740 to 1,500 cells, counted in the placed cell count).
 
+Hold repair
+-----------
+
+Hold repair inserts delay cells (``HB1xp67`` to ``HB4xp67``) wherever a path
+is shorter than the capture register's hold time, 8 ps of clock uncertainty
+and the flow's hold margin (5 ps after the tree, 10 ps after routing)
+require, with the early derate of 5% on the data and the late one on the
+capture clock. The closed layout of the release run
+holds 1,693 of them. ``scripts/count_hold_cells.py`` counts them on the final
+netlist by the interface they serve, tracing each cell through buffers back
+to its driver and on to its loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Group
+     - Cells
+     - Pins served
+     - Cause
+   * - Fronthaul inputs
+     - 433
+     - 257
+     - input budget
+   * - Descriptor and patch link inputs
+     - 153
+     - 98
+     - input budget
+   * - Register port inputs
+     - 45
+     - 46
+     - input budget
+   * - Scan inputs
+     - 17
+     - 16
+     - input budget
+   * - Fronthaul outputs
+     - 1
+     - 1
+     - output budget
+   * - Memory inputs
+     - 706
+     - 740
+     - the memory's hold
+   * - Scan chains
+     - 204
+     - 858 hops between leaves
+     - clock skew
+   * - Register to register
+     - 134
+     -
+     - clock skew
+
+The input budgets let the parent change an input at the mean clock arrival
+of the port registers (a minimum input delay of 0), and a port register can
+be clocked up to 14.1 ps after that mean at FF. The only delay between a
+pin and its register is the port buffer and a short wire, so nearly every
+input needs one or two delay cells at FF. These cells follow from the
+budgets and belong to the block's part of the contract.
+
+The memory's timing view asks for 50 ps of hold on every input at every
+corner, and the wrapper registers stand next to the pins in the pin
+channel, so nearly every one of the 74 inputs of a memory takes a cell. They follow from the
+memory's view.
+
+The scan chains are ordered by location when they are stitched after
+placement and reordered by clock leaf once the tree stands, so that a chain
+visits the flops of one leaf in a row. Before the reorder, 3,681 hops joined
+flops on two leaves and the chains took 1,284 delay cells. A hop within a
+leaf needs none, because the leaf has almost no skew. The remaining 204 cells
+sit on hops between leaves and, with the 134 register-to-register cells, on
+short paths across the skew between leaves at FF.
+
+The plan's 740 to 1,500 cells (one or two for each memory input) counted the
+memory inputs alone. They take 706, and the port budgets add 649 more.
+
 RTL freeze
 ==========
 
