@@ -16,4 +16,8 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.27 {*}$options $::env(PICTURE_PNG)
+set resolution 0.27
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -8,7 +8,7 @@ VT_HOLD_GUARD ?= 10
 VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD)
 VT_SIGNOFF_OUT ?= build/signoff/rdr_vt
 
-.PHONY: vt vt-gds vt-views vt-check vt-signoff handoff update-views
+.PHONY: vt vt-gds vt-views vt-check vt-signoff handoff update-views vt-picture
 
 # The start goes by its absolute path, which no rule of the back end makes, so
 # that this stage never remakes the signed-off layout.
@@ -71,6 +71,13 @@ $(VT_VIEWS)/rdr.sdc: $(VT)/final.sdc | $(VT_VIEWS)
 $(VT_VIEWS)/rdr_%.sdc: $(VT)/final_%.sdc | $(VT_VIEWS)
 	cp $< $@
 	$(STAMP) $@
+
+# the released layout, routed, at half the placement picture's detail
+$(VT)/final.png: $(VT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+		openroad -exit flow/picture.tcl > $(VT)/picture.log 2>&1 || { tail $(VT)/picture.log; exit 1; }
+
+vt-picture: $(VT)/final.png
 
 vt: $(VT)/final.odb
 vt-gds: $(VT)/final.gds

@@ -157,11 +157,30 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,648
+   * - `Scan order by clock leaf <scan_order.rst>`_, release bars
+     - whole sign-off, SIGNOFF PASS
+     - +18.7
+     - 0
+     - +5.8
+     - 12
+     - 0
+     - 28,367
+     - 7,584
+   * - `Vt recovery ECO <vt_recovery.rst>`_, both modes timed, release bars
+     - routed, ECO, SIGNOFF PASS
+     - +19.0
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 28,367
+     - 7,584
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
 ``LANES`` = 3, and ``route_lanes3.png`` the same design routed, drawn at
-half the resolution from the final DEF. ``place_lanes4.png`` is the last
+half the resolution from the final DEF. ``route_release.png`` is the
+released, Vt-recovered layout, drawn by ``make vt-picture``. ``place_lanes4.png`` is the last
 with four lanes, ``place_lanes2.png`` the last with two, and
 ``place_lanes2_north12.png`` the one before the north band was cut.
 

@@ -88,19 +88,78 @@ Of the 11,942 candidates of the second layout, 3,086 stayed RVT. The
 memories give 1.289 mW of the leakage at TT in the stage's timer, so the
 cells' own leakage fell from 52.6 to 48.2 uW (8%).
 
+Third layout: both modes timed
+==============================
+
+The stage now times ``func`` and ``shift`` at SS, TT and FF in one session,
+a scene for each mode and corner, and holds each scene to floors of its own
+(+30 ps setup and +10 ps hold over the scene's start). The port cells are
+candidates like any other logic cell. The start is the closed layout with
+the scan chains reordered by clock leaf (run record "Release runs"), so the
+cell count is 49,127.
+
+Of the 1,539 port cells, 420 are LVT or SLVT logic cells with an RVT twin,
+and 378 of those went to RVT; the floors held the other 42 (which scene
+held each was not recorded). In all, 3,121 of 12,293 candidates stayed RVT
+(stage report ``vt_recovery.txt``)::
+
+    port_cells 1539 candidates 420 swapped 378
+    census_after L 16836 R 30218 SL 2073
+    shift_slow  max floor_ps 7570.4 wns_ps 7540.4
+    func_slow   max floor_ps 41.9 wns_ps 12.3
+
+Sign-off at the release bars (``make vt-signoff SIGNOFF_ARGS=--release``)
+gave ``SIGNOFF PASS rdr: 31 passed``, with ``frozen`` passing on 3,121
+resized cells and nothing added, removed or moved, and ``rebuilt`` holding
+the committed LEF and Liberty views equal to the ones just built. ``make
+vt-check`` on both sign-off reports passed::
+
+    census     cells     lvt     rvt    slvt   rvt %  slvt %
+    before     49127   19612   27097    2418    55.2     4.9
+    after      49127   16836   30218    2073    61.5     4.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off at the release bars)
+     - Before
+     - After
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +18.7 / +190.6 / +239.9
+     - +19.0 / +190.6 / +239.9
+   * - Setup slack, shift, SS / TT / FF (ns)
+     - +7.544 / +7.602 / +7.636
+     - +7.544 / +7.602 / +7.636
+   * - Hold slack, func and shift, SS / TT / FF (ps)
+     - +27.9 / +15.8 / +5.8
+     - +27.9 / +15.8 / +5.8
+   * - Leakage at TT, sign-off (mW)
+     - 1.3469
+     - 1.3421
+   * - Leakage at TT, the stage's timer (mW)
+     - 1.3411
+     - 1.3369
+   * - RVT share
+     - 55.2%
+     - 61.5%
+
+The cells' own leakage in the stage's timer, the memories' 1.289 mW aside,
+fell from 52.1 to 47.9 uW (8%).
+
 What was not checked
 ====================
 
-- The stage times ``func`` mode only; ``shift`` mode rests on the port
-  cells being left alone and on the sign-off run.
+- The first two layouts were timed in ``func`` mode only; the third is
+  timed in both modes at every corner.
 - The stage's floors rest on the flow's extraction. Its start slack at SS
   was +12.2 ps where sign-off's was +20.9 ps; the 30 ps guard covers that
   gap on the paths seen, not by proof.
-- Six endpoints under the SS floor lost 0.02 to 0.08 ps in the stage's
-  timing with no swapped cell within two nets of their paths (listed in the
-  stage's ``lost_slack.txt`` report); none is a worst path.
+- In the third layout 13 endpoints under the SS floor lost 0.01 to 0.07 ps
+  in the stage's timing with no swapped cell within two nets of their paths
+  (the stage's ``lost_slack.txt`` report); none is a worst path.
 - With all three corners loaded, the timer passes by the A-to-Y arcs of the
   RVT XOR2 and XNOR2 cells at FF (STA-1122), as it does in the finish stage.
-  21 of the swaps are such cells; sign-off times each corner alone.
+  19 of the third layout's swaps are such cells; sign-off times each corner
+  alone.
 - Leakage is at TT on the memories' typical-only view; the ten memories
   give 1.289 mW of the total, which the swaps do not touch.
