@@ -111,8 +111,11 @@ passed`` in 982 s.
 
 The wire grew by about 6,000 um (1.8%). The worst setup path is the same
 twiddle product of lane 0 (``u_twiddle.sn`` to ``xi_sn_lo``) before and
-after, 2.2 ps worse. All figures stay within 2% of the recorded ones (slack within 2% of
-the period), so the record check passed.
+after, 2.2 ps worse. All figures stayed within 2% of the recorded ones (slack within 2% of
+the period), so the record check passed. The figures that moved (cell
+area, wire length, setup and hold slack, power) were then renewed in
+``runs/signoff.csv`` by ``signoff run signoff/rdr.toml --only
+placement,routing,slack,power --record`` on the same layout.
 
 What was not checked
 ====================
