@@ -2,73 +2,86 @@
 rdr: integration notes
 =======================
 
-These notes are for the engineer who places ``rdr`` in its parent. They give
-the outline, the blockages, the pins, the clocks, the timing contract at the
-ports, the resets, the supply, the scan chains and the Vt census of the
-released layout, and they list what was not checked. The ports and their
-behaviour are specified in the interface specification, the floorplan inside
-the block in the floorplan chapter.
+``rdr`` is a hard macro for ASAP7 at 1.125 GHz. These notes give what the
+engineer who places it in its parent needs, and they list what was not
+checked. The ports and their behaviour are specified in the interface
+specification, the floorplan inside the block in the floorplan chapter.
 
 The released layout is the Vt-recovered one, ``build/flow/vt/final.def``,
 made by ``make vt`` from the closed layout ``build/flow/final.def``. Its
-hand-off views are in ``build/flow/vt/views/``:
+hand-off views are built by ``make handoff`` into ``build/handoff/``. The LEF
+and both Liberty models are also committed under ``views/``. The rebuilt check of the release run of the
+Vt-recovered layout holds the committed copies equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - File
      - Contents
    * - ``rdr.lef``
-     - Abstract: size, pins, supply pins and obstructions
+     - Abstract with size, pins, supply pins and obstructions (also
+       ``views/rdr.lef``)
    * - ``rdr.gds``
      - Layout, with the ten memories as black boxes (see What was not
        checked)
    * - ``rdr_slow.lib``, ``rdr_fast.lib``
-     - Timing models at SS and FF, ``func`` mode
-   * - ``rdr.v``, ``rdr.spef``, ``rdr.sdc``
-     - Netlist, parasitics and the flow's written constraints, for timing
-       the block flat
+     - Timing models at SS and FF in ``func`` mode (also under ``views/``)
+   * - ``rdr.v``, ``rdr.spef``
+     - Netlist and the flow's extraction, for timing the block flat
+   * - ``rdr_func.sdc``, ``rdr_shift.sdc``
+     - The block's constraints in ``func`` and ``shift`` mode, resolved
+   * - ``vt_census.txt``
+     - Vt census before and after the ECO, with the stage's slack and
+       leakage
+
+The two SDC files are ``constraints/rdr.sdc`` as the timer wrote it for each
+mode on the released layout. Every value is a number (times in ps, loads in
+fF), and no script is sourced, so any SDC reader takes them. The port budgets
+are referenced to the clock pin of the port register whose arrival lies
+nearest the mean (``-reference_pin``), one register for ``clk`` and one for
+``cfg_clk``. The files differ only in the clock periods, the bounds that
+follow them, the case analysis of ``test_mode`` and ``scan_en`` and the scan
+budgets (Scan). Note that ``set_driving_cell`` names the kit's SS buffer
+library (``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``) at every corner, so a
+timer at TT or FF must load that library as well.
 
 Figures and their runs
 ======================
 
-Every measured figure below names the sign-off run that made it. There are
-two:
+Every measured figure below names the run that made it. Both sign-off runs
+were made at the release bars (``--release``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 30 30
+   :widths: 20 18 32 30
 
    * - Name used here
      - Configuration
      - Layout judged
      - Report
-   * - closed sign-off
+   * - release run of the closed layout
      - ``signoff/rdr.toml``
-     - ``build/flow/final.def``, the closed layout of the second whole
-       sign-off (``runs/signoff_whole.rst``, commit b557303)
-     - ``build/signoff/rdr/report.json``, SIGNOFF PASS
-   * - Vt sign-off
+     - ``build/flow/final.def``, the closed layout with its scan chains
+       reordered by clock leaf (run record Scan order by clock leaf)
+     - ``build/signoff/rdr/report.json``, SIGNOFF PASS, 29 checks passed
+   * - release run of the Vt-recovered layout
      - ``signoff/rdr_vt.toml``
-     - ``build/flow/vt/final.def``, the second layout of the Vt recovery
-       ECO (``runs/vt_recovery.rst``)
-     - ``build/signoff/rdr_vt/report.json``, SIGNOFF PASS
+     - ``build/flow/vt/final.def``, the third layout of the run record Vt
+       recovery ECO
+     - ``build/signoff/rdr_vt/report.json``, SIGNOFF PASS, 31 checks passed
 
-Each report records the digest of the layout it judged, and both match the
-files now in ``build/flow``. Neither run was a release run (``--release``);
-the figures will be refreshed from the release run. A comment line
-``.. figures: <run>`` in the source of this document stands before each
-group of figures, for that refresh. Figures that are the same in both runs
-are given once, from the Vt sign-off. Budgets, limits and settings are not
-measured; they name the file that sets them.
+Each report records the digests of the files it judged, and those of the
+layouts, views and constraints match the files now in the checkout.
+Figures that are the same in both runs are given once, from the release run
+of the Vt-recovered layout. Figures from other commands name the command.
+Budgets, limits and settings are not measured and name the file that sets
+them.
 
 Outline and placement
 =====================
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- placement check; the closed sign-off gives the same
-
-.. list-table::
+.. list-table:: Outline, placement check of both release runs
    :header-rows: 1
 
    * - Quantity
@@ -76,24 +89,24 @@ Outline and placement
      - Source
    * - Die (the macro's size)
      - 138.240 um x 205.200 um, 28,366.8 um2
-     - ``SIZE`` of ``rdr.lef``; Vt sign-off, placement
+     - ``SIZE`` of ``rdr.lef``, placement check
    * - Origin
      - the lower left corner of the die (``FOREIGN rdr 0 0``)
      - ``rdr.lef``
    * - Core
      - 133.920 um x 200.880 um, 26,901.8 um2, from (2.160, 2.160) to
        (136.080, 203.040)
-     - Vt sign-off, placement; ``flow/floorplan.json``
+     - placement check, ``flow/floorplan.json``
    * - Margin between core and die
      - 2.16 um on every side
      - ``flow/floorplan.json``
    * - Class, orientation
-     - ``CLASS BLOCK``; no ``SYMMETRY`` is declared, so place it in
-       orientation N only
+     - ``CLASS BLOCK``. No ``SYMMETRY`` is declared, so place it in
+       orientation N only.
      - ``rdr.lef``
    * - Utilization (cells, taps, memories over the core)
-     - 55.1%
-     - Vt sign-off, placement
+     - 54.9%
+     - placement check
 
 The pin plan assumes orientation N: the descriptor and patch links enter on
 the north edge, the refined detections, registers, clocks, resets and scan
@@ -101,7 +114,7 @@ leave on the south edge, and the fronthaul bus enters on the west edge and
 leaves on the east edge.
 
 The block has no cell or row in its 2.16 um margin, and its supply grid
-reaches at most 0.03 um into it (``build/flow/vt/final.def``); signal wires
+reaches at most 0.03 um into it (``build/flow/vt/final.def``). Signal wires
 may run in it, and every signal pin lies in it.
 
 Keep-out around the block
@@ -109,12 +122,12 @@ Keep-out around the block
 
 Leave a placement keep-out of 1.08 um along all four edges of the die. It is
 the margin that the block itself leaves at the pin edges of its own
-memories, and every edge of ``rdr`` carries pins: it keeps the parent's rows,
+memories, and every edge of ``rdr`` carries pins. It keeps the parent's rows,
 their M1 and M2 rails and their taps off the place where the parent's wires
 land on the pins. The parent's rows that end at the keep-out need their own
 end caps and taps within the kit's 30 um. Nothing else is needed by the
-block: its cells stand at least 2.16 um and its supply shapes at least
-2.13 um inside its edge. This is a recommendation; no design rule check
+block, whose cells stand at least 2.16 um and whose supply shapes stand at
+least 2.13 um inside its edge. This is a recommendation. No design rule check
 across the boundary, with parent shapes around the block, has been run.
 
 Routing blockages
@@ -125,9 +138,7 @@ layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). On M5, M6 and M9 the pins,
 which lie inside that obstruction, are the only shapes that the parent may
 connect to.
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- routing check; the closed sign-off gives the same
-
-.. list-table::
+.. list-table:: Layers, routing check of both release runs
    :header-rows: 1
    :widths: 12 48 18 22
 
@@ -136,30 +147,30 @@ connect to.
      - In ``rdr.lef``
      - The parent over the block
    * - M1
-     - Cell pins and supply rails; no routed wire (0 um of signal wire)
+     - Cell pins and supply rails, no routed wire (0 um of signal wire)
      - obstructed
      - nothing
    * - M2 to M7
-     - Signals (``flow/floorplan.json``: M2 to M7; clocks M4 to M7), M2
+     - Signals (``flow/floorplan.json``: M2 to M7, clocks M4 to M7), M2
        rails, M5 to M7 supply straps, the signal pins on M5 and M6
-     - obstructed; signal pins on M5 and M6
+     - obstructed, with signal pins on M5 and M6
      - nothing but wires to the pins
    * - M8
-     - Supply mesh only; 0 um of signal wire
+     - Supply mesh only, 0 um of signal wire
      - obstructed
      - nothing
    * - M9
-     - Supply mesh only; its vertical straps are the supply pins
-     - obstructed; the supply pins
+     - Supply mesh only, whose vertical straps are the supply pins
+     - obstructed, with the supply pins
      - its supply, on the supply pins only (Power)
    * - above M9 (V9, Pad)
-     - nothing; 0 nets above M9
+     - nothing (0 nets above M9)
      - not obstructed
      - free, as far as the block goes
 
-The routing check of the Vt sign-off finds 0 nets above M7 and 0 above M9,
-with 0 um of signal wire on M1, M8 and M9. Parent signals therefore go around
-the block; the fronthaul bus crosses it inside, on its own pins.
+The routing check finds 0 nets above M7 and 0 above M9, with 0 um of signal
+wire on M1, M8 and M9. Parent signals therefore go around the block. The
+fronthaul bus crosses it inside, on its own pins.
 
 Pins
 ====
@@ -185,9 +196,10 @@ Notes on the plan:
   therefore route the bus straight, and a neighbour with the same heights can
   abut the block. ``fh_out_`` lags ``fh_in_`` by two cycles of ``clk``.
 
-The pin table is made by ``make pin-table`` and compared with the layout by
-``make pin-table-check``, which also feeds the generator damaged copies of
-the abstract and of the floorplan settings and requires it to reject each.
+The pin table is made from the committed LEF by ``make pin-table`` and
+compared with the layout by ``make pin-table-check``, which also feeds the
+generator damaged copies of the abstract and of the floorplan settings and
+requires it to reject each.
 
 Clocks
 ======
@@ -216,11 +228,10 @@ Insertion delay and spread
 
 The insertion delay is the mean clock arrival at the port registers (the
 registers on paths to and from ports), measured from the clock pin. The
-spread is the largest distance of any port register from that mean.
+spread is the largest distance of any port register from that mean. The
+release run of the closed layout gives the same figures to the last digit.
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- clocks check; the closed sign-off gives the same to the last digit
-
-.. list-table::
+.. list-table:: Clocks check, release run of the Vt-recovered layout
    :header-rows: 1
 
    * - Clock
@@ -228,50 +239,42 @@ spread is the largest distance of any port register from that mean.
      - Insertion delay
      - Spread at the port registers
      - Limit of the spread
-     - Run
    * - ``clk``
      - SS
-     - 232.3 ps
-     - 16.9 ps (818 port registers)
+     - 233.2 ps
+     - 17.6 ps (818 port registers)
      - 44.45 ps (5% of the period)
-     - Vt sign-off
    * - ``clk``
      - TT
-     - 172.6 ps
-     - 14.3 ps
+     - 173.3 ps
+     - 15.3 ps
      - 44.45 ps
-     - Vt sign-off
    * - ``clk``
      - FF
-     - 139.2 ps
-     - 13.2 ps
+     - 139.7 ps
+     - 14.1 ps
      - 44.45 ps
-     - Vt sign-off
    * - ``cfg_clk``
      - SS
      - 62.4 ps
-     - 0.83 ps (79 port registers)
+     - 0.81 ps (79 port registers)
      - 250 ps
-     - Vt sign-off
    * - ``cfg_clk``
      - TT
      - 45.9 ps
-     - 0.76 ps
+     - 0.75 ps
      - 250 ps
-     - Vt sign-off
    * - ``cfg_clk``
      - FF
      - 36.7 ps
      - 0.72 ps
      - 250 ps
-     - Vt sign-off
 
 In ``shift`` mode the arrivals are the same and the limit of the spread is
 0.5 ns. The trees reach 9,229 clock pins, the 9,219 registers and the ten
-memories; the report's clock skew figure is 29.0 ps, and the clock slew at
-TT is at most 30.7 ps, against 60 ps allowed (all Vt sign-off). No script of
-the project repeats these clock figures; they are the sign-off command's
-alone.
+memories. The report's clock skew figure is 30.5 ps, and the clock slew at
+TT is at most 30.5 ps against 60 ps allowed. No script of the project
+repeats these clock figures, which are the sign-off command's alone.
 
 Balancing the parent's tree
 ---------------------------
@@ -279,16 +282,16 @@ Balancing the parent's tree
 The port budgets below count from the mean arrival at the port registers,
 not from the clock pin. Balance the parent's tree so that the parent's
 registers that talk to the block are clocked when the block's port
-registers are: treat the ``clk`` pin as a sink with an insertion delay of
-232.3 ps at SS, 172.6 ps at TT and 139.2 ps at FF (Vt sign-off). Both
-timing models carry the tree as clock-tree-path arcs on ``clk`` and
-``cfg_clk``, so a parent clock tree tool that reads them balances to the
-block by itself. Any difference between the parent's arrival and the block's
-mean comes straight off a budget: a late parent clock takes from the setup
-side of the input budgets and the hold side of the output budgets, an early
-one from the hold side of the inputs and the setup side of the outputs. The
-16.9 ps spread inside the block is covered by the block's own sign-off and
-need not be budgeted again.
+registers are. Treat the ``clk`` pin as a sink with an insertion delay of
+233.2 ps at SS, 173.3 ps at TT and 139.7 ps at FF (release run of the
+Vt-recovered layout). Both timing models carry the tree as clock-tree-path
+arcs on ``clk`` and ``cfg_clk``, so a parent clock tree tool that reads them
+balances to the block by itself. Any difference between the parent's arrival
+and the block's mean comes straight off a budget. A late parent clock takes
+from the setup side of the input budgets and the hold side of the output
+budgets, an early one from the hold side of the inputs and the setup side of
+the outputs. The 17.6 ps spread inside the block is covered by the block's
+own sign-off and need not be budgeted again.
 
 The configuration clock
 -----------------------
@@ -297,9 +300,10 @@ The configuration clock
 The only paths between the two domains are inside the block, through the
 register port's two-flop synchronizers, and are bounded there
 (``constraints/rdr.sdc``). The parent builds the ``cfg_clk`` tree on its own,
-balanced to the 62.4 ps (SS, Vt sign-off) of the block's configuration port
-registers, and declares the two clocks asynchronous for anything of its own.
-Both clocks must run throughout a reset (Resets).
+balanced to the 62.4 ps (SS, release run of the Vt-recovered layout) of the
+block's configuration port registers, and declares the two clocks
+asynchronous for anything of its own. Both clocks must run throughout a reset
+(Resets).
 
 Timing contract at the ports
 ============================
@@ -309,7 +313,7 @@ The budgets are those of ``constraints/rdr.sdc``, held by the limits of
 reference (the mean arrival of the port's clock at the block's port
 registers) at which the parent may present new data at the pin, and the
 earliest at which it may change it. An output budget is the time that the
-parent keeps for itself after the pin, its own setup included; its minimum
+parent keeps for itself after the pin, its own setup included. Its minimum
 of 0 means that the block's output may change from the reference on, and
 the parent's capture must hold against that.
 
@@ -364,85 +368,110 @@ the parent's capture must hold against that.
      - 2,750 ps
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 20% of the period: 177.8 / 0 ps in ``func``, 2,000 / 0 ps in
+     - 20% of the period, 177.8 / 0 ps in ``func`` and 2,000 / 0 ps in
        ``shift``
      - the same
      - the rest
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``cfg_clk``
-     - 20% of the period: 1,000 / 0 ps in ``func``, 2,000 / 0 ps in
+     - 20% of the period, 1,000 / 0 ps in ``func`` and 2,000 / 0 ps in
        ``shift``
      - the same
      - the rest
    * - ``rst_n``, ``cfg_rst_n``
      - none
-     - asynchronous; the wire to the first synchronizer stage is bounded
-       to one period of its clock, hold is not checked
+     - asynchronous. The wire to the first synchronizer stage is bounded
+       to one period of its clock, and hold is not checked.
      -
      -
    * - ``test_mode``, ``scan_en``
      - none
-     - constant in each mode (case analysis): 0 in ``func``, 1 in ``shift``
+     - constant in each mode (case analysis), 0 in ``func`` and 1 in
+       ``shift``
      -
      -
 
-The block's part is the period less the budget; the block's setup, clock
+The block's part is the period less the budget, and the block's setup, clock
 uncertainty and 5% derates come out of it. ``refined_ready`` is the one input
-that is not registered right inside the block: it drives the load enable of
+that is not registered right inside the block. It drives the load enable of
 the output register and the pop of the output queue in the same cycle.
 
 Drivers and loads
 -----------------
 
 The budgets hold for the driver and load that the block was signed off with
-(``constraints/rdr.sdc``, ``signoff/rdr.limits.toml``): every input,
-``clk`` and ``cfg_clk`` included, driven by a ``BUFx2_ASAP7_75t_R``, and
-every output loaded with 5 fF. A parent that drives a pin more weakly, or
-loads an output with more than 5 fF of wire and pins, must time that port
-with its own driver and load through the models, which take both from the
-parent.
+(``constraints/rdr.sdc``, ``signoff/rdr.limits.toml``). Every input, ``clk``
+and ``cfg_clk`` included, is driven by a ``BUFx2_ASAP7_75t_R``, and every
+output is loaded with 5 fF. A parent that drives a pin more weakly, or loads
+an output with more than 5 fF of wire and pins, must time that port with its
+own driver and load through the models, which take both from the parent.
 
 Slack at the ports
 ------------------
 
-The reports give the worst path of each kind, not the slack of each port
-group, so a slack per group is not measured. The worst paths that touch
-ports:
+Sign-off reports the worst path of each kind, not the slack of each port
+group. The worst paths that touch ports:
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- slack check; the closed sign-off gives the same
-
-.. list-table::
+.. list-table:: Slack check, release run of the Vt-recovered layout
    :header-rows: 1
-   :widths: 22 12 30 36
+   :widths: 34 16 50
 
    * - Check
      - Slack
      - Path
-     - Run
    * - Output setup, ``func``, SS
-     - +171.6 ps
-     - ``u_passthru.out_data[50]`` to ``fh_out_data[50]``
-     - Vt sign-off
-   * - Setup, ``func``, TT and FF (worst of all paths)
-     - +195.6 ps, +239.4 ps
+     - +141.3 ps
+     - ``u_passthru.out_data[41]`` to ``fh_out_data[41]``
+   * - Setup, ``func``, TT (worst of all paths)
+     - +190.6 ps
+     - ``patch_valid`` to ``u_intake.patch_skid[1][52]``
+   * - Setup, ``func``, FF (worst of all paths)
+     - +239.9 ps
      - ``refined_ready`` to ``u_outq.refined_data[6]``
-     - Vt sign-off
    * - Hold, ``func`` and ``shift``, FF (worst of all paths)
-     - +4.8 ps
-     - ``fh_in_data[183]`` to ``u_passthru.mid_data[183]``
-     - Vt sign-off
-   * - Output hold, FF
-     - +38.8 ps
-     - ``u_outq.refined_data[42]`` to ``refined_data[42]``
-     - Vt sign-off
+     - +5.8 ps
+     - ``fh_in_data[169]`` to ``u_passthru.mid_data[169]``
+   * - Output hold, ``func`` and ``shift``, FF
+     - +42.3 ps
+     - ``u_outq.refined_data[4]`` to ``scan_out[0]``
 
-The hold margin of the fronthaul inputs is the smallest in the block: data
+The release run of the closed layout gives the same paths and slacks, except
+that its output hold at FF is +38.9 ps on the same path, because the ECO
+swapped cells on that path (Vt census and leakage).
+
+The hold margin of the fronthaul inputs is the smallest in the block. Data
 on ``fh_in_`` must not change before the reference, as the minimum budget of
-0 says, with no more than 4.8 ps to spare at FF (Vt sign-off).
+0 says, and has no more than 5.8 ps to spare at FF. The block meets the
+minimum input budgets of 0 with hold delay cells behind the input pins,
+counted by ``python3 scripts/count_hold_cells.py build/flow/vt/final.v``:
 
-Slack by mode and corner over all paths (ns):
+.. list-table:: Hold delay cells of the released netlist
+   :header-rows: 1
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- slack check; the closed sign-off differs only in setup, func, SS: +0.021
+   * - Group
+     - Cells
+   * - Fronthaul inputs
+     - 433
+   * - Descriptor and patch link inputs
+     - 153
+   * - Register port inputs
+     - 45
+   * - Scan inputs
+     - 17
+   * - Fronthaul outputs
+     - 1
+   * - Inside the block (memory inputs, scan chains, register to register)
+     - 1,044
+   * - Total
+     - 1,693
+
+The specification's Timing plan, Hold repair, gives the cause of each group,
+and the run record Scan order by clock leaf how the scan chains' cells were
+cut from 1,284 to 204. The cells at the inputs follow from the budgets and
+are sized for a parent that changes the data no earlier than the reference.
+
+Slack by mode and corner over all paths (ns), release run of the
+Vt-recovered layout:
 
 .. list-table::
    :header-rows: 1
@@ -454,23 +483,23 @@ Slack by mode and corner over all paths (ns):
      - Hold SS
      - Hold TT
      - Hold FF
-     - Run
    * - ``func``
-     - +0.022
-     - +0.196
-     - +0.239
-     - +0.025
-     - +0.014
-     - +0.005
-     - Vt sign-off
+     - +0.019
+     - +0.191
+     - +0.240
+     - +0.028
+     - +0.016
+     - +0.006
    * - ``shift``
-     - +7.539
-     - +7.599
-     - +7.634
-     - +0.025
-     - +0.014
-     - +0.005
-     - Vt sign-off
+     - +7.544
+     - +7.602
+     - +7.636
+     - +0.028
+     - +0.016
+     - +0.006
+
+The release run of the closed layout gives the same figures, with a worst
+setup slack in ``func`` at SS of +18.7 ps against +19.0 ps.
 
 Timing models
 -------------
@@ -503,22 +532,66 @@ period. They are extracted in ``func`` mode with ``constraints/rdr.sdc``
 less its driving cells (``flow/views.tcl``, ``flow/vt.mk``), so ``test_mode``
 and ``scan_en`` have no arcs, and ``shift`` mode is not in them. The
 extraction leaves out path exceptions given with ``-through`` or ``-to``, as
-it warns in ``build/flow/vt/views/slow.log``, so a model may be tighter than
-the block. Both corners read the memory's typical-only view (derated by
-10%) and the kit's one set of RC rules.
+its log ``build/flow/vt/views/slow.log`` warns. Both corners read the
+memory's typical-only view (derated by 10%) and the kit's one set of RC
+rules.
+
+``make read-views`` reads the hand-off views back (``flow/read_views.tcl``,
+``scripts/view_wrapper.py``, ``scripts/compare_views.py``) and writes
+``build/readback/compare.txt``. The LEF is 138.24 um x 205.2 um with ``VDD``
+and ``VSS`` on M9. Each model has arcs on 25 of its 27 signal pins and
+buses, all but ``test_mode`` and ``scan_en``, which are constant in ``func``
+mode. Each port group was then timed through each model, in a parent of one
+block whose registers are clocked at the mean arrival that the release run
+of the Vt-recovered layout measured, and its worst slack was compared with
+the block's flat timing on the flow's extraction (``func`` mode).
+
+The models are optimistic. On every port group, at both corners, for setup
+and for hold, the model gives more slack than flat timing:
+
+.. list-table:: Model slack less flat slack, worst port group, make read-views
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``clk`` (links, refined, fronthaul, scan)
+     - 32.6 ps (``fh_out``)
+     - 26.0 ps (``link_out``)
+     - 19.5 ps (``fh_out``)
+     - 15.5 ps (``link_out``)
+   * - ``cfg_clk`` (register port)
+     - 6.9 ps (``reg_in``)
+     - 6.1 ps (``reg_in``)
+     - 3.6 ps (``reg_in``)
+     - 3.1 ps (``reg_in``)
+
+The scan group also holds ``scan_in[15]`` and ``scan_out[15]`` on
+``cfg_clk`` and is counted with ``clk``. For sign-off at the parent, time the
+block flat with ``rdr.v`` and ``rdr.spef``. A parent that uses the models
+instead must hold that margin on every port, 33 ps at SS and 20 ps at FF on
+the ports of ``clk`` and 7 ps on the register port, for setup and hold alike.
+The models appear not to carry the derates on the block's clock tree the way
+flat timing does. This cause was not confirmed.
+
+Flat timing on the flow's extraction is not the sign-off timing either. The
+read-back finds +9.3 ps of hold on the fronthaul inputs at FF, where the
+release run found +5.8 ps.
 
 There is no TT model. TT is covered by the block's own flat sign-off at TT,
 in both modes and against the same budgets (table above). A parent that signs
 off at TT times the block flat there, with ``rdr.v``, ``rdr.spef`` and the
-kit's TT libraries; the SS and FF models have not been shown to bound TT.
+kit's TT libraries. The SS and FF models have not been shown to bound TT.
 
 Resets
 ======
 
 ``rst_n`` resets the compute domain and ``cfg_rst_n`` the configuration side
-of the register port. Both are active low and asynchronous; each enters
-only the first stage of its reset synchronizer, which asserts and releases
-on its own clock.
+of the register port. Both are active low and asynchronous. Each enters only
+the first stage of its reset synchronizer, which asserts and releases on its
+own clock.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +613,7 @@ rules for the parent:
 - Order: none is required. Either reset may be asserted and released at any
   time relative to the clocks, alone or with the other, in either order of
   release, provided it stays low for its minimum length.
-- Both clocks run throughout a reset; do not stop or gate ``clk`` or
+- Both clocks run throughout a reset. Do not stop or gate ``clk`` or
   ``cfg_clk`` while either reset is low.
 - ``rst_n`` must also reset the upstream sender of ``desc_`` and ``patch_``
   (the FFT/CFAR block), which restarts after it with a descriptor and the
@@ -549,10 +622,10 @@ rules for the parent:
 - ``cfg_rst_n`` must also reset the register requester.
 - ``desc_ready``, ``patch_ready`` and ``refined_valid`` are low from the 4th
   rising edge of ``clk`` after ``rst_n`` falls until at least the 4th after it
-  rises; ready rises by the 8th. ``reg_ack`` is low from the 4th rising edge
-  of ``cfg_clk`` after ``cfg_rst_n`` falls.
+  rises, and ready rises by the 8th. ``reg_ack`` is low from the 4th rising
+  edge of ``cfg_clk`` after ``cfg_rst_n`` falls.
 - No reset touches the fronthaul pass-through. It carries ``fh_in_`` to
-  ``fh_out_`` through either reset; after power-up its two stages hold
+  ``fh_out_`` through either reset. After power-up its two stages hold
   unknown values until two edges of ``clk`` have passed with ``fh_in_valid``
   driven.
 - In ``constraints/rdr.sdc`` the wire from each reset pin to its synchronizer
@@ -574,24 +647,23 @@ Supply pins, in Pins). They are the top of the block's grid: 1.6 um wide,
 10.8 um apart, ``VSS`` at x = 4.860 + 10.8 k um (k = 0 to 12) and ``VDD`` at
 x = 7.460 + 10.8 k um (k = 0 to 11) from the block's origin, so that each
 ``VDD`` strap lies 1.0 um east of a ``VSS`` strap, all from y = 2.151 um to
-203.049 um. In the
-grid settings (``flow/floorplan.json``, ``flow/pdn.tcl``) this is the M9 mesh
-at a pitch of 10.8 um with an offset of 2.7 um from the core's corner. Below
-it the block has an M8 mesh at the same pitch, M5 to M7 straps and M1 and M2
-rails (floorplan chapter, Power grid).
+203.049 um. In the grid settings (``flow/floorplan.json``, ``flow/pdn.tcl``)
+this is the M9 mesh at a pitch of 10.8 um with an offset of 2.7 um from the
+core's corner. Below it the block has an M8 mesh at the same pitch, M5 to M7
+straps and M1 and M2 rails (floorplan chapter, Power grid).
 
-The parent lands on these straps and nowhere else: its M9 straps run over
+The parent lands on these straps and nowhere else. Its M9 straps run over
 them at their x, and it may drop vias from the layer above M9 onto them.
-Place the block so that its straps fall on the parent's M9 grid: with a
+Place the block so that its straps fall on the parent's M9 grid. With a
 parent grid of the same 10.8 um pitch, the block's x origin is a parent
 ``VSS`` strap's centre less 4.860 um. The abstract obstructs M9 everywhere
 else on the die, also over the 2.151 um between each strap's end and the
-north and south edges, where the layout itself has no M9; a parent strap
+north and south edges, where the layout itself has no M9. A parent strap
 carried across the edge onto a pin crosses that obstruction in the abstract
 only.
 
-The supply is 0.7 V at TT (the IR figures below: 7.09 mV is 1.013%), 0.63 V
-at SS and 0.77 V at FF (the models).
+The supply is 0.7 V at TT (in the IR figures below, 7.08 mV is 1.011%),
+0.63 V at SS and 0.77 V at FF (the models).
 
 Static IR drop
 --------------
@@ -601,32 +673,29 @@ supplies at the block's M9 supply pins, with 1.5 mW for each memory
 (``signoff/rdr.limits.toml``) on the memory's typical-only view. It is an
 estimate.
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- ir check, VSS and VDD
-.. figures: closed sign-off (signoff/rdr.toml) -- ir check, VSS
-
-.. list-table::
+.. list-table:: IR check of the release runs
    :header-rows: 1
 
    * - Rail
+     - Layout
      - Drop in the block
      - Where
      - Left for the parent of the 2.5%
-     - Run
    * - ``VSS``
-     - 1.012% (7.08 mV)
+     - Vt-recovered
+     - 1.011% (7.08 mV)
      - at ``clkbuf_0__009871_``, (103.194, 110.7) um
      - 1.48% (10.4 mV)
-     - Vt sign-off
    * - ``VDD``
+     - Vt-recovered
      - 0.897% (6.28 mV)
      - at ``clkbuf_0__009871_``, (103.194, 110.97) um
      - 1.60% (11.2 mV)
-     - Vt sign-off
    * - ``VSS``
-     - 1.013% (7.09 mV)
+     - closed
+     - 1.012% (7.085 mV)
      - the same place
      - 1.48%
-     - closed sign-off
 
 The 2.5% is the limit of each rail (``signoff/rdr.limits.toml``). The drop
 of the parent's grid, from its supplies to the block's M9 pins, adds to the
@@ -640,43 +709,41 @@ Power on the workload
 
 The workload is the bench run ``test=workload`` on the final netlist in
 ``func`` mode at TT, with ``clk`` at 0.889 ns and ``cfg_clk`` at 5 ns, over
-70,038.8 ns. The figures are estimates: the memories are on their
+70,038.8 ns. The figures are estimates, because the memories are on their
 typical-only view with 1.5 mW added for each, and glitch power is left out.
 
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- power check, Vt column
-.. figures: closed sign-off (signoff/rdr.toml) -- power check, closed column
-
-.. list-table::
+.. list-table:: Power check of the release runs
    :header-rows: 1
 
    * - Part
-     - Vt sign-off
-     - Closed sign-off
+     - Vt-recovered layout
+     - Closed layout
    * - Total
-     - 65.61 mW
-     - 65.68 mW
+     - 65.62 mW
+     - 65.69 mW
    * - Memories (ten)
      - 46.60 mW
      - 46.60 mW
    * - Sequential
-     - 9.06 mW
-     - 9.06 mW
+     - 9.09 mW
+     - 9.09 mW
    * - Combinational
-     - 6.61 mW
-     - 6.69 mW
+     - 6.59 mW
+     - 6.67 mW
    * - Clock
-     - 3.33 mW
-     - 3.33 mW
+     - 3.34 mW
+     - 3.34 mW
    * - Internal, switching, leakage
-     - 41.78, 7.48, 1.342 mW
-     - 41.83, 7.50, 1.347 mW
+     - 41.77, 7.51, 1.342 mW
+     - 41.83, 7.52, 1.347 mW
    * - Energy of the workload
-     - 4,595 nJ
-     - 4,600 nJ
+     - 4,596 nJ
+     - 4,601 nJ
 
-The internal, switching and leakage parts add up to 50.6 mW; the other
+The internal, switching and leakage parts add up to 50.6 mW. The other
 15.0 mW of the total matches the 1.5 mW added for each of the ten memories.
-At 0.7 V the total of the Vt sign-off is a mean current of about 94 mA.
+At 0.7 V the total of the Vt-recovered layout is a mean current of about
+94 mA.
 
 Scan
 ====
@@ -685,9 +752,7 @@ Scan is full: every flip-flop but the eight of the two reset synchronizers
 is a scan flip-flop. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends
 it.
 
-.. figures: make own-checks on the closed layout (build/own-checks.log) -- chain lengths, clocks and inversions of build/flow/scan_chains.txt; not in either sign-off report
-
-.. list-table::
+.. list-table:: Chains of the released netlist, make scan-check
    :header-rows: 1
 
    * - Chains
@@ -707,42 +772,43 @@ it.
      - 82
      - no
 
-The 9,211 scan flip-flops are the 9,219 registers of the Vt sign-off less
-the eight of the reset synchronizers. The chain lengths and inversions are
-the layout flow's chain list of the closed layout, and ``make own-checks``
-shifted every chain in simulation of the closed layout's final netlist. They
-are not sign-off figures, and the shift was not simulated on the Vt-recovered
-netlist; the ECO changed no logic there (the Vt sign-off's ``frozen`` check:
-3,086 cells resized, no logic, port, pin or clock tree change).
+The 9,211 scan flip-flops are the 9,219 registers of the release runs less
+the eight of the reset synchronizers. The chains are those of the layout
+flow's chain list ``build/flow/scan_chains.txt``, reordered by clock leaf
+with their heads, tails and lengths kept. ``make scan-check
+SIM_NETLIST=build/flow/vt/final.v`` shifted every chain in simulation of the
+released netlist, found the chains of the list with the inversions above,
+and passed. This is not a sign-off check.
 
-Shift mode (``constraints/rdr.sdc``, mode ``shift``):
+Shift mode (``constraints/rdr.sdc``, mode ``shift``, and ``rdr_shift.sdc``):
 
-- ``test_mode`` = 1 and ``scan_en`` = 1, held by case analysis; every clock
+- ``test_mode`` = 1 and ``scan_en`` = 1, held by case analysis. Every clock
   gate is open and the reset synchronizers are bypassed.
 - ``clk`` and ``cfg_clk`` both at 10 ns, with the same uncertainty and
   derates as ``func``.
 - ``scan_in`` and ``scan_out`` have 20% of the period outside the block,
   2,000 ps for input and output (minimum 0), against the mean arrival of the
-  chain's clock; the other ports keep their ``func`` budgets.
+  chain's clock. The other ports keep their ``func`` budgets.
 - The resets are bounded to 10 ns from the pin.
 
-The block's shift-mode slack is in the table above (Vt sign-off); the models
-do not hold ``shift`` mode, so the parent times shift flat or relies on
-that sign-off and the 2,000 ps budgets.
+The block's shift-mode slack is in the table above. The models do not hold
+``shift`` mode, so the parent times shift flat or relies on the block's
+sign-off and the 2,000 ps budgets.
 
 Vt census and leakage
 =====================
 
-The Vt recovery ECO swapped 3,086 logic cells of the closed layout to their
-RVT twins in place, on the same wires, with no slack lost in either mode at
-any corner (Vt sign-off, its ``frozen`` check and ``make vt-check``). The
-numbers below are those of the run record
-(``runs/vt_recovery.rst``); they will be refreshed from the release run.
+The Vt recovery ECO swapped 3,121 logic cells of the closed layout to their
+RVT twins in place, on the same wires. The stage timed ``func`` and
+``shift`` at SS, TT and FF. No worst slack of either mode fell at any corner
+in the two release runs, and the frozen check of the release run of the
+Vt-recovered layout found 3,121 cells resized and none added, removed or
+moved, with no change to the ports, logic, clock tree, pins or any layer
+from M1 to M9. Of the 1,539 cells at the ports (the fan-in of every output
+and the cells on input nets), 420 were candidates and 378 of them were
+swapped (stage report ``build/flow/vt/reports/vt_recovery.txt``).
 
-.. figures: make vt-check of the Vt sign-off (make vt-signoff, scripts/compare_vt.py) -- census before, on build/flow/final.v
-.. figures: make vt-check of the Vt sign-off (make vt-signoff, scripts/compare_vt.py) -- census after, on build/flow/vt/final.v
-
-.. list-table::
+.. list-table:: Census, build/handoff/vt_census.txt (make handoff)
    :header-rows: 1
 
    * - Census
@@ -752,27 +818,23 @@ numbers below are those of the run record
      - SLVT
      - RVT share
      - SLVT share
-     - Run
    * - Before the ECO (closed layout)
-     - 50,200
-     - 19,655
-     - 28,096
-     - 2,449
-     - 56.0%
+     - 49,127
+     - 19,612
+     - 27,097
+     - 2,418
+     - 55.2%
      - 4.9%
-     - ``make vt-check``, Vt sign-off
    * - After the ECO (released layout)
-     - 50,200
-     - 16,948
-     - 31,182
-     - 2,070
-     - 62.1%
-     - 4.1%
-     - ``make vt-check``, Vt sign-off
+     - 49,127
+     - 16,836
+     - 30,218
+     - 2,073
+     - 61.5%
+     - 4.2%
 
-.. figures: closed sign-off (signoff/rdr.toml) -- leakage at TT and power on the workload, before
-.. figures: Vt sign-off (signoff/rdr_vt.toml) -- leakage at TT and power on the workload, after
-.. figures: Vt recovery stage (make vt, second layout; build/flow/vt/reports/vt_recovery.txt) -- leakage in the stage's timer, before and after, the memories' and the cells' parts
+``scripts/compare_vt.py`` on the two release reports gives the same census
+and no slack lost.
 
 .. list-table::
    :header-rows: 1
@@ -782,25 +844,25 @@ numbers below are those of the run record
      - After
      - Run
    * - Leakage, sign-off
-     - 1.3474 mW
-     - 1.3423 mW
-     - closed sign-off (before), Vt sign-off (after)
+     - 1.3469 mW
+     - 1.3421 mW
+     - the two release runs
    * - Leakage, the stage's timer
-     - 1.3416 mW
-     - 1.3372 mW
+     - 1.3411 mW
+     - 1.3369 mW
      - Vt recovery stage
    * - of which the ten memories
      - 1.289 mW
      - 1.289 mW
      - Vt recovery stage
    * - of which the cells
-     - 52.6 uW
-     - 48.2 uW (8% less)
+     - 52.1 uW
+     - 47.9 uW (8% less)
      - Vt recovery stage
    * - Power on the workload
-     - 65.68 mW
-     - 65.61 mW
-     - closed sign-off (before), Vt sign-off (after)
+     - 65.69 mW
+     - 65.62 mW
+     - the two release runs
 
 The memories give almost all of the leakage, on their typical-only view,
 and the swaps do not touch them.
@@ -809,33 +871,34 @@ What was not checked
 ====================
 
 - The memory has a typical-only view. Its timing at SS and FF is the
-  typical view derated by 10%, in the sign-off and in both models; the power
-  and IR drop figures take it at TT with 1.5 mW added for each memory. They
-  are estimates.
-- DRC ran on a sample of the die's windows, 59 of 294, in both runs; the rest
-  of the die was not checked by the deck. 32,472 markers in 14 rules that
-  stock blocks break too were not judged (both runs).
-- The kit has no antenna rules (the antenna check did not apply) and no LVS
-  deck: LVS traced the GDS's metal and vias to the cells' pins, with no
+  typical view derated by 10%, in the sign-off and in both models. The power
+  and IR drop figures take it at TT with 1.5 mW added for each memory, and
+  they are estimates.
+- DRC ran on a sample of the die's windows, 59 of 294, in both release runs.
+  The rest of the die was not checked by the deck. 32,854 markers in 14 rules
+  that stock blocks break too were not judged (both runs).
+- The kit has no antenna rules, so the antenna check did not apply, and no
+  LVS deck. LVS traced the GDS's metal and vias to the cells' pins, with no
   device extraction.
-- The ten memories are black boxes in the GDS, with no layout; DRC and LVS
-  took them as their LEF pins. The parent's GDS merge must supply their
+- The ten memories are black boxes in the GDS, with no layout, and DRC and
+  LVS took them as their LEF pins. The parent's GDS merge must supply their
   layout.
 - The IR drop is static, with ideal supplies at the M9 pins. Dynamic drop
   and current density were not judged.
 - One set of RC rules serves every corner, so the wire capacitance is the
-  same at SS, TT and FF (47.81 pF, Vt sign-off).
-- There is no TT model, and the models hold ``func`` mode only (Timing
-  models).
+  same at SS, TT and FF (48.76 pF, both release runs).
+- The models are optimistic by up to 32.6 ps against flat timing, and the
+  cause was not confirmed (Timing models). There is no TT model, and the
+  models hold ``func`` mode only.
 - The capture cycle of a scan test (``test_mode`` = 1, ``scan_en`` = 0) is
-  not a mode of the constraints and was not timed; neither was any switching
+  not a mode of the constraints and was not timed. Neither was any switching
   of ``test_mode`` or ``scan_en``, which case analysis holds constant.
 - The equivalence checks compared the layout with ``scan_en`` at 0 only, and
   did not compare ``scan_out``. The proof against the RTL left 1,267 of
-  28,818 compare points to 20,000 random cycles (Vt sign-off).
-- The scan shift was simulated on the closed layout's netlist only (Scan).
-- Slack per port group is not measured (Slack at the ports).
-- The keep-out is a recommendation; no check across the block's boundary with
+  28,818 compare points to 20,000 random cycles (both release runs).
+- The scan shift of the released netlist was simulated by ``make
+  scan-check``, outside sign-off (Scan).
+- Sign-off does not give a slack per port group. The read-back gives one on
+  the flow's extraction in ``func`` mode at SS and FF only (Timing models).
+- The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.
-- The Vt recovery stage timed ``func`` mode only; the Vt sign-off judged both
-  modes.
