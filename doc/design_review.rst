@@ -78,14 +78,18 @@ README and in the pending list.
      - About 710 ps of logic per stage with LVT flip-flops, and about 25% of
        slack on paths meant for the RVT swap.
      - Placed timing at SS with scan flip-flops, clock gates, OCV and
-       uncertainty, in the run records.
+       uncertainty, in the run records; routed at the release bars, the
+       worst stage keeps +18.7 ps (run record Scan order by clock leaf), so
+       the 25% slack for the RVT swap was not reached.
    * - R8
      - A flip-flop beside an SRAM pin gives 39 to 55 ps of hold at FF
        against the 58 ps needed.
      - minor
      - Delay cells after the wrapper's input flip-flops, on the channel
        side, counted in the placed cell count.
-     - Hold at FF after routing, reported for the SRAM pins.
+     - Hold at FF after routing, which sign-off at the release bars finds
+       met on every path (+5.8 ps worst); the timing plan's Hold repair
+       counts 706 delay cells on the 740 memory inputs.
    * - R9
      - 130 by 195 um starts at 53.9%, not 53%.
      - minor
