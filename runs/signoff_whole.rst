@@ -79,7 +79,7 @@ Rebuild from a clean checkout
 =============================
 
 ``make signoff`` on a fresh clone of commit 3eeb344, with an empty build
-folder and no shared lock beside it, rebuilt the layout from the RTL and
+folder and no lock folder beside it, rebuilt the layout from the RTL and
 ran the whole sign-off and the project's own checks in 14 minutes. The
 verdict was ``SIGNOFF PASS rdr: 28 passed``, with the lock not applicable
 (no lock folder beside the clone) and the ``record`` check passing, so the
