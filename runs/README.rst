@@ -175,6 +175,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
+   * - `Release runs <release.rst>`_, clean clone of f64cc35, both configurations
+     - whole sign-off at the release bars, SIGNOFF PASS twice
+     - +18.7, +19.0
+     - 0
+     - +5.8
+     - 12
+     - 0
+     - 28,367
+     - 7,584
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

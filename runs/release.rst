@@ -1,0 +1,220 @@
+============
+Release runs
+============
+
+Release 1.0 is commit f64cc35, tagged ``v1.0``. ``make release`` and then
+``make handoff`` ran on a fresh clone of that commit, with an empty build
+folder, an empty ``HOME`` and the lock folder beside the clone. ``make
+release`` builds the layout from the RTL, runs the closed layout's sign-off
+at the release bars with the project's own checks, builds the Vt recovery
+ECO, its GDS and hand-off views, runs its sign-off at the release bars with
+the census check, and reads the views back.
+
+Verdicts
+========
+
+Both configurations gave SIGNOFF PASS at the release bars. The closing lines
+of the two runs::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The Vt-recovered layout's run, with ``rebuilt`` (3 of 3) and ``frozen`` (24
+of 24: 3,121 cells resized, none added, removed or moved) among its checks::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rdr: 31 passed; not applicable: antenna, levels, faults
+
+The census check (``make vt-check``) on the two reports then passed, with no
+slack lost in either mode at any corner.
+
+Excerpts of both outputs are in ``runs/signoff/rdr_release.txt`` and
+``runs/signoff/rdr_vt_release.txt``.
+
+``make release`` took 1,922 s (32 min) up to the read-back, on this machine
+with 8 threads for each run, and ``make handoff`` ran at once after it, from
+05:10 to 05:42 in all. Every file of ``build/handoff`` equals, byte for byte,
+the one built in this checkout before the release, and so does the closed
+layout's DEF.
+
+Figures
+=======
+
+Every figure of the two reports equals the one of the release-bar runs in
+this checkout that the README reports, but for the bench's wall time, and
+the record check found all recorded figures within 2% of
+``runs/signoff.csv``. No figure moved, so the file was not renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed layout
+     - Released layout
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +18.7 / +190.6 / +239.9
+     - +19.0 / +190.6 / +239.9
+   * - Setup slack, shift, SS (ns)
+     - +7.544
+     - +7.544
+   * - Hold slack, both modes, SS / TT / FF (ps)
+     - +27.9 / +15.8 / +5.8
+     - +27.9 / +15.8 / +5.8
+   * - Placed cells, hold cells
+     - 49,127, 1,693
+     - 49,127, 1,693
+   * - RVT and SLVT share
+     - 55.2%, 4.9%
+     - 61.5%, 4.2%
+   * - Leakage at TT, power on the workload (estimates)
+     - 1.3469 mW, 65.69 mW
+     - 1.3421 mW, 65.62 mW
+   * - Static IR drop (estimate)
+     - 1.012%
+     - 1.011%
+
+Read-back of the views
+======================
+
+``make read-views`` read the hand-off views of the released layout once
+more (``build/readback/compare.txt``):
+
+- The LEF is 138.24 um by 205.2 um, the frozen die, with VDD and VSS as its
+  only supply pins, both on M9, the grid's top layer.
+- Every signal pin lies on the edge and layer of the interface
+  specification: ``make pin-table-check`` holds the committed LEF to the
+  pin plan, and the sign-off run's ``rebuilt`` check found the rebuilt LEF
+  equal to the committed one.
+- Both Liberty models load in the timer. 25 of the 27 signal pins and buses
+  carry arcs or constraints; ``test_mode`` and ``scan_en`` carry none,
+  because the models are of ``func`` mode, in which both are constant. Every
+  input but the clocks and resets has a setup constraint, and every output a
+  clock-to-output arc.
+- Each port group, timed through the model in a parent of one block with
+  the port budgets and the mean clock arrival of the sign-off run, against
+  the block's flat timing on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Setup, SS: model / flat (ps)
+     - Hold, SS: model / flat (ps)
+     - Setup, FF: model / flat (ps)
+     - Hold, FF: model / flat (ps)
+   * - descriptor and patch inputs
+     - 98
+     - +42.8 / +24.7
+     - +65.6 / +46.2
+     - +284.3 / +273.7
+     - +20.3 / +8.1
+   * - descriptor and patch ready
+     - 2
+     - +274.6 / +244.3
+     - +149.5 / +123.5
+     - +390.6 / +372.0
+     - +74.4 / +58.9
+   * - refined_ready
+     - 1
+     - +124.4 / +106.2
+     - +67.2 / +47.9
+     - +245.9 / +235.3
+     - +26.8 / +14.6
+   * - refined outputs
+     - 65
+     - +239.4 / +211.4
+     - +92.5 / +69.3
+     - +332.5 / +315.7
+     - +39.9 / +26.3
+   * - fronthaul inputs
+     - 257
+     - +159.1 / +141.0
+     - +59.4 / +40.1
+     - +329.9 / +319.2
+     - +21.4 / +9.3
+   * - fronthaul outputs
+     - 257
+     - +143.7 / +111.1
+     - +120.2 / +95.9
+     - +279.0 / +259.5
+     - +57.8 / +43.3
+   * - register port inputs
+     - 46
+     - +2,582.6 / +2,575.7
+     - +43.6 / +37.5
+     - +2,656.7 / +2,653.2
+     - +12.7 / +9.6
+   * - register port outputs
+     - 33
+     - +2,546.0 / +2,540.4
+     - +117.0 / +113.0
+     - +2,637.0 / +2,634.0
+     - +56.7 / +54.3
+   * - scan inputs
+     - 16
+     - +498.2 / +480.1
+     - +48.0 / +33.3
+     - +593.2 / +582.5
+     - +17.6 / +7.1
+   * - scan outputs
+     - 16
+     - +437.6 / +406.5
+     - +96.0 / +72.7
+     - +573.4 / +556.6
+     - +40.1 / +26.3
+
+The models are optimistic on the ``clk`` ports by up to 32.6 ps at SS and
+19.5 ps at FF, setup and hold alike, and by up to 7 ps on the ``cfg_clk``
+ports. The read-back's bound of 35 ps holds, but the margin is not small:
+the integration notes tell the parent to time the block flat with its
+netlist and SPEF, or to hold that margin. The cause was not found; the
+models may not carry the derates of the block's clock tree as flat timing
+does.
+
+Hand-off
+========
+
+``make handoff`` wrote ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+     - Contents
+   * - ``rdr.gds``
+     - 89.6 MB
+     - layout, memories as black boxes
+   * - ``rdr.lef``
+     - 128 kB
+     - abstract (committed as ``views/rdr.lef``)
+   * - ``rdr_slow.lib``, ``rdr_fast.lib``
+     - 2.1 MB each
+     - timing models at SS and FF (committed under ``views/``)
+   * - ``rdr.v``
+     - 21.9 MB
+     - routed netlist
+   * - ``rdr.spef``
+     - 54.2 MB
+     - parasitics of the flow's extraction
+   * - ``rdr_func.sdc``, ``rdr_shift.sdc``
+     - 0.4 MB each
+     - constraints of each mode, numbers resolved, no script sourced
+   * - ``vt_census.txt``
+     - 1 kB
+     - Vt census before and after the ECO, slack per mode and corner and
+       leakage at TT in the stage's timer
+
+What was not checked
+====================
+
+- The models cover ``func`` mode at SS and FF only; ``shift`` mode and TT
+  rest on the block's own sign-off.
+- The flat timing of the read-back uses the flow's extraction, not
+  sign-off's; their hold slack at FF on ``fh_in_data`` differs by 3.5 ps.
+- The DRC sample, the kit's missing antenna rules and LVS deck, the
+  memory's typical-only view and the memories as black boxes in the GDS
+  stand as in the run record Whole sign-off runs.
