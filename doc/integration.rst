@@ -10,8 +10,9 @@ specification, the floorplan inside the block in the floorplan chapter.
 The released layout is the Vt-recovered one, ``build/flow/vt/final.def``,
 made by ``make vt`` from the closed layout ``build/flow/final.def``. Its
 hand-off views are built by ``make handoff`` into ``build/handoff/``. The LEF
-and both Liberty models are also committed under ``views/``. The rebuilt check of the release run of the
-Vt-recovered layout holds the committed copies equal to the rebuilt ones.
+and both Liberty models are also committed under ``views/``, and the rebuilt
+check of the release run of the Vt-recovered layout holds the committed
+copies equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
