@@ -28,9 +28,11 @@ if {$::env(VIEW_MODE) eq "flat"} {
   set ::env(SDC_MODE) func
   read_sdc $::env(SDC_FILE)
 } else {
-  # the port budgets of the constraints, counted from the clock pin: the
-  # parent's registers are clocked at the block's mean arrival at its port
-  # registers, which the sign-off run measured
+  # the port budgets of the constraints, counted from the clock pin. The
+  # block's constraints count them from a reference register whose arrival
+  # takes the 5% derates, late for the data's launch and early for its
+  # capture, so the parent's clock stands at the mean arrival that sign-off
+  # measured, derated the same way.
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
   read_liberty $::env(VIEW_LIB)
@@ -60,25 +62,25 @@ if {$::env(VIEW_MODE) eq "flat"} {
     set arrival [expr {$clock eq "clk" ? $arrival_clk : $arrival_cfg}]
     set ports [get_ports $patterns]
     if {$direction eq "in"} {
-      set_input_delay -clock $clock -max [expr {$budget + $arrival}] $ports
-      set_input_delay -clock $clock -min $arrival $ports
+      set_input_delay -clock $clock -max [expr {$budget + 1.05 * $arrival}] $ports
+      set_input_delay -clock $clock -min [expr {0.95 * $arrival}] $ports
     } else {
-      set_output_delay -clock $clock -max [expr {$budget - $arrival}] $ports
-      set_output_delay -clock $clock -min [expr {-$arrival}] $ports
+      set_output_delay -clock $clock -max [expr {$budget - 0.95 * $arrival}] $ports
+      set_output_delay -clock $clock -min [expr {-1.05 * $arrival}] $ports
     }
   }
   # chains 0 to 14 on clk, chain 15 on cfg_clk, a fifth of the period outside
   foreach {clock ports period arrival} [list \
       clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}] $clk_period $arrival_clk \
       cfg_clk [get_ports {scan_in[15]}] $cfg_period $arrival_cfg] {
-    set_input_delay -clock $clock -max [expr {0.2 * $period + $arrival}] $ports
-    set_input_delay -clock $clock -min $arrival $ports
+    set_input_delay -clock $clock -max [expr {0.2 * $period + 1.05 * $arrival}] $ports
+    set_input_delay -clock $clock -min [expr {0.95 * $arrival}] $ports
   }
   foreach {clock ports period arrival} [list \
       clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}] $clk_period $arrival_clk \
       cfg_clk [get_ports {scan_out[15]}] $cfg_period $arrival_cfg] {
-    set_output_delay -clock $clock -max [expr {0.2 * $period - $arrival}] $ports
-    set_output_delay -clock $clock -min [expr {-$arrival}] $ports
+    set_output_delay -clock $clock -max [expr {0.2 * $period - 0.95 * $arrival}] $ports
+    set_output_delay -clock $clock -min [expr {-1.05 * $arrival}] $ports
   }
 }
 

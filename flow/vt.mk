@@ -131,7 +131,7 @@ vt-signoff: vt-gds vt-views handoff
 READBACK := build/readback
 VT_REPORT ?= $(VT_SIGNOFF_OUT)/report.json
 READ_VIEWS = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VT)) $(PIN) $(ROUTER) -exit flow/read_views.tcl
-COMPARE_VIEWS := python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --tolerance-ps 35 \
+COMPARE_VIEWS := python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --tolerance-ps 25 \
 	--liberty $(HANDOFF)/rdr_slow.lib --liberty $(HANDOFF)/rdr_fast.lib
 
 .PHONY: read-views
