@@ -543,9 +543,12 @@ rules.
 and ``VSS`` on M9. Each model has arcs on 25 of its 27 signal pins and
 buses, all but ``test_mode`` and ``scan_en``, which are constant in ``func``
 mode. Each port group was then timed through each model, in a parent of one
-block whose registers are clocked at the mean arrival that the release run
-of the Vt-recovered layout measured, and its worst slack was compared with
-the block's flat timing on the flow's extraction (``func`` mode).
+block, and its worst slack was compared with the block's flat timing on the
+flow's extraction (``func`` mode). The parent's registers are clocked at the
+mean arrival that the release run of the Vt-recovered layout measured,
+derated by 5% as the block's constraints derate the arrival of their
+reference register: late where the parent launches data into the block,
+early where it captures them.
 
 The models are optimistic. On every port group, at both corners, for setup
 and for hold, the model gives more slack than flat timing:
@@ -558,24 +561,31 @@ and for hold, the model gives more slack than flat timing:
      - Hold, SS
      - Setup, FF
      - Hold, FF
-   * - ``clk`` (links, refined, fronthaul, scan)
-     - 32.6 ps (``fh_out``)
-     - 26.0 ps (``link_out``)
-     - 19.5 ps (``fh_out``)
-     - 15.5 ps (``link_out``)
-   * - ``cfg_clk`` (register port)
-     - 6.9 ps (``reg_in``)
-     - 6.1 ps (``reg_in``)
-     - 3.6 ps (``reg_in``)
-     - 3.1 ps (``reg_in``)
+   * - inputs of ``clk`` (links, ``refined_ready``, fronthaul, scan)
+     - 6.5 ps
+     - 7.7 ps
+     - 3.7 ps
+     - 5.2 ps
+   * - outputs of ``clk``
+     - 20.9 ps (``fh_out``)
+     - 14.3 ps (``link_out``)
+     - 12.5 ps (``fh_out``)
+     - 8.5 ps (``link_out``)
+   * - register port (``cfg_clk``)
+     - 3.7 ps (``reg_in``)
+     - 3.0 ps (``reg_in``)
+     - 1.7 ps (``reg_in``)
+     - 1.3 ps (``reg_in``)
 
-The scan group also holds ``scan_in[15]`` and ``scan_out[15]`` on
-``cfg_clk`` and is counted with ``clk``. For sign-off at the parent, time the
-block flat with ``rdr.v`` and ``rdr.spef``. A parent that uses the models
-instead must hold that margin on every port, 33 ps at SS and 20 ps at FF on
-the ports of ``clk`` and 7 ps on the register port, for setup and hold alike.
-The models appear not to carry the derates on the block's clock tree the way
-flat timing does. This cause was not confirmed.
+The scan groups also hold ``scan_in[15]`` and ``scan_out[15]`` on
+``cfg_clk`` and are counted with ``clk``. For sign-off at the parent, time
+the block flat with ``rdr.v`` and ``rdr.spef``. A parent that uses the
+models instead must hold these margins on every port, for setup and hold
+alike: 8 ps at SS and 6 ps at FF on the inputs of ``clk``, 21 ps at SS and
+13 ps at FF on its outputs, and 4 ps on the register port. The outputs'
+larger gap fits a clock-to-output arc that leaves out the late derate of the
+block's own clock tree (about 12 ps at SS), but this cause was not
+confirmed.
 
 Flat timing on the flow's extraction is not the sign-off timing either. The
 read-back finds +9.3 ps of hold on the fronthaul inputs at FF, where the
@@ -888,8 +898,9 @@ What was not checked
   and current density were not judged.
 - One set of RC rules serves every corner, so the wire capacitance is the
   same at SS, TT and FF (48.76 pF, both release runs).
-- The models are optimistic by up to 32.6 ps against flat timing, and the
-  cause was not confirmed (Timing models). There is no TT model, and the
+- The models are optimistic against flat timing, by up to 20.9 ps on the
+  outputs of ``clk`` at SS, and the cause was not confirmed (Timing
+  models). There is no TT model, and the
   models hold ``func`` mode only.
 - The capture cycle of a scan test (``test_mode`` = 1, ``scan_en`` = 0) is
   not a mode of the constraints and was not timed. Neither was any switching

@@ -94,7 +94,18 @@ more (``build/readback/compare.txt``):
   clock-to-output arc.
 - Each port group, timed through the model in a parent of one block with
   the port budgets and the mean clock arrival of the sign-off run, against
-  the block's flat timing on the flow's extraction:
+  the block's flat timing on the flow's extraction.
+
+The read-back of the release run placed the parent's clock at the mean
+arrival itself, and found the models optimistic by up to 32.6 ps at SS and
+19.5 ps at FF on the ``clk`` ports, setup and hold alike, within its bound of
+35 ps. About 12 ps of that, on every group and on both sides, came from the
+reference: the block's constraints count each budget from a reference
+register whose arrival takes the 5% derates (late where data are launched
+from it, early where they are captured), while the parent stood at the
+plain mean. The read-back now derates the mean arrival the same way, and its
+bound is 25 ps. Run again on the same views after the release (``make
+read-views``), it gives:
 
 .. list-table::
    :header-rows: 1
@@ -107,72 +118,72 @@ more (``build/readback/compare.txt``):
      - Hold, FF: model / flat (ps)
    * - descriptor and patch inputs
      - 98
-     - +42.8 / +24.7
-     - +65.6 / +46.2
-     - +284.3 / +273.7
-     - +20.3 / +8.1
+     - +31.1 / +24.7
+     - +53.9 / +46.2
+     - +277.3 / +273.7
+     - +13.3 / +8.1
    * - descriptor and patch ready
      - 2
-     - +274.6 / +244.3
-     - +149.5 / +123.5
-     - +390.6 / +372.0
-     - +74.4 / +58.9
+     - +262.9 / +244.3
+     - +137.8 / +123.5
+     - +383.6 / +372.0
+     - +67.4 / +58.9
    * - refined_ready
      - 1
-     - +124.4 / +106.2
-     - +67.2 / +47.9
-     - +245.9 / +235.3
-     - +26.8 / +14.6
+     - +112.7 / +106.2
+     - +55.5 / +47.9
+     - +238.9 / +235.3
+     - +19.8 / +14.6
    * - refined outputs
      - 65
-     - +239.4 / +211.4
-     - +92.5 / +69.3
-     - +332.5 / +315.7
-     - +39.9 / +26.3
+     - +227.8 / +211.4
+     - +80.8 / +69.3
+     - +325.5 / +315.7
+     - +33.0 / +26.3
    * - fronthaul inputs
      - 257
-     - +159.1 / +141.0
-     - +59.4 / +40.1
-     - +329.9 / +319.2
-     - +21.4 / +9.3
+     - +147.5 / +141.0
+     - +47.7 / +40.1
+     - +322.9 / +319.2
+     - +14.4 / +9.3
    * - fronthaul outputs
      - 257
-     - +143.7 / +111.1
-     - +120.2 / +95.9
-     - +279.0 / +259.5
-     - +57.8 / +43.3
+     - +132.0 / +111.1
+     - +108.5 / +95.9
+     - +272.0 / +259.5
+     - +50.9 / +43.3
    * - register port inputs
      - 46
-     - +2,582.6 / +2,575.7
-     - +43.6 / +37.5
-     - +2,656.7 / +2,653.2
-     - +12.7 / +9.6
+     - +2,579.4 / +2,575.7
+     - +40.5 / +37.5
+     - +2,654.9 / +2,653.2
+     - +10.9 / +9.6
    * - register port outputs
      - 33
-     - +2,546.0 / +2,540.4
-     - +117.0 / +113.0
-     - +2,637.0 / +2,634.0
-     - +56.7 / +54.3
+     - +2,542.9 / +2,540.4
+     - +113.9 / +113.0
+     - +2,635.2 / +2,634.0
+     - +54.9 / +54.3
    * - scan inputs
      - 16
-     - +498.2 / +480.1
-     - +48.0 / +33.3
-     - +593.2 / +582.5
-     - +17.6 / +7.1
+     - +486.6 / +480.1
+     - +41.0 / +33.3
+     - +586.2 / +582.5
+     - +12.3 / +7.1
    * - scan outputs
      - 16
-     - +437.6 / +406.5
-     - +96.0 / +72.7
-     - +573.4 / +556.6
-     - +40.1 / +26.3
+     - +425.9 / +406.5
+     - +84.3 / +72.7
+     - +566.4 / +556.6
+     - +33.1 / +26.3
 
-The models are optimistic on the ``clk`` ports by up to 32.6 ps at SS and
-19.5 ps at FF, setup and hold alike, and by up to 7 ps on the ``cfg_clk``
-ports. The read-back's bound of 35 ps holds, but the margin is not small:
-the integration notes tell the parent to time the block flat with its
-netlist and SPEF, or to hold that margin. The cause was not found; the
-models may not carry the derates of the block's clock tree as flat timing
-does.
+The models remain optimistic, on the inputs of ``clk`` by up to 7.7 ps at SS
+and 5.2 ps at FF, on its outputs by up to 20.9 ps at SS and 12.5 ps at FF,
+and on the register port by up to 3.7 ps. The outputs' larger gap fits a
+clock-to-output arc that leaves out the late derate of the block's own
+clock tree (about 12 ps at SS), but that cause was not confirmed. The
+integration notes tell the parent to time the block flat with its netlist
+and SPEF, or to hold these margins.
 
 Hand-off
 ========
