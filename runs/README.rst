@@ -175,7 +175,7 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
-   * - `Release runs <release.rst>`_, clean clone of f64cc35, both configurations
+   * - `Release runs <release.rst>`_, clean clones of f64cc35 and 7dd1234, both configurations
      - whole sign-off at the release bars, SIGNOFF PASS twice
      - +18.7, +19.0
      - 0

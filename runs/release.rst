@@ -2,13 +2,19 @@
 Release runs
 ============
 
-Release 1.0 is commit f64cc35, tagged ``v1.0``. ``make release`` and then
+Release 1.0 is commit 7dd1234, tagged ``v1.0``. ``make release`` and then
 ``make handoff`` ran on a fresh clone of that commit, with an empty build
 folder, an empty ``HOME`` and the lock folder beside the clone. ``make
 release`` builds the layout from the RTL, runs the closed layout's sign-off
 at the release bars with the project's own checks, builds the Vt recovery
 ECO, its GDS and hand-off views, runs its sign-off at the release bars with
 the census check, and reads the views back.
+
+The same two targets had run before on a clean clone of commit f64cc35,
+with the same verdicts and the same files. That run's read-back placed the
+parent's clock at the plain mean arrival (Read-back of the views), so the
+read-back was corrected and the release taken again on commit 7dd1234, which
+differs from f64cc35 only in documents and in the read-back.
 
 Verdicts
 ========
@@ -33,11 +39,11 @@ slack lost in either mode at any corner.
 Excerpts of both outputs are in ``runs/signoff/rdr_release.txt`` and
 ``runs/signoff/rdr_vt_release.txt``.
 
-``make release`` took 1,922 s (32 min) up to the read-back, on this machine
-with 8 threads for each run, and ``make handoff`` ran at once after it, from
-05:10 to 05:42 in all. Every file of ``build/handoff`` equals, byte for byte,
-the one built in this checkout before the release, and so does the closed
-layout's DEF.
+``make release`` took 1,804 s (30 min) up to the read-back, with 8 threads
+for each run, and ``make handoff`` ran at once after it, from 05:52 to
+06:22 in all (the first run, on f64cc35, took 32 min). Every file of
+``build/handoff`` equals, byte for byte, the one built in the working
+checkout and in the first run, and so does the closed layout's DEF.
 
 Figures
 =======
@@ -96,16 +102,15 @@ more (``build/readback/compare.txt``):
   the port budgets and the mean clock arrival of the sign-off run, against
   the block's flat timing on the flow's extraction.
 
-The read-back of the release run placed the parent's clock at the mean
-arrival itself, and found the models optimistic by up to 32.6 ps at SS and
+The read-back of the first run, on f64cc35, placed the parent's clock at the
+mean arrival itself, and found the models optimistic by up to 32.6 ps at SS and
 19.5 ps at FF on the ``clk`` ports, setup and hold alike, within its bound of
 35 ps. About 12 ps of that, on every group and on both sides, came from the
 reference: the block's constraints count each budget from a reference
 register whose arrival takes the 5% derates (late where data are launched
 from it, early where they are captured), while the parent stood at the
 plain mean. The read-back now derates the mean arrival the same way, and its
-bound is 25 ps. Run again on the same views after the release (``make
-read-views``), it gives:
+bound is 25 ps. In the release run on 7dd1234 it gives:
 
 .. list-table::
    :header-rows: 1
