@@ -2,7 +2,7 @@
 Release runs
 ============
 
-Release 1.0 is commit 7dd1234, tagged ``v1.0``. ``make release`` and then
+Release 1.0 is commit f64cc35, tagged ``v1.0``. ``make release`` and then
 ``make handoff`` ran on a fresh clone of that commit, with an empty build
 folder, an empty ``HOME`` and the lock folder beside the clone. ``make
 release`` builds the layout from the RTL, runs the closed layout's sign-off
@@ -10,11 +10,11 @@ at the release bars with the project's own checks, builds the Vt recovery
 ECO, its GDS and hand-off views, runs its sign-off at the release bars with
 the census check, and reads the views back.
 
-The same two targets had run before on a clean clone of commit f64cc35,
-with the same verdicts and the same files. That run's read-back placed the
-parent's clock at the plain mean arrival (Read-back of the views), so the
-read-back was corrected and the release taken again on commit 7dd1234, which
-differs from f64cc35 only in documents and in the read-back.
+That run's read-back placed the parent's clock at the plain mean arrival
+(Read-back of the views). The read-back was corrected afterwards, and the
+two targets ran again on a clean clone of commit 7dd1234, which differs from
+the release only in documents and in the read-back. Both runs gave the same
+verdicts and the same files; the figures below are those of the second.
 
 Verdicts
 ========
