@@ -19,8 +19,8 @@ verdicts and the same files; the figures below are those of the second.
 Verdicts
 ========
 
-Both configurations gave SIGNOFF PASS at the release bars. The closing lines
-of the two runs::
+Both configurations gave SIGNOFF PASS at the release bars in both runs. The
+closing lines of the closed layout's run::
 
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
@@ -110,7 +110,7 @@ reference: the block's constraints count each budget from a reference
 register whose arrival takes the 5% derates (late where data are launched
 from it, early where they are captured), while the parent stood at the
 plain mean. The read-back now derates the mean arrival the same way, and its
-bound is 25 ps. In the release run on 7dd1234 it gives:
+bound is 25 ps. In the second run, on 7dd1234, it gives:
 
 .. list-table::
    :header-rows: 1
