@@ -1,7 +1,11 @@
 # Worst setup and hold slack of each port group, either through a timing
 # model in a parent of one block (VIEW_MODE model) or on the block's routed
-# netlist and parasitics with its own constraints (VIEW_MODE flat), at one
-# corner. The two are compared by scripts/compare_views.py.
+# netlist and the parasitics of one extraction (VIEW_SPEF) with its own
+# constraints (VIEW_MODE flat), at one corner. The two are compared by
+# scripts/compare_views.py. With VIEW_PATHS, the worst input and output path of
+# each clock, for setup and hold, is reported in full into that file: the run
+# that finds no port list in VIEW_PATH_PORTS picks the ports and writes it,
+# and the others report the same ports.
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set out_file $::env(VIEW_OUT)
@@ -23,7 +27,7 @@ if {$::env(VIEW_MODE) eq "flat"} {
   set ::env(CORNERS) $corner
   source [file join [file dirname [info script]] backend.tcl]
   read_db $build_dir/final.odb
-  read_spef $build_dir/final.spef
+  read_spef $::env(VIEW_SPEF)
   set ::clock_tree_built 1
   set ::env(SDC_MODE) func
   read_sdc $::env(SDC_FILE)
@@ -104,4 +108,55 @@ dict for {group entry} $groups {
 set out [open $out_file w]
 puts $out "\{\n[join $lines ",\n"]\n\}"
 close $out
+
+# the worst input and output path of each clock, in full
+if {[info exists ::env(VIEW_PATHS)] && $::env(VIEW_PATHS) ne ""} {
+  set chains_in {}
+  set chains_out {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend chains_in "scan_in\[$chain\]"
+    lappend chains_out "scan_out\[$chain\]"
+  }
+  set sides [list \
+    clk [list in [concat {desc_valid desc_data[*] patch_valid patch_data[*] refined_ready fh_in_valid fh_in_data[*]} $chains_in] \
+              out [concat {desc_ready patch_ready refined_valid refined_data[*] fh_out_valid fh_out_data[*]} $chains_out]] \
+    cfg_clk {in {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]} out {reg_ack reg_rdata[*] scan_out[15]}}]
+  set list_file $::env(VIEW_PATH_PORTS)
+  if {[file exists $list_file]} {
+    set handle [open $list_file]
+    set chosen [read $handle]
+    close $handle
+  } else {
+    set chosen {}
+    dict for {clock entry} $sides {
+      dict for {direction patterns} $entry {
+        foreach side {max min} {
+          set where [expr {$direction eq "in" ? "-from" : "-to"}]
+          set paths [find_timing_paths $where [get_ports $patterns] -path_delay $side -group_path_count 1 -sort_by_slack]
+          if {![llength $paths]} {
+            error "read_views: no $side path $where the $direction ports of $clock"
+          }
+          set pin [get_property [lindex $paths 0] [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]
+          lappend chosen [list $clock $direction $side [get_full_name $pin]]
+        }
+      }
+    }
+    set handle [open $list_file w]
+    puts $handle $chosen
+    close $handle
+  }
+  set report [open $::env(VIEW_PATHS) w]
+  close $report
+  foreach entry $chosen {
+    lassign $entry clock direction side port
+    set where [expr {$direction eq "in" ? "-from" : "-to"}]
+    set report [open $::env(VIEW_PATHS) a]
+    puts $report "=== [file rootname [file tail $::env(VIEW_PATHS)]]: $clock $direction [dict get {max setup min hold} $side], port $port"
+    close $report
+    with_output_to_variable text {report_checks $where [get_ports $port] -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 2}
+    set report [open $::env(VIEW_PATHS) a]
+    puts $report $text
+    close $report
+  }
+}
 puts "read_views: $::env(VIEW_MODE) $corner written to $out_file"

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Read the hand-off views back: the LEF's size and supply pins, an arc or a
 constraint on every signal pin of each Liberty model, and the worst slack of
-each port group through the model against the block's flat timing."""
+each port group through the model against the block's flat timing.
+
+The block's flat slack of a group is the lesser of its flat slacks on the
+extractions given (the router's and sign-off's). The model's slack must be no
+greater than that, less --above-ps of rounding, and no more than --below-ps
+below it, for setup and for hold."""
 import argparse
 import json
 import re
@@ -46,9 +51,12 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--pair", action="append", nargs=3, default=[], metavar=("CORNER", "MODEL", "FLAT"),
-                        help="slack files of one corner through the model and flat")
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--pair", action="append", nargs="+", default=[], metavar="CORNER MODEL FLAT",
+                        help="slack files of one corner: through the model, then flat on each extraction")
+    parser.add_argument("--above-ps", type=float, required=True,
+                        help="how far the model's slack may lie above the flat slack (rounding)")
+    parser.add_argument("--below-ps", type=float, required=True,
+                        help="how far the model's slack may lie below the flat slack")
     args = parser.parse_args()
 
     failures = []
@@ -80,32 +88,46 @@ def main():
             if direction == "output" and "rising_edge" not in types:
                 failures.append(f"{path}: output {name} has no clock-to-output arc")
 
-    worst = 0.0
-    for corner, model_path, flat_path in args.pair:
+    extremes = []
+    for pair in args.pair:
+        if len(pair) < 3:
+            failures.append(f"--pair {' '.join(pair)}: a corner, a model and at least one flat file are needed")
+            continue
+        corner, model_path, flat_paths = pair[0], pair[1], pair[2:]
         model = json.load(open(model_path))
-        flat = json.load(open(flat_path))
-        print(f"\n{corner}: worst slack (ps) by port group, model against flat")
-        print(f"{'group':<12} {'ports':>5} {'setup model':>12} {'flat':>9} {'diff':>7} "
-              f"{'hold model':>11} {'flat':>9} {'diff':>7}")
-        for group in flat:
-            if group not in model:
-                failures.append(f"{corner}: group {group} missing from the model's timing")
+        flats = [json.load(open(path)) for path in flat_paths]
+        print(f"\n{corner}: worst slack (ps) by port group, model against the lesser flat slack of "
+              f"{len(flats)} extractions ({', '.join(flat_paths)})")
+        header = f"{'group':<12} {'ports':>5}"
+        for side in ("setup", "hold"):
+            header += f" {side + ' model':>12} " + " ".join(f"{'flat ' + str(n + 1):>9}" for n in range(len(flats))) \
+                + f" {'diff':>7}"
+        print(header)
+        for group in flats[0]:
+            if group not in model or any(group not in flat for flat in flats):
+                failures.append(f"{corner}: group {group} missing from the model's or a flat timing")
                 continue
-            row = [group, flat[group]["ports"]]
+            row = f"{group:<12} {flats[0][group]['ports']:>5}"
             for side in ("setup_ps", "hold_ps"):
-                ours, theirs = model[group][side], flat[group][side]
-                if ours is None or theirs is None:
+                ours, theirs = model[group][side], [flat[group][side] for flat in flats]
+                if ours is None or None in theirs:
                     failures.append(f"{corner} {group} {side}: no path ({ours}, {theirs})")
-                    row += [ours, theirs, None]
+                    row += f" {'-':>12} " + " ".join(f"{'-':>9}" for _ in theirs) + f" {'-':>7}"
                     continue
-                row += [ours, theirs, ours - theirs]
-                worst = max(worst, abs(ours - theirs))
-                if abs(ours - theirs) > args.tolerance_ps:
-                    failures.append(f"{corner} {group} {side}: model {ours:.1f} ps, flat {theirs:.1f} ps")
-            print("{:<12} {:>5} {:>12} {:>9} {:>7} {:>11} {:>9} {:>7}".format(
-                *[f"{value:+.1f}" if isinstance(value, float) else str(value) for value in row]))
-    if args.pair:
-        print(f"\nlargest difference {worst:.1f} ps, tolerance {args.tolerance_ps:.1f} ps")
+                reference = min(theirs)
+                difference = ours - reference
+                extremes.append(difference)
+                row += f" {ours:>+12.1f} " + " ".join(f"{value:>+9.1f}" for value in theirs) + f" {difference:>+7.1f}"
+                if difference > args.above_ps:
+                    failures.append(f"{corner} {group} {side}: model {ours:.1f} ps above the flat {reference:.1f} ps "
+                                    f"by {difference:.1f} ps (at most {args.above_ps:.1f})")
+                if difference < -args.below_ps:
+                    failures.append(f"{corner} {group} {side}: model {ours:.1f} ps below the flat {reference:.1f} ps "
+                                    f"by {-difference:.1f} ps (at most {args.below_ps:.1f})")
+            print(row)
+    if extremes:
+        print(f"\nmodel less flat: from {min(extremes):+.1f} to {max(extremes):+.1f} ps; "
+              f"bound {-args.below_ps:+.1f} to {args.above_ps:+.1f} ps")
 
     for failure in failures:
         print(f"FAIL {failure}", file=sys.stderr)
