@@ -1,7 +1,7 @@
 # Extraction of a routed layout as sign-off extracts it: OpenRCX with the
 # kit's rules and, on every cut layer, the via resistance of the kit's RC
 # settings (kohm there, ohm in the database). The router's own extraction
-# gives other port slacks, by up to 7.6 ps (run record "Timing models").
+# gives other port slacks, by up to 11.4 ps (run record "Timing models").
 # The DEF comes in, since OpenROAD reads no database of the router's.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
