@@ -184,6 +184,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
+   * - `Timing models <timing_models.rst>`_, views of the released layout
+     - views and read-back, models within the bound
+     - +19.0
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 28,367
+     - 7,584
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
