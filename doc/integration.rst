@@ -29,7 +29,8 @@ copies equal to the rebuilt ones.
    * - ``rdr_slow.lib``, ``rdr_fast.lib``
      - Timing models at SS and FF in ``func`` mode (also under ``views/``)
    * - ``rdr.v``, ``rdr.spef``
-     - Netlist and the flow's extraction, for timing the block flat
+     - Netlist and the extraction that sign-off makes, for timing the block
+       flat
    * - ``rdr_func.sdc``, ``rdr_shift.sdc``
      - The block's constraints in ``func`` and ``shift`` mode, resolved
    * - ``vt_census.txt``
@@ -527,33 +528,89 @@ Timing models
      - ``rdr_fast.lib``
      - as SS, with the kit's FF cell libraries
 
-The models hold setup and hold arcs at the inputs, clock-to-output arcs,
-the clock-tree-path arcs of both clocks, and the minimum pulse width and
-period. They are extracted in ``func`` mode with ``constraints/rdr.sdc``
-less its driving cells (``flow/views.tcl``, ``flow/vt.mk``), so ``test_mode``
-and ``scan_en`` have no arcs, and ``shift`` mode is not in them. The
-extraction leaves out path exceptions given with ``-through`` or ``-to``, as
-its log ``build/flow/vt/views/slow.log`` warns. Both corners read the
-memory's typical-only view (derated by 10%) and the kit's one set of RC
-rules.
+Each model holds setup and hold constraints at the inputs, clock-to-output
+arcs, the clock-tree-path arcs of both clocks, and the minimum pulse width
+and period. It is made in ``func`` mode from ``constraints/rdr.sdc`` less
+its driving cells (``flow/views.tcl``, ``flow/backend.mk``), so
+``test_mode`` and ``scan_en`` have no arcs and ``shift`` mode is not in it.
+Path exceptions given with ``-through`` or ``-to`` are left out, as the
+model writer's log warns. Both corners read the memory's typical-only view,
+derated by 10%.
+
+Each corner is timed on two extractions: the router's, and sign-off's,
+which the views stage makes again with OpenRCX (``flow/rcx.tcl``). On each,
+the model writer makes a model, and the block is timed flat with its full
+constraints for the arrivals of the two reference registers.
+``scripts/adjust_model.py`` then makes the hand-off model from the two. The
+first comment lines of each Liberty file give the terms that it applied.
+
+- The clock-to-output arcs carry the block's 5% derates: the late arc is
+  scaled by 1.05 and the early arc by 0.95. The writer derates the setup
+  and hold constraints, but not these arcs.
+- The arcs of each clock carry the difference between the block's reference
+  register and the derated mean arrival (table below). The late term is the
+  register's late arrival less 1.05 of the mean, the early term 0.95 of the
+  mean less its early arrival. Setup constraints and late clock-to-output
+  arcs are increased by them, hold constraints are increased and early
+  clock-to-output arcs decreased.
+- The model of each extraction is taken onto the same index values, and
+  the worse value of the two stands in every table.
+
+.. list-table:: Reference terms in the models (ps)
+   :header-rows: 1
+
+   * - Corner, extraction
+     - ``clk`` late
+     - ``clk`` early
+     - ``cfg_clk`` late
+     - ``cfg_clk`` early
+   * - SS, router's
+     - +6.05
+     - +7.19
+     - +3.27
+     - +2.53
+   * - SS, sign-off's
+     - +8.65
+     - +8.65
+     - +2.92
+     - +2.92
+   * - FF, router's
+     - +3.38
+     - +5.02
+     - +1.43
+     - +1.12
+   * - FF, sign-off's
+     - +4.33
+     - +4.33
+     - +1.29
+     - +1.28
+
+The models therefore assume a parent that clocks its registers at the
+block's ports at the mean arrival given in Insertion delay and spread, 5% late
+where it launches into the block and 5% early where it captures from it.
+They already carry the block's own 5% derates, so the parent must not derate
+the ``rdr`` cell again (for example ``set_timing_derate -cell_delay
+-early 1.0`` and ``-late 1.0`` on ``[get_lib_cells rdr_slow/rdr]``, and the
+same with ``-cell_check``). The parent's driver on each input and its load
+on each output come from the parent (Drivers and loads). The models leave
+out the common-path credit that flat timing takes between a port register
+and the reference register, because no register of the parent shares the
+block's clock path below the pin, so the outputs read 6 to 14 ps less slack
+through the models than flat.
 
 ``make read-views`` reads the hand-off views back (``flow/read_views.tcl``,
-``scripts/view_wrapper.py``, ``scripts/compare_views.py``) and writes
-``build/readback/compare.txt``. The LEF is 138.24 um x 205.2 um with ``VDD``
-and ``VSS`` on M9. Each model has arcs on 25 of its 27 signal pins and
-buses, all but ``test_mode`` and ``scan_en``, which are constant in ``func``
-mode. Each port group was then timed through each model, in a parent of one
-block, and its worst slack was compared with the block's flat timing on the
-flow's extraction (``func`` mode). The parent's registers are clocked at the
-mean arrival that the release run of the Vt-recovered layout measured,
-derated by 5% as the block's constraints derate the arrival of their
-reference register: late where the parent launches data into the block,
-early where it captures them.
+``scripts/view_wrapper.py``, ``scripts/compare_views.py``,
+``scripts/path_terms.py``) into ``build/readback/``. The LEF is
+138.24 um x 205.2 um with ``VDD`` and ``VSS`` on M9. Each model has arcs on
+25 of its 27 signal pins and buses, all but ``test_mode`` and ``scan_en``.
+Each port group is timed through each model, in a parent of one block
+clocked as above at the mean arrivals that the sign-off run measured, and
+flat on the router's extraction and on the sign-off run's own. The model's
+slack must be no more than 1 ps above the lesser flat slack and no more than
+20 ps below it; the writer's unadjusted model fails that bound on all 40
+checks.
 
-The models are optimistic. On every port group, at both corners, for setup
-and for hold, the model gives more slack than flat timing:
-
-.. list-table:: Model slack less flat slack, worst port group, make read-views
+.. list-table:: Model slack less the lesser flat slack, make read-views after the release run of release 1.1 (ps)
    :header-rows: 1
 
    * - Ports
@@ -562,39 +619,40 @@ and for hold, the model gives more slack than flat timing:
      - Setup, FF
      - Hold, FF
    * - inputs of ``clk`` (links, ``refined_ready``, fronthaul, scan)
-     - 6.5 ps
-     - 7.7 ps
-     - 3.7 ps
-     - 5.2 ps
+     - +0.4
+     - +0.4 to +0.5
+     - +0.2 to +0.3
+     - +0.1 to +0.2
    * - outputs of ``clk``
-     - 20.9 ps (``fh_out``)
-     - 14.3 ps (``link_out``)
-     - 12.5 ps (``fh_out``)
-     - 8.5 ps (``link_out``)
-   * - register port (``cfg_clk``)
-     - 3.7 ps (``reg_in``)
-     - 3.0 ps (``reg_in``)
-     - 1.7 ps (``reg_in``)
-     - 1.3 ps (``reg_in``)
+     - -11.1 to -14.4
+     - -11.0 to -14.0
+     - -6.1 to -7.0
+     - -5.8 to -6.1
+   * - ``reg_in``
+     - +0.5
+     - +0.4
+     - +0.3
+     - +0.1
+   * - ``reg_out``
+     - -11.6
+     - -11.5
+     - -4.6
+     - -3.0
 
 The scan groups also hold ``scan_in[15]`` and ``scan_out[15]`` on
-``cfg_clk`` and are counted with ``clk``. For sign-off at the parent, time
-the block flat with ``rdr.v`` and ``rdr.spef``. A parent that uses the
-models instead must hold these margins on every port, for setup and hold
-alike: 8 ps at SS and 6 ps at FF on the inputs of ``clk``, 21 ps at SS and
-13 ps at FF on its outputs, and 4 ps on the register port. The outputs'
-larger gap fits a clock-to-output arc that leaves out the late derate of the
-block's own clock tree (about 12 ps at SS), but this cause was not
-confirmed.
+``cfg_clk`` and are counted with ``clk``. The +0.2 to +0.5 ps on the inputs
+is the clock port's driver, which the block's timing derates and the
+read-back's parent does not. The run record Timing models accounts for each
+term on the worst paths.
 
-Flat timing on the flow's extraction is not the sign-off timing either. The
-read-back finds +9.3 ps of hold on the fronthaul inputs at FF, where the
-release run found +5.8 ps.
+A parent may instead time the block flat, with ``rdr.v`` and ``rdr.spef``
+(the extraction that sign-off makes) in place of a model, and the block's
+derates and exceptions from ``rdr_func.sdc``. That gives the common-path
+credit back, and it is the way to time the block at TT.
 
 There is no TT model. TT is covered by the block's own flat sign-off at TT,
-in both modes and against the same budgets (table above). A parent that signs
-off at TT times the block flat there, with ``rdr.v``, ``rdr.spef`` and the
-kit's TT libraries. The SS and FF models have not been shown to bound TT.
+in both modes and against the same budgets (table above). The SS and FF
+models have not been shown to bound TT.
 
 Resets
 ======
@@ -898,10 +956,12 @@ What was not checked
   and current density were not judged.
 - One set of RC rules serves every corner, so the wire capacitance is the
   same at SS, TT and FF (48.76 pF, both release runs).
-- The models are optimistic against flat timing, by up to 20.9 ps on the
-  outputs of ``clk`` at SS, and the cause was not confirmed (Timing
-  models). There is no TT model, and the
-  models hold ``func`` mode only.
+- The models are bounded against the lesser of the two extractions' flat
+  slack. Against sign-off's extraction alone, the outputs' model slack lies
+  up to 24.2 ps below flat (``refined_out`` setup and hold, ``scan_out`` hold, at SS),
+  where that extraction gives 10 to 11 ps more than the router's. The
+  clock-tree-path arcs are left without derates. There is no TT model, and
+  the models hold ``func`` mode only (Timing models).
 - The capture cycle of a scan test (``test_mode`` = 1, ``scan_en`` = 0) is
   not a mode of the constraints and was not timed. Neither was any switching
   of ``test_mode`` or ``scan_en``, which case analysis holds constant.
@@ -911,6 +971,7 @@ What was not checked
 - The scan shift of the released netlist was simulated by ``make
   scan-check``, outside sign-off (Scan).
 - Sign-off does not give a slack per port group. The read-back gives one on
-  the flow's extraction in ``func`` mode at SS and FF only (Timing models).
+  the router's extraction and on sign-off's, in ``func`` mode at SS and FF
+  only (Timing models).
 - The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.

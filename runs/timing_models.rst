@@ -307,8 +307,9 @@ What remains
 - The inputs keep +0.2 to +0.5 ps over the flat slack, the clock-driver
   term: the read-back's parent does not derate its own driver.
 - Against sign-off's extraction alone, the outputs' model slack lies up to
-  24.2 ps below the flat slack (``refined_out`` and ``scan_out`` at SS),
-  where that extraction gives 10 to 11 ps more than the router's.
+  24.2 ps below the flat slack (``refined_out`` setup and hold, ``scan_out``
+  hold, at SS), where that extraction gives 10 to 11 ps more than the
+  router's.
 - The clock-tree-path arcs stay as the writer makes them, without derates.
   A parent's timing does not use them.
 - ``shift`` mode and TT have no model, as before.
