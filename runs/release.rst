@@ -2,7 +2,7 @@
 Release runs
 ============
 
-Release 1.0 is commit f64cc35, tagged ``v1.0``. ``make release`` and then
+Release 1.0 is commit f64cc35. ``make release`` and then
 ``make handoff`` ran on a fresh clone of that commit, with an empty build
 folder, an empty ``HOME`` and the lock folder beside the clone. ``make
 release`` builds the layout from the RTL, runs the closed layout's sign-off
