@@ -81,7 +81,12 @@ $(VT)/final.png: $(VT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 		openroad -exit flow/picture.tcl > $(VT)/picture.log 2>&1 || { tail $(VT)/picture.log; exit 1; }
 
-vt-picture: $(VT)/final.png
+# the README's picture: outlines, memories, cells by flavour, pins by edge and
+# the M8 and M9 grid, without signal wires
+$(VT)/layout.png: $(VT)/final.def scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
+
+vt-picture: $(VT)/final.png $(VT)/layout.png
 
 vt: $(VT)/final.odb
 vt-gds: $(VT)/final.gds

@@ -198,7 +198,11 @@ The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
 ``LANES`` = 3, and ``route_lanes3.png`` the same design routed, drawn at
 half the resolution from the final DEF. ``route_release.png`` is the
-released, Vt-recovered layout, drawn by ``make vt-picture``. ``place_lanes4.png`` is the last
+released, Vt-recovered layout with its wires, drawn by ``make vt-picture``,
+which also draws ``layout_release.png`` for the README by
+``scripts/layout_picture.py``: the die and core outlines, the memories, the
+logic cells by Vt flavour, the M8 and M9 straps and the signal pins by
+edge, without signal wires. ``place_lanes4.png`` is the last
 with four lanes, ``place_lanes2.png`` the last with two, and
 ``place_lanes2_north12.png`` the one before the north band was cut.
 
