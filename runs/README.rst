@@ -175,8 +175,17 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
-   * - `Release runs <release.rst>`_, clean clones of f64cc35 and 7dd1234, both configurations
+   * - `Release runs <release.rst>`_, release 1.0, clean clones of f64cc35 and 7dd1234, both configurations
      - whole sign-off at the release bars, SIGNOFF PASS twice
+     - +18.7, +19.0
+     - 0
+     - +5.8
+     - 12
+     - 0
+     - 28,367
+     - 7,584
+   * - `Release runs <release.rst>`_, release 1.1, clean clone of 7220dfa, both configurations
+     - whole sign-off at the release bars, SIGNOFF PASS, read-back within the bound
      - +18.7, +19.0
      - 0
      - +5.8

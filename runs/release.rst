@@ -2,6 +2,136 @@
 Release runs
 ============
 
+Release 1.1
+===========
+
+Release 1.1 is commit 7220dfa. It changes the timing views and their
+read-back (run record Timing models); the RTL, the layout and the sign-off
+configurations are those of release 1.0. ``make release`` and then ``make
+handoff`` ran on a fresh clone of that commit, with an empty build folder
+(a link to a new folder under ``/var/cache``), an empty ``HOME`` and the
+lock folder beside the clone, from 08:01 to 08:33.
+
+Verdicts
+--------
+
+Both configurations gave SIGNOFF PASS at the release bars::
+
+    SIGNOFF PASS rdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdr: 31 passed; not applicable: antenna, levels, faults
+
+The first is the closed layout (``signoff/rdr.toml``), the second the
+Vt-recovered layout (``signoff/rdr_vt.toml``), whose ``rebuilt`` check (3
+of 3) found the LEF and both Liberty models built in the clone equal to the
+committed ones, and whose ``frozen`` check (24 of 24) found 3,121 cells
+resized and none added, removed or moved. The census check (``make
+vt-check``) passed on the two reports, and so did the project's own checks
+and the read-back. Excerpts are in ``runs/signoff/rdr_release.txt`` and
+``runs/signoff/rdr_vt_release.txt``.
+
+``make release`` took 1,869 s (31 min) with 8 threads for each run, and
+``make handoff`` added under a minute.
+
+Figures and files
+-----------------
+
+Every figure of the two sign-off reports equals that of release 1.0's
+second run but for the bench's wall time: setup +18.7 ps (closed) and
++19.0 ps (released) in ``func`` at SS, hold +5.8 ps at FF, 49,127 placed
+cells, 65.69 mW and 65.62 mW on the workload. Both layouts' DEFs equal the
+working checkout's. Every file of ``build/handoff`` equals the working
+checkout's, byte for byte, but for the date line of ``rdr.spef``, which is
+now the extraction that sign-off makes, run again by ``flow/rcx.tcl``.
+
+Read-back
+---------
+
+``make read-views`` (``build/readback/compare.txt``) found the LEF at
+138.24 um by 205.2 um with ``VDD`` and ``VSS`` on M9, arcs on 25 of 27
+signal pins and buses in both models, and every port group within the
+bound: the model's slack less the lesser flat slack of the router's and
+sign-off's extractions lies between -14.4 and +0.5 ps.
+
+.. list-table:: Worst slack by port group, model / lesser flat (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``link_in``
+     - 98
+     - +25.0 / +24.7
+     - +42.1 / +41.6
+     - +273.9 / +273.7
+     - +6.3 / +6.2
+   * - ``link_out``
+     - 2
+     - +230.9 / +242.4
+     - +110.0 / +121.0
+     - +364.5 / +370.7
+     - +53.1 / +58.9
+   * - ``refined_in``
+     - 1
+     - +106.6 / +106.2
+     - +45.3 / +44.8
+     - +235.6 / +235.3
+     - +14.2 / +14.0
+   * - ``refined_out``
+     - 65
+     - +197.0 / +211.4
+     - +56.6 / +69.3
+     - +308.7 / +315.0
+     - +20.2 / +26.2
+   * - ``fh_in``
+     - 257
+     - +141.4 / +141.0
+     - +32.9 / +32.5
+     - +319.5 / +319.2
+     - +6.0 / +5.8
+   * - ``fh_out``
+     - 257
+     - +100.0 / +111.1
+     - +82.7 / +94.0
+     - +253.3 / +259.5
+     - +37.0 / +43.0
+   * - ``reg_in``
+     - 46
+     - +2,576.2 / +2,575.7
+     - +36.6 / +36.2
+     - +2,653.5 / +2,653.2
+     - +9.2 / +9.1
+   * - ``reg_out``
+     - 33
+     - +2,528.8 / +2,540.4
+     - +101.3 / +112.8
+     - +2,628.0 / +2,632.6
+     - +48.5 / +51.5
+   * - ``scan_in``
+     - 16
+     - +480.5 / +480.1
+     - +33.8 / +33.3
+     - +582.8 / +582.5
+     - +7.3 / +7.1
+   * - ``scan_out``
+     - 16
+     - +395.1 / +406.5
+     - +58.8 / +72.7
+     - +549.1 / +556.1
+     - +19.9 / +25.7
+
+Its self-tests failed as they must: the writer's unadjusted model on all 40
+checks (``build/readback/compare_writer.txt``), a LEF of the wrong size, and
+a model with 100 ps more hold on ``fh_in``.
+
+What was not checked is as for release 1.0 below, with the models' own
+limits in the run record Timing models.
+
+Release 1.0
+===========
+
 Release 1.0 is commit f64cc35. ``make release`` and then
 ``make handoff`` ran on a fresh clone of that commit, with an empty build
 folder, an empty ``HOME`` and the lock folder beside the clone. ``make
@@ -17,7 +147,7 @@ the release only in documents and in the read-back. Both runs gave the same
 verdicts and the same files; the figures below are those of the second.
 
 Verdicts
-========
+--------
 
 Both configurations gave SIGNOFF PASS at the release bars in both runs. The
 closing lines of the closed layout's run::
@@ -36,8 +166,8 @@ of 24: 3,121 cells resized, none added, removed or moved) among its checks::
 The census check (``make vt-check``) on the two reports then passed, with no
 slack lost in either mode at any corner.
 
-Excerpts of both outputs are in ``runs/signoff/rdr_release.txt`` and
-``runs/signoff/rdr_vt_release.txt``.
+Excerpts of both outputs are in ``runs/signoff/rdr_release_1.0.txt`` and
+``runs/signoff/rdr_vt_release_1.0.txt``.
 
 ``make release`` took 1,804 s (30 min) up to the read-back, with 8 threads
 for each run, and ``make handoff`` ran at once after it, from 05:52 to
@@ -46,7 +176,7 @@ for each run, and ``make handoff`` ran at once after it, from 05:52 to
 checkout and in the first run, and so does the closed layout's DEF.
 
 Figures
-=======
+-------
 
 Every figure of the two reports equals the one of the release-bar runs in
 this checkout that the README reports, but for the bench's wall time, and
@@ -82,7 +212,7 @@ the record check found all recorded figures within 2% of
      - 1.011%
 
 Read-back of the views
-======================
+----------------------
 
 ``make read-views`` read the hand-off views of the released layout once
 more (``build/readback/compare.txt``):
@@ -191,7 +321,7 @@ integration notes tell the parent to time the block flat with its netlist
 and SPEF, or to hold these margins.
 
 Hand-off
-========
+--------
 
 ``make handoff`` wrote ``build/handoff``:
 
@@ -225,7 +355,7 @@ Hand-off
        leakage at TT in the stage's timer
 
 What was not checked
-====================
+--------------------
 
 - The models cover ``func`` mode at SS and FF only; ``shift`` mode and TT
   rest on the block's own sign-off.
