@@ -52,7 +52,9 @@ Figures and their runs
 ======================
 
 Every measured figure below names the run that made it. Both sign-off runs
-were made at the release bars (``--release``):
+are those of release 1.1 (commit 7220dfa, run record Release runs), made at
+the release bars (``--release``) on a clean clone. Their figures equal
+those of release 1.0, on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +597,7 @@ same with ``-cell_check``). The parent's driver on each input and its load
 on each output come from the parent (Drivers and loads). The models leave
 out the common-path credit that flat timing takes between a port register
 and the reference register, because no register of the parent shares the
-block's clock path below the pin, so the outputs read 6 to 14 ps less slack
+block's clock path below the pin, so the outputs read 3 to 14 ps less slack
 through the models than flat.
 
 ``make read-views`` reads the hand-off views back (``flow/read_views.tcl``,
