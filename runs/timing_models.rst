@@ -46,9 +46,30 @@ hold constraints at the inputs, but not the clock-to-output arcs: a model
 written without the constraints' derates has the same clock-to-output and
 clock-tree-path tables, and setup and hold tables 9 to 37 ps smaller.
 
-The worst input of ``clk`` at SS, flat, is launched at the reference
-register's late arrival (250.90 ps) plus the 355 ps budget. The parent
-launches at 1.05 of the mean (244.84 ps). The reference register is the
+The worst input of ``clk`` at SS, flat::
+
+          40.91    0.60  250.90 ^ u_core.u_zoom.rb_i[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 355.00  605.90 ^ input external delay
+          21.46    0.04 1044.53 v u_intake.patch_skid[1][52]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   1.86   19.75    6.37  895.37 ^ clk (in)
+          36.34    0.95 1109.47 ^ u_intake.patch_skid[1][52]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                 -15.27 1069.19   library setup time
+                          24.67   slack (MET)
+
+and through the writer's model::
+
+                 599.84  599.84 ^ input external delay
+   0.62   11.26    2.27  602.11 ^ patch_valid (in)
+   1.86   19.59    6.80  895.80 ^ clk (in)
+                -237.56  633.25   library setup time
+                          31.14   slack (MET)
+
+Flat, the data are launched at the reference register's late arrival
+(250.90 ps) plus the 355 ps budget; the parent launches at 1.05 of the mean
+(244.84 ps). The arc itself matches the block: 438.63 ps of data path less
+214.10 ps of capture clock from the pin, plus 15.27 ps of setup, against
+237.56 ps less the parent's port delay of 2.27 ps and clock driver of
+6.80 ps. The reference register is the
 register nearest the mean, but its early and late arrivals (214.34 ps and
 250.90 ps) lie further apart than the 5% derates alone would put them,
 because the early and late analyses also differ in slew and in the pins'
