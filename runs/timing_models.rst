@@ -66,10 +66,9 @@ and through the writer's model::
 
 Flat, the data are launched at the reference register's late arrival
 (250.90 ps) plus the 355 ps budget; the parent launches at 1.05 of the mean
-(244.84 ps). The arc itself matches the block: 438.63 ps of data path less
-214.10 ps of capture clock from the pin, plus 15.27 ps of setup, against
-237.56 ps less the parent's port delay of 2.27 ps and clock driver of
-6.80 ps. The reference register is the
+(244.84 ps). The arc itself matches the block: the data path from the pin (438.63 ps
+less 2.37 ps at the port) less the capture clock from the pin (214.10 ps),
+plus 15.27 ps of setup, is 237.43 ps, against the model's 237.56 ps. The reference register is the
 register nearest the mean, but its early and late arrivals (214.34 ps and
 250.90 ps) lie further apart than the 5% derates alone would put them,
 because the early and late analyses also differ in slew and in the pins'
