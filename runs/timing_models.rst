@@ -326,7 +326,9 @@ What remains
 
 - The inputs keep +0.2 to +0.5 ps over the flat slack, the clock-driver
   term: the read-back's parent does not derate its own driver.
-- Against sign-off's extraction alone, the outputs' model slack lies up to
+- Against the router's extraction alone the models lie between -14.4 and
+  +0.5 ps of the flat slack. Against sign-off's extraction alone, the
+  outputs' model slack lies up to
   24.2 ps below the flat slack (``refined_out`` setup and hold, ``scan_out``
   hold, at SS), where that extraction gives 10 to 11 ps more than the
   router's.
