@@ -25,6 +25,7 @@ lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 parameter=()
 if [ -n "$lanes" ]; then parameter=(-G "LANES=$lanes"); fi
+for name in ${RDR_DEFINES:-}; do parameter+=(-D "$name"); done
 gatesyn ref --top rdr "${lib_args[@]}" "${parameter[@]}" --remove-port scan_out \
   --findings in/findings.txt -o in/ref.v "${rtl[@]}" > ref.log 2>&1
 

@@ -1,10 +1,10 @@
 SYNTHESIS := gatesyn
 ROUTER := laypnr
 
-# synthesis of $(1) into folder $(2) with LANES=$(3)
+# synthesis of $(1) into folder $(2) with LANES=$(3), the grade's defines and constraints
 define run_synthesis
 	mkdir -p $(2)
-	/usr/bin/time -f '%e s, %M kB' -o $(2)/synth.time $(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	RDR_DEFINES="$(DEFINES)" RDR_GRADE=$(GRADE) /usr/bin/time -f '%e s, %M kB' -o $(2)/synth.time $(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-040|ERROR" $(2)/synth.log
 endef
 
@@ -15,7 +15,7 @@ endef
 
 # equivalence of netlist $(2) with the RTL $(1), stages of synthesis $(3), in folder $(4)
 define run_equivalence
-	/usr/bin/time -f '%e s, %M kB' -o $(4).time bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
+	RDR_DEFINES="$(DEFINES)" /usr/bin/time -f '%e s, %M kB' -o $(4).time bash tools/equiv.sh $(4) $(2) $(3) "$(LANES)" $(1)
 endef
 
 # hold repair after routing touches only endpoints that miss; without it the

@@ -29,12 +29,17 @@ set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count 8
 
-# design
-if {$lanes eq "default"} {
-  read_rtl -top rdr {*}$rtl_files
-} else {
-  read_rtl -top rdr -parameter LANES=$lanes {*}$rtl_files
+# design, with the grade's defines, if any
+set rtl_options {}
+if {[info exists ::env(RDR_DEFINES)]} {
+  foreach name $::env(RDR_DEFINES) {
+    lappend rtl_options -define $name
+  }
 }
+if {$lanes ne "default"} {
+  lappend rtl_options -parameter LANES=$lanes
+}
+read_rtl -top rdr {*}$rtl_options {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
