@@ -1,7 +1,24 @@
-FLOW_BUILD ?= build/flow
+# grade: empty for the release at 1.125 GHz, or 1250 for the 1.25 GHz speed
+# grade, which has a design description, a build folder and sign-off
+# configurations of its own; its RTL differences follow the defines of its
+# design description, and its constraints follow RDR_GRADE
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN_JSON := design.json
+CONFIG := rdr
+GRADE_BUILD := build/flow
+else ifeq ($(GRADE),1250)
+DESIGN_JSON := designs/rdr_1250.json
+CONFIG := rdr_1250
+GRADE_BUILD := build/flow_1250
+else
+$(error unknown GRADE $(GRADE): empty or 1250)
+endif
+FLOW_BUILD ?= $(GRADE_BUILD)
 # the RTL in the order of the design description, else every file of rtl/
-RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null),\
 	$(sort $(wildcard rtl/*.sv)))
+DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 SDC := constraints/rdr.sdc
 LANES ?=
 THREADS ?= 8
@@ -14,7 +31,7 @@ TAP_DISTANCE := 25
 B := $(FLOW_BUILD)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef
-STAGE_ENV := FLOW_BUILD=$(abspath $(B)) SDC_FILE=$(abspath $(SDC)) SDC_MODE=func THREADS=$(THREADS) \
+STAGE_ENV := FLOW_BUILD=$(abspath $(B)) SDC_FILE=$(abspath $(SDC)) SDC_MODE=func RDR_GRADE=$(GRADE) THREADS=$(THREADS) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
 	TAP_DISTANCE=$(TAP_DISTANCE)
 PIN := taskset -c $(CPUS)
@@ -29,7 +46,7 @@ all: place picture
 define digest
 	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@echo "$(LANES) $(PLACE_DENSITY)" >> $@.new
+	@echo "$(LANES) $(PLACE_DENSITY)$(if $(GRADE), grade $(GRADE) $(DEFINES))" >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
@@ -71,6 +88,15 @@ $(B)/place.png: $(B)/place.odb flow/picture.tcl
 $(B)/congestion.log: $(B)/place.odb flow/congestion.tcl
 	$(call run_stage,flow/congestion.tcl,$@)
 	grep -E "GRT-0096|overflow|Total" $@ | tail -12
+
+# worst setup and hold slack of each port group and of each unit at both
+# corners, with the worst path of each port group, on a stage's database
+PORT_STAGE ?= final
+.PHONY: port-slack
+port-slack: $(B)/$(PORT_STAGE).odb flow/port_slack.tcl
+	PORT_STAGE=$(PORT_STAGE) PORT_OUT=$(abspath $(B))/reports/$(PORT_STAGE).ports.txt \
+		$(call run_stage,flow/port_slack.tcl,$(B)/reports/$(PORT_STAGE).ports.log)
+	cat $(B)/reports/$(PORT_STAGE).ports.txt
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb

@@ -10,9 +10,35 @@ if {$sdc_mode ni {func shift}} {
   error "rdr.sdc: unknown mode $sdc_mode"
 }
 
+# grade: the release at 1.125 GHz, or with RDR_GRADE = 1250 the 1.25 GHz
+# speed grade, whose port budgets keep each interface's share of the cycle
+# (specification, Speed grade); the register port's budget is on cfg_clk and
+# the same in both
+if {[info exists ::env(RDR_GRADE)]} {
+  set sdc_grade $::env(RDR_GRADE)
+} else {
+  set sdc_grade ""
+}
+if {$sdc_grade eq ""} {
+  set func_period 889
+  set link_budget 355
+  set refined_budget 445
+  set fh_in_budget 400
+  set fh_out_budget 445
+} elseif {$sdc_grade eq "1250"} {
+  set func_period 800
+  set link_budget 320
+  set refined_budget 400
+  set fh_in_budget 360
+  set fh_out_budget 400
+} else {
+  error "rdr.sdc: unknown grade $sdc_grade"
+}
+set reg_budget 2250
+
 # clocks
 if {$sdc_mode eq "func"} {
-  set clk_period 889
+  set clk_period $func_period
   set cfg_period 5000
 } else {
   set clk_period 10000
@@ -57,33 +83,33 @@ set cfg_outside [at_mean_arrival cfg_clk]
 # descriptor and patch links
 set link_in [get_ports {desc_valid desc_data[*] patch_valid patch_data[*]}]
 set link_out [get_ports {desc_ready patch_ready}]
-set_input_delay {*}$clk_outside -max 355 $link_in
+set_input_delay {*}$clk_outside -max $link_budget $link_in
 set_input_delay {*}$clk_outside -min 0 $link_in
-set_output_delay {*}$clk_outside -max 355 $link_out
+set_output_delay {*}$clk_outside -max $link_budget $link_out
 set_output_delay {*}$clk_outside -min 0 $link_out
 
 # refined detections
 set refined_in [get_ports refined_ready]
 set refined_out [get_ports {refined_valid refined_data[*]}]
-set_input_delay {*}$clk_outside -max 445 $refined_in
+set_input_delay {*}$clk_outside -max $refined_budget $refined_in
 set_input_delay {*}$clk_outside -min 0 $refined_in
-set_output_delay {*}$clk_outside -max 445 $refined_out
+set_output_delay {*}$clk_outside -max $refined_budget $refined_out
 set_output_delay {*}$clk_outside -min 0 $refined_out
 
 # fronthaul pass-through
 set fh_in [get_ports {fh_in_valid fh_in_data[*]}]
 set fh_out [get_ports {fh_out_valid fh_out_data[*]}]
-set_input_delay {*}$clk_outside -max 400 $fh_in
+set_input_delay {*}$clk_outside -max $fh_in_budget $fh_in
 set_input_delay {*}$clk_outside -min 0 $fh_in
-set_output_delay {*}$clk_outside -max 445 $fh_out
+set_output_delay {*}$clk_outside -max $fh_out_budget $fh_out
 set_output_delay {*}$clk_outside -min 0 $fh_out
 
 # register port
 set reg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$cfg_outside -max 2250 $reg_in
+set_input_delay {*}$cfg_outside -max $reg_budget $reg_in
 set_input_delay {*}$cfg_outside -min 0 $reg_in
-set_output_delay {*}$cfg_outside -max 2250 $reg_out
+set_output_delay {*}$cfg_outside -max $reg_budget $reg_out
 set_output_delay {*}$cfg_outside -min 0 $reg_out
 
 # scan ports

@@ -69,6 +69,21 @@ proc repair_limits {} {
   set_case_analysis $value $mode_pins
 }
 
+# Setup repair may remove buffers on the way to better slack, the port buffers
+# too, and sign-off wants a buffer between every port and the logic. Where
+# setup misses, the port buffers are held while it runs, and free again for
+# hold repair; where it meets, the repair runs as before, so that a layout
+# that meets setup is built exactly as it was.
+proc repair_setup {margin} {
+  set held {}
+  if {[sta::worst_slack -max] < $margin} {
+    set held [get_cells -quiet port_buffer*]
+  }
+  if {[llength $held]} { set_dont_touch $held }
+  repair_timing -setup -setup_margin $margin -skip_pin_swap
+  if {[llength $held]} { unset_dont_touch $held }
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def

@@ -180,7 +180,7 @@ report_clock_skew
 report_clock_skew -hold
 
 repair_limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_setup $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -23,7 +23,7 @@ report_stage global_route
 # repair on the global routes
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_setup $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
 detailed_placement
 check_placement
