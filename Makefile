@@ -108,8 +108,8 @@ equiv: $(B)/place.odb
 	$(call run_equivalence,$(RTL),$(B)/place.v,$(B)/synth/stages,$(B)/equiv)
 
 early: $(B)/place.odb
-	test -f signoff/rdr.toml
-	/usr/bin/time -f '%e s, %M kB' -o $(B)/early.time signoff run signoff/rdr.toml --early $(B)/place.def
+	test -f signoff/$(CONFIG).toml
+	/usr/bin/time -f '%e s, %M kB' -o $(B)/early.time signoff run signoff/$(CONFIG).toml --early $(B)/place.def
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
 	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
@@ -156,7 +156,7 @@ pin-table-check:
 # design, bench, coverage and mutants by the sign-off command
 SIGNOFF_OUT ?= build/signoff-ci
 function:
-	signoff run signoff/rdr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function$(if $(GRADE),_$(GRADE))
 
 ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check
 
@@ -197,7 +197,7 @@ own-checks: $(B)/final.odb
 # the project's own checks, then the Vt recovery ECO and its sign-off; a
 # failing sign-off still runs the rest
 signoff: gds views
-	status=0; signoff run signoff/rdr.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
 

@@ -43,7 +43,17 @@ if {$::env(VIEW_MODE) eq "flat"} {
   read_verilog $::env(VIEW_PARENT)
   link_design rdr_parent
 
-  set clk_period 889
+  # the grade's clock and budgets, as the constraints give them
+  if {[info exists ::env(RDR_GRADE)] && $::env(RDR_GRADE) eq "1250"} {
+    set clk_period 800
+    set budget_list {320 320 400 400 360 400}
+  } elseif {![info exists ::env(RDR_GRADE)] || $::env(RDR_GRADE) eq ""} {
+    set clk_period 889
+    set budget_list {355 355 445 445 400 445}
+  } else {
+    error "read_views: unknown grade $::env(RDR_GRADE)"
+  }
+  lassign $budget_list link_in link_out refined_in refined_out fh_in fh_out
   set cfg_period 5000
   set arrival_clk $::env(VIEW_ARRIVAL_CLK)
   set arrival_cfg $::env(VIEW_ARRIVAL_CFG)
@@ -58,8 +68,9 @@ if {$::env(VIEW_MODE) eq "flat"} {
   set_load 5 [all_outputs]
 
   set budgets [list \
-    link_in {clk 355} link_out {clk 355} refined_in {clk 445} refined_out {clk 445} \
-    fh_in {clk 400} fh_out {clk 445} reg_in {cfg_clk 2250} reg_out {cfg_clk 2250}]
+    link_in [list clk $link_in] link_out [list clk $link_out] refined_in [list clk $refined_in] \
+    refined_out [list clk $refined_out] fh_in [list clk $fh_in] fh_out [list clk $fh_out] \
+    reg_in {cfg_clk 2250} reg_out {cfg_clk 2250}]
   foreach {group entry} $budgets {
     lassign $entry clock budget
     lassign [dict get $groups $group] direction patterns

@@ -5,8 +5,14 @@ VT_VIEWS := $(VT)/views
 VT_PASSES ?= 300 240 200 170 140 120 100 90 80 70 60 55 50
 VT_SETUP_GUARD ?= 30
 VT_HOLD_GUARD ?= 10
-VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD)
-VT_SIGNOFF_OUT ?= build/signoff/rdr_vt
+# slack in ps that an endpoint under its floor may lose before swaps near it
+# are undone: none in the speed grade, whose worst setup path lost 0.001 ps
+# at 0.01; the release keeps the 0.01 ps with which it was built, and its
+# sign-off figures before and after the stage are equal
+VT_LOSS_PS ?= $(if $(GRADE),0,0.01)
+VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
+	VT_LOSS_PS=$(VT_LOSS_PS)
+VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
 
 .PHONY: vt vt-gds vt-views vt-check vt-signoff handoff update-views vt-picture
 
@@ -96,7 +102,10 @@ vt-views: $(VT_VIEWS)/rdr.gds $(VT_VIEWS)/rdr.lef $(VT_VIEWS)/rdr_slow.lib $(VT_
 # Hand-off: the views of the released (Vt-recovered) layout. The LEF and the
 # two Liberty models are also committed under views/, and the sign-off run
 # holds the committed copies equal to these.
-HANDOFF ?= build/handoff
+# The grade's hand-off goes to a folder of its own, and its committed views
+# carry the grade in their names (views/rdr_1250.lef and so on); the cell in
+# them is rdr in both grades.
+HANDOFF ?= build/handoff$(if $(GRADE),_$(GRADE))
 HANDOFF_FILES := rdr.gds rdr.lef rdr_slow.lib rdr_fast.lib rdr.v rdr.spef rdr_func.sdc rdr_shift.sdc
 COMMITTED_VIEWS := rdr.lef rdr_slow.lib rdr_fast.lib
 
@@ -116,7 +125,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/vt_census.txt
 
 # copies the built views over the committed ones, after a change of layout
 update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
-	cp $^ views/
+	for view in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$view views/$$(echo $$view | sed 's/^rdr/$(CONFIG)/'); done
 
 # census and slack against the start; the stage's own slack until sign-off
 # has judged both layouts
@@ -129,8 +138,8 @@ vt-check: $(VT)/final.odb
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.99 > /dev/null 2>&1
 
 vt-signoff: vt-gds vt-views handoff
-	status=0; signoff run signoff/rdr_vt.toml -j 8 --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/rdr/report.json \
+	status=0; signoff run signoff/$(CONFIG)_vt.toml -j 8 --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/$(CONFIG)/report.json \
 		VT_AFTER=$(VT_SIGNOFF_OUT)/report.json || status=1; exit $$status
 
 # read-back of the hand-off views: the LEF's size and supply pins, an arc on
@@ -142,7 +151,7 @@ vt-signoff: vt-gds vt-views handoff
 # most 20 ps below it. The writer's own model, unadjusted, is read back too
 # and must fail that bound, and so must a LEF of the wrong size and a model
 # with 100 ps more hold slack.
-READBACK := build/readback
+READBACK := build/readback$(if $(GRADE),_$(GRADE))
 VT_REPORT ?= $(VT_SIGNOFF_OUT)/report.json
 READ_VIEWS = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VT)) $(PIN) $(ROUTER) -exit flow/read_views.tcl
 COMPARE_VIEWS := python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --above-ps 1 --below-ps 20 \
@@ -201,5 +210,5 @@ read-views: $(addprefix $(HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(VT)/fin
 		test $$status = 1 && grep -q "above the flat" $(READBACK)/compare_writer.txt \
 		|| { echo "read-views: the writer's unadjusted model was not found above the flat slack"; exit 1; }
 	@echo "read-views self-test: the writer's unadjusted model fails the bound at" \
-		"$$(grep -c 'above the flat' $(READBACK)/compare_writer.txt) port group checks (build/readback/compare_writer.txt)"
+		"$$(grep -c 'above the flat' $(READBACK)/compare_writer.txt) port group checks ($(READBACK)/compare_writer.txt)"
 	@echo "read-views self-test: a LEF of the wrong size and a model 100 ps off are caught"

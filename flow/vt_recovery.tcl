@@ -192,7 +192,7 @@ proc failing_paths {} {
         if {[dict exists $::baseline $scene,$side,$end]} {
           set before [dict get $::baseline $scene,$side,$end]
         }
-        if {$slack < $before - 0.01} {
+        if {$slack < $before - $::env(VT_LOSS_PS)} {
           lappend failing [list $path $side]
           dict incr ::lost_by $scene,$side
           lappend ::lost [format "%-11s %s %-40s before_ps %9.2f after_ps %9.2f" $scene $side $end \
