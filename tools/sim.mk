@@ -1,5 +1,5 @@
 # Simulator bindings: the four-state check of the control outputs and the
-# scan shift check, on the RTL and on a netlist. Run from the project's
+# scan shift check, on the RTL (with the grade's defines) and on a netlist. Run from the project's
 # root, alone (make -f tools/sim.mk TARGET) or included by the Makefile.
 
 SIMULATOR := poppy
@@ -21,7 +21,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	mkdir -p $(XCHECK)
-	$(SIM_RUN) --top xcheck_tb $(SIM_RTL) sim/fakeram_256x64.v tb/icg_cell.v tests/xcheck/xcheck_tb.sv \
+	$(SIM_RUN) --top xcheck_tb $(addprefix -D ,$(DEFINES)) $(SIM_RTL) sim/fakeram_256x64.v tb/icg_cell.v tests/xcheck/xcheck_tb.sv \
 		> $(XCHECK)/rtl.log 2>&1 || { tail -20 $(XCHECK)/rtl.log; exit 1; }
 	grep -x "XCHECK PASS" $(XCHECK)/rtl.log
 
@@ -43,7 +43,7 @@ sim-selftest:
 	rm -rf $(XCHECK)/bad && mkdir -p $(XCHECK)/bad
 	sed "/desc_total <= 2'd0;/d" rtl/rdr_intake.sv > $(XCHECK)/bad/rdr_intake.sv
 	! cmp -s rtl/rdr_intake.sv $(XCHECK)/bad/rdr_intake.sv
-	! $(SIM_RUN) --top xcheck_tb $(filter-out rtl/rdr_intake.sv,$(SIM_RTL)) $(XCHECK)/bad/rdr_intake.sv \
+	! $(SIM_RUN) --top xcheck_tb $(addprefix -D ,$(DEFINES)) $(filter-out rtl/rdr_intake.sv,$(SIM_RTL)) $(XCHECK)/bad/rdr_intake.sv \
 		sim/fakeram_256x64.v tb/icg_cell.v tests/xcheck/xcheck_tb.sv > $(XCHECK)/bad.log 2>&1
 	grep -m1 "XCHECK FAIL.*desc_ready is x" $(XCHECK)/bad.log
 	python3 scripts/scan_shift_check.py $(SIM_NETLIST) $(SIM_CHAINS) --out $(SIM_BUILD)/scan --self-test \
