@@ -155,10 +155,22 @@ pin-table-check:
 
 # design, bench, coverage and mutants by the sign-off command
 SIGNOFF_OUT ?= build/signoff-ci
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function$(if $(GRADE),_$(GRADE))
+	signoff run signoff/$(CONFIG).toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/function$(if $(GRADE),_$(GRADE))
 
+# the release's checks, then the speed grade's: lock, design and bench, the
+# flow through placement with its stage checks, the equivalence check and the
+# early sign-off run
+.PHONY: ci-grade
 ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=1250 ci-grade
+endif
+
+ci-grade:
+	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -175,7 +187,10 @@ clean:
 
 FORCE:
 
-# four-state and scan shift simulations
+# four-state and scan shift simulations, on the grade's netlist and chains
+SIM_NETLIST ?= $(B)/place.v
+SIM_CHAINS ?= $(B)/scan_chains.txt
+SIM_BUILD ?= build/verif$(if $(GRADE),_$(GRADE))
 include tools/sim.mk
 
 # the project's own checks of the routed design: Vt census, floorplan and
@@ -193,21 +208,29 @@ own-checks: $(B)/final.odb
 	$(MAKE) --no-print-directory sim-selftest SIM_NETLIST=$(B)/final.v
 	python3 scripts/count_hold_cells.py $(B)/final.v | tee $(B)/reports/hold_cells.txt
 
-# whole sign-off: the layout from a clean checkout, the sign-off command and
-# the project's own checks, then the Vt recovery ECO and its sign-off; a
-# failing sign-off still runs the rest
-signoff: gds views
+# whole sign-off of one grade: the layout from a clean checkout, the sign-off
+# command and the project's own checks, then the Vt recovery ECO and its
+# sign-off; a failing sign-off still runs the rest
+.PHONY: signoff-grade release-grade
+signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
 
 # the same at the release bars, with the hand-off views built, held equal to
 # the committed ones and read back
-release:
+release-grade:
 	mkdir -p build
-	/usr/bin/time -f '%e s' -o build/release.time $(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	/usr/bin/time -f '%e s' -o build/release$(if $(GRADE),_$(GRADE)).time \
+		$(MAKE) --no-print-directory signoff-grade SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory read-views
-	cat build/release.time
+	cat build/release$(if $(GRADE),_$(GRADE)).time
+
+# without a grade, both grades in turn: the release, then the speed grade;
+# the second runs whatever the first gave
+signoff release:
+	status=0; $(MAKE) --no-print-directory $@-grade || status=1; \
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1250 $@-grade || status=1;) exit $$status
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk

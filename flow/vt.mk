@@ -14,7 +14,7 @@ VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT
 	VT_LOSS_PS=$(VT_LOSS_PS)
 VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
 
-.PHONY: vt vt-gds vt-views vt-check vt-signoff handoff update-views vt-picture
+.PHONY: vt vt-gds vt-views vt-check vt-signoff handoff handoff-grade update-views vt-picture
 
 # The start goes by its absolute path, which no rule of the back end makes, so
 # that this stage never remakes the signed-off layout.
@@ -120,8 +120,14 @@ $(HANDOFF)/vt_census.txt: $(VT)/final.odb scripts/compare_vt.py
 		--min-rvt 0.35 --max-slvt 0.28 > $@.new
 	mv $@.new $@
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/vt_census.txt
+handoff-grade: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/vt_census.txt
 	ls -l $(HANDOFF)
+
+# without a grade, the hand-off of both grades
+handoff: handoff-grade
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=1250 handoff-grade
+endif
 
 # copies the built views over the committed ones, after a change of layout
 update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
@@ -137,7 +143,7 @@ vt-check: $(VT)/final.odb
 	! python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.99 > /dev/null 2>&1
 
-vt-signoff: vt-gds vt-views handoff
+vt-signoff: vt-gds vt-views handoff-grade
 	status=0; signoff run signoff/$(CONFIG)_vt.toml -j 8 --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/$(CONFIG)/report.json \
 		VT_AFTER=$(VT_SIGNOFF_OUT)/report.json || status=1; exit $$status

@@ -1,6 +1,17 @@
-# run from the project's root: make -f tb/Makefile [run] [RUNS="..."]
-BUILD ?= build/tb/verilator
+# run from the project's root: make -f tb/Makefile [run] [RUNS="..."] [GRADE=1250]
+# GRADE=1250 builds the RTL with the speed grade's define and runs clk at its
+# period, as the grade's sign-off run does
+GRADE ?=
+ifeq ($(GRADE),)
 PERIOD ?= 0.889
+DEFINES :=
+else ifeq ($(GRADE),1250)
+PERIOD ?= 0.8
+DEFINES := RDR_1250
+else
+$(error unknown GRADE $(GRADE): empty or 1250)
+endif
+BUILD ?= build/tb/verilator$(if $(GRADE),_$(GRADE))
 SOURCES = $(wildcard rtl/*.sv) sim/fakeram_256x64.v tb/icg_cell.v tb/rdr_tb.sv
 
 RUNS ?= \
@@ -20,7 +31,7 @@ $(BUILD)/obj/bench: $(SOURCES)
 	mkdir -p $(BUILD)/obj
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module rdr_tb -o bench \
-	  --x-initial unique --x-assign unique --Mdir $(BUILD)/obj $(SOURCES) > $(BUILD).log
+	  --x-initial unique --x-assign unique $(addprefix -D,$(DEFINES)) --Mdir $(BUILD)/obj $(SOURCES) > $(BUILD).log
 	$(MAKE) -s -C $(BUILD)/obj -f Vrdr_tb.mk -j4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 run: $(BUILD)/obj/bench
