@@ -70,8 +70,10 @@ proc repair_limits {} {
 }
 
 # Setup repair may remove buffers on the way to better slack, the port buffers
-# too, and sign-off wants a buffer between every port and the logic. Where
-# setup misses, the port buffers are held while it runs, and free again for
+# too, and sign-off wants a buffer between every port and the logic. It also
+# moves cells, and a port buffer moved away from its pin leaves a wire in
+# front of the block that the parent's driver sees. Where setup misses, the
+# port buffers are held in place and kept while it runs, and free again for
 # hold repair; where it meets, the repair runs as before, so that a layout
 # that meets setup is built exactly as it was.
 proc repair_setup {margin} {
@@ -79,9 +81,15 @@ proc repair_setup {margin} {
   if {[sta::worst_slack -max] < $margin} {
     set held [get_cells -quiet port_buffer*]
   }
-  if {[llength $held]} { set_dont_touch $held }
+  if {[llength $held]} {
+    set_dont_touch $held
+    foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus LOCKED }
+  }
   repair_timing -setup -setup_margin $margin -skip_pin_swap
-  if {[llength $held]} { unset_dont_touch $held }
+  if {[llength $held]} {
+    unset_dont_touch $held
+    foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus PLACED }
+  }
 }
 
 proc save_stage {name} {

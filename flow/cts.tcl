@@ -70,6 +70,35 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 report_elapsed clock_tree_synthesis $started
 
+# clock roots at their pins
+# The tree builder places each root buffer by its sinks. One placed away from
+# its pin leaves a wire in front of the tree, which the parent's driver sees,
+# and which the block's timing derates and a parent of its model does not. A
+# root buffer more than 5 um from its pin goes to the pin and is legalized;
+# the others stay where the tree builder put them.
+set roots_moved 0
+foreach clock {clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "clock $clock: [llength $loads] loads on its pin's net, one root buffer expected"
+  }
+  set root [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  set origin [$root getOrigin]
+  set distance [expr {(abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)) / double($dbu)}]
+  puts [format "clock root %s of %s: %.1f um from its pin" [$root getName] $clock $distance]
+  if {$distance > 5.0} {
+    $root setLocation $x $y
+    incr roots_moved
+  }
+}
+if {$roots_moved} {
+  detailed_placement
+}
+
 # memories onto the register tree
 # Each memory gets a buffer of its own beside its clock pin, fed from the tree
 # CTS_MEMORY_LEVELS above its enable register's leaf buffer. Hung on the leaf
