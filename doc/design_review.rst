@@ -135,3 +135,59 @@ README and in the pending list.
      - The lowest address ``16 m + k`` wins a tie, in every pass and for
        every lane count.
      - Model test and bench case ``tie`` (saturated equal peaks).
+
+Speed grade
+===========
+
+The plan of the 1.25 GHz speed grade was reviewed the same way before its
+layout work. Its rows join the table above in meaning; the runs that cover
+them are in the run record Speed grade and the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the link inputs' budget at 320 ps, the released intake path
+       (``patch_valid`` to the skid enables, 438.6 ps from the pin at
+       1.125 GHz) has about 409 ps once the fixed costs (clock spread,
+       setup, uncertainty) are taken, and misses setup at SS by about
+       29 ps; the fixed cost does not shrink with the period.
+     - serious
+     - No RTL change was needed. Synthesized for 0.800 ns, the path takes
+       341.2 ps from the pin on the grade's closed layout (router's
+       extraction), and the link inputs meet setup at SS with +59.9 ps.
+       Registering the link inputs at the north edge stays the fallback.
+     - Placed and routed timing of the link inputs at SS (``make
+       GRADE=1250 port-slack``; the read-back's flat timing on sign-off's
+       extraction); the locked bench's stall and reset runs in the grade's
+       sign-off runs.
+   * - S2
+     - A parameter that selects the grade with the released default leaves
+       sign-off simulating, covering, mutating and proving the released RTL
+       against the grade's netlist; a wrapper top with the override breaks
+       the bench's single ``rdr`` instance.
+     - serious
+     - The grade is chosen by the define ``RDR_1250`` in its own design
+       description and synthesis. Without it every file elaborates as
+       released; today no RTL file tests it, since the grade's RTL equals
+       the release's (specification, Speed grade).
+     - The grade's sign-off design, bench, coverage, mutants and
+       equivalence checks (``signoff/rdr_1250.toml``); the release's
+       synthesized netlist and final DEF compared with release 1.1's by
+       digest (run record Release runs).
+   * - S3
+     - At 800 ps the dynamic power rises by 889/800 to about 71 to 73 mW
+       and the block's IR drop to about 1.12%; a parent grid built for the
+       release's share would carry 8 to 11% more current.
+     - moderate
+     - The grade's limits take 1.67 mW for each SRAM, and the integration
+       notes give the grade's own drop and the parent's share.
+     - The grade's sign-off power and IR checks; the integration notes'
+       IR table for both grades.
+

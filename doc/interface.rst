@@ -72,7 +72,8 @@ Ports
      - in
      - south
      -
-     - Compute clock (1.125 GHz) and its active-low reset
+     - Compute clock (1.125 GHz, or 1.25 GHz in the speed grade) and its
+       active-low reset
    * - ``cfg_clk``, ``cfg_rst_n``
      - in
      - south
@@ -297,7 +298,7 @@ minimum length:
 ================  ======================================================
 Reset             Minimum length
 ================  ======================================================
-``rst_n``         32 cycles of ``clk`` (28.4 ns)
+``rst_n``         32 cycles of ``clk`` (28.4 ns; 25.6 ns in the speed grade)
 ``cfg_rst_n``     6 cycles of ``cfg_clk`` (30 ns)
 ================  ======================================================
 
@@ -353,3 +354,14 @@ acts on its domain at once. With ``scan_en`` at 1 the flip-flops form 16
 chains from ``scan_in`` to ``scan_out``, clocked by ``clk`` (chains 0 to 14)
 and ``cfg_clk`` (chain 15), and every clock gate is open. The chains'
 lengths and order are written by the layout flow with the netlist.
+
+Speed grade
+===========
+
+The speed grade runs ``clk`` at 1.25 GHz (0.800 ns) in place of 1.125 GHz
+(0.889 ns). Everything on this page holds for it unchanged and counts in
+the same cycles: ports and pins, registers, link rules, held writes, reset
+lengths in cycles, test mode, and the pass-through's 2 cycles. Only the
+times that follow from the ``clk`` period shrink, such as the minimum
+length of ``rst_n`` in ns. The port budgets of each grade are in the
+specification (Speed grade) and the integration notes.

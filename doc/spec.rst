@@ -473,6 +473,132 @@ short paths across the skew between leaves at FF.
 The plan's 740 to 1,500 cells (one or two for each memory input) counted the
 memory inputs alone. They take 706, and the port budgets add 649 more.
 
+Speed grade
+===========
+
+The speed grade ``rdr_1250`` is a second implementation of the same block
+for a faster grade of the radio unit, pin-compatible with the release, so
+that the parent can take either macro in the same place. Everything in this
+specification and in the interface specification holds for it, with the
+differences below.
+
+Choosing the grade
+------------------
+
+The grade's design description (``designs/rdr_1250.json``) defines
+``RDR_1250``, and its synthesis reads the RTL with that define. Without the
+define every file elaborates exactly as released. No RTL file tests the
+define today: the trial layout of the released RTL at 800 ps closed every
+path by synthesis, placement and sizing (run record Speed grade), so the
+grade's RTL equals the release's and no parameter follows the define. A
+later change for the grade alone goes under the define, carried by a
+parameter whose default follows it, and through the cycle table and the
+CLEAN timing rules above. The bench holds one ``rdr`` with its default
+parameters in both grades. ``make GRADE=1250`` builds the grade.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release
+     - Speed grade
+   * - ``clk``
+     - 0.889 ns (1.125 GHz)
+     - 0.800 ns (1.25 GHz)
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - 5.0 ns (200 MHz)
+   * - both, ``shift`` mode
+     - 10 ns
+     - 10 ns
+
+Setup at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup uncertainty;
+hold at FF and TT with 8 ps. The modes, scan chains and clock gates are the
+release's.
+
+Port budgets
+------------
+
+Each interface keeps its share of the cycle. Minimum delays are 0 in both
+grades, counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release (ps)
+     - Speed grade (ps)
+     - Share of the cycle
+   * - ``desc_``, ``patch_``
+     - 355
+     - 320
+     - 40%
+   * - ``refined_``
+     - 445
+     - 400
+     - 50%
+   * - ``fh_in_``
+     - 400
+     - 360
+     - 45%
+   * - ``fh_out_``
+     - 445
+     - 400
+     - 50%
+   * - ``reg_`` (on ``cfg_clk``)
+     - 2,250
+     - 2,250
+     - 45% of ``cfg_clk``
+
+The constraints carry both grades' values in one table, chosen by
+``RDR_GRADE``; the sign-off configurations of the grade set it.
+
+Latency and throughput
+----------------------
+
+No latency inside the block changes. The cycle table above holds as it
+stands, the running maximum's compare and select stays a single-cycle loop,
+and a residual-bank read reaches the running maximum in 10 cycles, within
+the 12 that the CLEAN timing rules allow. The pass-through keeps its 2
+cycles. A detection with 8 iterations takes 17,690 cycles in both grades
+(bench ``+test=workload``), 14.15 us at 0.800 ns against 15.73 us at
+0.889 ns.
+
+Timing plan
+-----------
+
+With the fixed costs of a stage unchanged (clock to output, setup, 25 ps of
+uncertainty) and the 5% late derate on the logic, a stage between scan
+flip-flops at SS has about 625 ps of logic with LVT flip-flops at 0.800 ns,
+or 595 ps with RVT, against 710 ps and 680 ps in the release. At the release's
+structure the plan foresaw two misses: the link inputs (``patch_valid`` to
+the intake's skid enables, 438.6 ps from the pin at 1.125 GHz, run record
+Timing models), which at a 320 ps budget leave about 409 ps for the path,
+and CLEAN's window term times the peak coefficient (``wp`` to
+``cw_i_part``, 780.1 ps of logic with ideal clocks, run record Setup
+margin). Synthesized for 0.800 ns, both paths came out shorter and met
+(341.2 ps from the pin and 720.9 ps of logic on the grade's closed layout,
+router's extraction, run record Speed grade), so no pipeline stage was
+added.
+
+Memory inputs keep the release's hold rule and wrapper registers. The
+grade's closed layout holds 1,432 delay cells (``make GRADE=1250
+own-checks``, ``scripts/count_hold_cells.py``): 717 on memory inputs, 381 on
+port inputs, 1 on a fronthaul output, 217 on scan hops between leaves and
+116 register to register, against 1,693 in the release. The causes are those of Hold
+repair above.
+
+Power
+-----
+
+Each active SRAM is taken at 1.67 mW, the release's 1.5 mW scaled by
+1.25/1.125. The block's static IR drop stays within 2.5% on each rail for
+the grade's workload activity. The integration notes give the grade's
+drop and the share left to the parent.
+
 RTL freeze
 ==========
 
