@@ -202,6 +202,33 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
+   * - `Speed grade <speed_grade.rst>`_, trial placement of the released RTL at 0.800 ns
+     - placement
+     - +52.1
+     - 0
+     - -2.2
+     - 0
+     - n/a
+     - 28,367
+     - 7,511
+   * - `Speed grade <speed_grade.rst>`_, first layout
+     - sign-off's timing groups, failed (reset ports without buffers)
+     - +18.1
+     - 0
+     - +3.7
+     - n/a
+     - 0
+     - 28,367
+     - n/a
+   * - `Speed grade <speed_grade.rst>`_, second layout
+     - whole sign-off, failed (no record row); Vt ECO SIGNOFF PASS; read-back failed (1.1 and 1.2 ps over)
+     - +21.4
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 28,367
+     - 7,716
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
