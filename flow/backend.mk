@@ -74,9 +74,12 @@ $(B)/final.odb: $(B)/final.digest
 	$(call run_backend,flow/finish.tcl,$(B)/finish.log)
 	cat $(B)/reports/final.corners.txt
 
+# These are written with the database. A rule that reads one also names the
+# database, since make does not look at a file again that a rule without a
+# recipe stands for, and would take it as unchanged when the database is remade.
 $(B)/final.def $(B)/final.v $(B)/final.spef $(B)/final.sdc: $(B)/final.odb
 
-$(B)/final.gds: $(B)/final.def scripts/merge_gds.py
+$(B)/final.gds: $(B)/final.def $(B)/final.odb scripts/merge_gds.py
 	/usr/bin/time -f '%e s, %M kB' -o $(B)/gds.time $(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top rdr -o $@ \
 		--lyt $(ASAP7)/KLayout/asap7.lyt \
 		--lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
@@ -102,7 +105,7 @@ define timing_views
 $(2)/rdr_slow.lib: $(2)/raw/slow_router.lib $(2)/raw/slow_router.json $(2)/raw/slow_openrcx.lib $(2)/raw/slow_openrcx.json
 $(2)/rdr_fast.lib: $(2)/raw/fast_router.lib $(2)/raw/fast_router.json $(2)/raw/fast_openrcx.lib $(2)/raw/fast_openrcx.json
 
-$(2)/rcx.spef: $(1)/final.def flow/rcx.tcl | $(2)
+$(2)/rcx.spef: $(1)/final.def $(1)/final.odb flow/rcx.tcl | $(2)
 	RCX_DEF=$$(abspath $$<) RCX_SPEF=$$(abspath $$@).new $$(PIN) openroad -no_splash -threads 1 -exit flow/rcx.tcl \
 		> $(2)/rcx.log 2>&1 || { tail -20 $(2)/rcx.log; exit 1; }
 	mv $$@.new $$@
@@ -147,14 +150,14 @@ $(VIEWS)/rdr.lef: $(B)/final.odb flow/views.tcl | $(VIEWS)
 $(VIEWS)/rdr.gds: $(B)/final.gds | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rdr.v: $(B)/final.v | $(VIEWS)
+$(VIEWS)/rdr.v: $(B)/final.v $(B)/final.odb | $(VIEWS)
 	cp $< $@
 
 # the parasitics of sign-off's extraction, which the models bound too
 $(VIEWS)/rdr.spef: $(VIEWS)/rcx.spef | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rdr.sdc: $(B)/final.sdc | $(VIEWS)
+$(VIEWS)/rdr.sdc: $(B)/final.sdc $(B)/final.odb | $(VIEWS)
 	cp $< $@
 
 cts: $(B)/cts.odb

@@ -41,9 +41,10 @@ $(VT)/final.odb: $(VT)/vt.digest
 	$(VT_ENV) $(call run_stage,flow/vt_recovery.tcl,$(VT)/vt_recovery.log)
 	cat $(VT)/reports/vt_recovery.txt
 
+# written with the database; a rule that reads one also names the database
 $(VT)/final.def $(VT)/final.v $(VT)/final.spef $(VT)/final.sdc $(VT)/final_func.sdc $(VT)/final_shift.sdc: $(VT)/final.odb
 
-$(VT)/final.gds: $(VT)/final.def scripts/merge_gds.py
+$(VT)/final.gds: $(VT)/final.def $(VT)/final.odb scripts/merge_gds.py
 	/usr/bin/time -f '%e s, %M kB' -o $(VT)/gds.time $(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top rdr -o $@ \
 		--lyt $(ASAP7)/KLayout/asap7.lyt \
 		--lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
@@ -69,27 +70,27 @@ $(VT_VIEWS)/rdr.lef: $(VT)/final.odb flow/views.tcl | $(VT_VIEWS)
 $(VT_VIEWS)/rdr.gds: $(VT)/final.gds | $(VT_VIEWS)
 	cp $< $@
 
-$(VT_VIEWS)/rdr.v: $(VT)/final.v | $(VT_VIEWS)
+$(VT_VIEWS)/rdr.v: $(VT)/final.v $(VT)/final.odb | $(VT_VIEWS)
 	cp $< $@
 
 $(VT_VIEWS)/rdr.spef: $(VT_VIEWS)/rcx.spef | $(VT_VIEWS)
 	cp $< $@
 
-$(VT_VIEWS)/rdr.sdc: $(VT)/final.sdc | $(VT_VIEWS)
+$(VT_VIEWS)/rdr.sdc: $(VT)/final.sdc $(VT)/final.odb | $(VT_VIEWS)
 	cp $< $@
 
-$(VT_VIEWS)/rdr_%.sdc: $(VT)/final_%.sdc | $(VT_VIEWS)
+$(VT_VIEWS)/rdr_%.sdc: $(VT)/final_%.sdc $(VT)/final.odb | $(VT_VIEWS)
 	cp $< $@
 	$(STAMP) $@
 
 # the released layout, routed, at half the placement picture's detail
-$(VT)/final.png: $(VT)/final.def flow/picture.tcl
+$(VT)/final.png: $(VT)/final.def $(VT)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 		openroad -exit flow/picture.tcl > $(VT)/picture.log 2>&1 || { tail $(VT)/picture.log; exit 1; }
 
 # the README's picture: outlines, memories, cells by flavour, pins by edge and
 # the M8 and M9 grid, without signal wires
-$(VT)/layout.png: $(VT)/final.def scripts/layout_picture.py
+$(VT)/layout.png: $(VT)/final.def $(VT)/final.odb scripts/layout_picture.py
 	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
 
 vt-picture: $(VT)/final.png $(VT)/layout.png
