@@ -2,7 +2,8 @@
 rdr: integration notes
 =======================
 
-``rdr`` is a hard macro for ASAP7 at 1.125 GHz. These notes give what the
+``rdr`` is a hard macro for ASAP7 at 1.125 GHz, with a pin-compatible speed
+grade at 1.25 GHz (Speed grade, at the end). These notes give what the
 engineer who places it in its parent needs, and they list what was not
 checked. The ports and their behaviour are specified in the interface
 specification, the floorplan inside the block in the floorplan chapter.
@@ -938,6 +939,249 @@ and no slack lost.
 The memories give almost all of the leakage, on their typical-only view,
 and the swaps do not touch them.
 
+Speed grade
+===========
+
+The speed grade ``rdr_1250`` is the same block at 1.25 GHz, for a faster
+grade of the radio unit. It is pin-compatible with the release: the same
+outline, pins, supply pins, keep-out, scan chains, resets and register
+map, and the same RTL, so a parent can take either macro in the same place.
+Its abstract, ``build/handoff_1250/rdr.lef``, equals ``views/rdr.lef``
+byte for byte. What differs is the clock, the budgets, the clock tree's
+insertion delay, the timing models, and power and IR drop. This section
+gives those; everything else above holds for both grades.
+
+The grade's layout is built by ``make GRADE=1250`` into
+``build/flow_1250`` and its hand-off by ``make GRADE=1250 handoff-grade``
+(or ``make handoff``, which builds both grades) into ``build/handoff_1250``,
+with the same file names as the release's. Its LEF and Liberty models are
+committed as ``views/rdr_1250.lef``, ``views/rdr_1250_slow.lib`` and
+``views/rdr_1250_fast.lib``; the cell in them is ``rdr``, as in the
+release's, so a parent loads one grade's models or the other's. Its SDC is
+``constraints/rdr.sdc`` read with ``RDR_GRADE=1250``, and the hand-off SDC
+files are resolved with the grade's numbers.
+
+The figures below come from the grade's release runs (``signoff/rdr_1250.toml``
+for the closed layout, ``signoff/rdr_1250_vt.toml`` for the Vt-recovered
+one, which is the grade's released layout; run record Release runs).
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, ``func``
+     - Insertion delay SS / TT / FF
+     - Spread at the port registers, SS
+     - Limit of the spread
+   * - ``clk``
+     - 0.800 ns (1.25 GHz)
+     - 241.3 / 178.0 / 142.4 ps
+     - 14.3 ps (819 port registers)
+     - 40 ps (5% of the period)
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - 65.6 / 48.6 / 39.0 ps
+     - 1.6 ps (79 port registers)
+     - 250 ps
+
+The uncertainty (25 ps for setup, 8 ps for hold) and the ``shift`` mode's
+10 ns are the release's. The ``clk`` insertion delay is 8.1 ps longer at SS
+than the release's (233.2 ps), 4.7 ps at TT and 2.7 ps at FF. A parent
+whose tree was balanced to the release's ``clk`` pin loses that much from
+the budgets (a late parent clock from the setup side of the inputs and the
+hold side of the outputs) unless it is balanced again to the grade's
+figures. Both grades' models carry their trees as clock-tree-path arcs, so
+a tree tool that reads the models balances to either.
+
+Timing contract of the grade
+----------------------------
+
+Each interface keeps its share of the cycle (specification, Speed grade),
+from the same reference: the mean arrival of the port's clock at the port
+registers. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - Ports
+     - Clock
+     - Input, max / min
+     - Output, max / min
+     - The block's part
+   * - ``desc_``, ``patch_`` inputs
+     - ``clk``
+     - 320 / 0 ps
+     -
+     - 480 ps
+   * - ``desc_ready``, ``patch_ready``
+     - ``clk``
+     -
+     - 320 / 0 ps
+     - 480 ps
+   * - ``refined_ready``
+     - ``clk``
+     - 400 / 0 ps
+     -
+     - 400 ps
+   * - ``refined_valid``, ``refined_data``
+     - ``clk``
+     -
+     - 400 / 0 ps
+     - 400 ps
+   * - ``fh_in_valid``, ``fh_in_data``
+     - ``clk``
+     - 360 / 0 ps
+     -
+     - 440 ps
+   * - ``fh_out_valid``, ``fh_out_data``
+     - ``clk``
+     -
+     - 400 / 0 ps
+     - 400 ps
+   * - ``reg_`` ports
+     - ``cfg_clk``
+     - 2,250 / 0 ps
+     - 2,250 / 0 ps
+     - 2,750 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 20% of the period, 160 / 0 ps in ``func``, 2,000 / 0 ps in ``shift``
+     - the same
+     - the rest
+
+Drivers and loads are the release's (a ``BUFx2_ASAP7_75t_R`` on every
+input, 5 fF on every output).
+
+Slack of the grade
+------------------
+
+.. list-table:: Slack by mode and corner over all paths (ns), release run of the grade's Vt-recovered layout
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +0.019
+     - +0.177
+     - +0.235
+     - +0.023
+     - +0.014
+     - +0.004
+   * - ``shift``
+     - +7.553
+     - +7.607
+     - +7.639
+     - +0.023
+     - +0.014
+     - +0.004
+
+The worst setup path at SS is inside CLEAN (``zn_q`` to ``qq_hi``); the
+worst hold path at FF is again a fronthaul input (``fh_in_data[204]`` to
+``u_passthru.mid_data[204]``), +3.9 ps, the grade's smallest margin, 1.9 ps
+less than the release's. Data on ``fh_in_`` must not change before the
+reference in either grade. The read-back's flat timing gives each port
+group's slack on both extractions (``build/readback_1250/compare.txt``,
+``make GRADE=1250 read-views``); the link inputs, the grade's first concern
+in review (S1), keep +59.9 ps of setup at SS on the router's extraction and
++61.7 ps on sign-off's.
+
+Timing models of the grade
+--------------------------
+
+``views/rdr_1250_slow.lib`` and ``views/rdr_1250_fast.lib`` are made as the
+release's (Timing models above): the writer's model on each extraction, the
+clock-to-output derates and the reference terms folded in, and the worse of
+the two extractions' values kept. The grade's read-back holds them to the
+same two-sided bound against the block's flat timing, with the parent
+clocked at the grade's mean arrivals: model slack from 16.6 ps below to
+0.6 ps above the lesser flat slack on all 40 checks, with the writer's
+unadjusted model failing all 40. As in the release, the outputs read up to
+about 17 ps less slack through the models than flat, since the models leave
+out the common-path credit, and the inputs keep up to 0.6 ps more, the
+derate of the ports' drivers. The grade's clock root buffers and port
+buffers stand at their pins (run record Speed grade); further from them, the
+driver terms grew past the 1 ps allowance.
+
+Power and IR drop of the grade
+------------------------------
+
+Power is on the workload (``test=workload``) at TT with ``clk`` at
+0.800 ns and ``cfg_clk`` at 5 ns, with 1.67 mW for each memory
+(``signoff/rdr_1250.limits.toml``), the release's 1.5 mW scaled by the
+clock. The figures are estimates, for the same reasons as the release's.
+
+.. list-table:: Power and IR checks, release runs of both grades' Vt-recovered layouts
+   :header-rows: 1
+
+   * - Figure
+     - Release, 1.125 GHz
+     - Speed grade, 1.25 GHz
+   * - Power on the workload
+     - 65.62 mW
+     - 73.07 mW
+   * - Mean current at 0.7 V
+     - about 94 mA
+     - about 104 mA
+   * - Static IR drop, ``VDD``
+     - 0.897% (6.28 mV)
+     - 1.289% (9.02 mV)
+   * - Static IR drop, ``VSS``
+     - 1.011% (7.08 mV)
+     - 1.193% (8.35 mV)
+   * - Left for the parent of the 2.5%, ``VDD`` / ``VSS``
+     - 1.60% / 1.48%
+     - 1.21% / 1.30%
+   * - Left for the parent, rails budgeted alike
+     - 1.48%
+     - 1.21%
+
+The drop's worst point is at the same root buffer of a lane's gated clock
+(``clkbuf_0__009871_``) in both grades. A parent grid sized for the
+release's 1.48% leaves the grade over the 2.5% limit, since the grade draws
+about 11% more current: size the parent's grid for the grade in use, or for
+the grade's 1.21% to take either.
+
+Vt census of the grade
+----------------------
+
+.. list-table:: Census, build/handoff_1250/vt_census.txt (make GRADE=1250 handoff-grade)
+   :header-rows: 1
+
+   * - Census
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+     - RVT share
+     - SLVT share
+   * - Before the ECO (closed layout)
+     - 50,398
+     - 20,577
+     - 26,421
+     - 3,400
+     - 52.4%
+     - 6.8%
+   * - After the ECO (released layout)
+     - 50,398
+     - 18,624
+     - 28,704
+     - 3,070
+     - 57.0%
+     - 6.1%
+
+No worst slack of either mode fell at any corner between the grade's two
+release runs (``make GRADE=1250 vt-check`` on their reports). Leakage at TT
+fell from 1.3567 mW to 1.3526 mW, almost all of it the memories'.
+
 What was not checked
 ====================
 
@@ -977,3 +1221,9 @@ What was not checked
   only (Timing models).
 - The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.
+- The speed grade was judged the same way, with the same limits of the
+  checks above: DRC on a sample of windows, no antenna or LVS deck, the
+  memories' typical-only view (1.67 mW each), static IR drop, one set of RC
+  rules, and models in ``func`` mode at SS and FF only. Its RTL is the
+  release's, so its bench, coverage and mutant runs judge the same RTL with
+  ``clk`` at 0.800 ns.

@@ -229,6 +229,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,716
+   * - `Speed grade <speed_grade.rst>`_, third layout (clock roots and port buffers at their pins)
+     - closed layout: whole sign-off failed on a stale GDS, then DRC and LVS passed on the GDS merged again; Vt ECO SIGNOFF PASS; read-back within the bound
+     - +18.6
+     - 0
+     - +3.9
+     - n/a
+     - 0
+     - 28,367
+     - 7,701
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

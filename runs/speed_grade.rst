@@ -189,8 +189,32 @@ from 16.6 ps below to 0.6 ps above the lesser flat slack on all 40 checks,
 and the writer's unadjusted model failed all 40. The LEF equals
 ``views/rdr.lef``.
 
-Sign-off of this layout: see the release record, which ran both of the
-grade's configurations from a clean clone.
+Sign-off of this layout in the working checkout:
+
+- Closed layout, ``signoff/rdr_1250.toml --record`` (excerpt
+  ``runs/signoff/rdr_1250_stale_gds.txt``): SIGNOFF FAIL on ``drc`` and
+  ``lvs`` alone, which found 234,490 cells and 732,633 shapes of the
+  database missing from the GDS. The GDS was the second layout's: the
+  layout had been remade with ``make GRADE=1250 final``, which does not
+  merge the GDS, and a later ``make`` took the DEF, which only the
+  database's rule writes, as unchanged. The rules that read the DEF,
+  netlist, SPEF or SDC now also name the database (``flow/backend.mk``,
+  ``flow/vt.mk``). Every other check passed: setup +18.6 ps at SS, hold
+  +3.9 ps at FF (``fh_in_data[204]``), 73.11 mW, IR drop 1.291%. Its
+  figures were written to ``runs/signoff.csv``.
+- The same layout's GDS, merged again: ``--only drc,lvs`` passed both
+  (``runs/signoff/rdr_1250_gds.txt``).
+- Vt-recovered layout, ``signoff/rdr_1250_vt.toml`` (excerpt
+  ``runs/signoff/rdr_1250_vt.txt``): SIGNOFF PASS, 31 checks, with
+  ``rebuilt`` (3 of 3), ``frozen`` (24 of 24, cells resized only) and
+  ``record`` (16 of 16) among them. Setup +18.6 ps at SS, hold +3.9 ps at
+  FF, 73.07 mW, IR drop 1.289%. ``make GRADE=1250 vt-check`` on the two
+  reports: no slack lost, RVT 57.0%, SLVT 6.1%, leakage at TT 1.3567 to
+  1.3526 mW. ``make GRADE=1250 read-views`` on this run: within -16.6 to
+  +0.6 ps, and the self-tests failed as they must.
+
+The release record has the runs of both of the grade's configurations from
+a clean clone.
 
 What was not tried or checked
 =============================
