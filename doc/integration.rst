@@ -53,9 +53,10 @@ Figures and their runs
 ======================
 
 Every measured figure below names the run that made it. Both sign-off runs
-are those of release 1.1 (commit 7220dfa, run record Release runs), made at
-the release bars (``--release``) on a clean clone. Their figures equal
-those of release 1.0, on the same layout:
+of the 1.125 GHz configuration are those of release 1.2 (commit 5cdf208, run
+record Release runs), made at the release bars (``--release``) on a clean
+clone. Their figures equal those of releases 1.1 and 1.0, on the same
+layout:
 
 .. list-table::
    :header-rows: 1

@@ -184,6 +184,24 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,584
+   * - `Release runs <release.rst>`_, release 1.2, clean clone of 5cdf208, 1.125 GHz configurations
+     - whole sign-off at the release bars, SIGNOFF PASS, read-back within the bound
+     - +18.7, +19.0
+     - 0
+     - +5.8
+     - 12
+     - 0
+     - 28,367
+     - 7,584
+   * - `Release runs <release.rst>`_, release 1.2, clean clone of 5cdf208, speed grade configurations
+     - whole sign-off at the release bars, SIGNOFF PASS, read-back within the bound
+     - +18.6, +18.6
+     - 0
+     - +3.9
+     - n/a
+     - 0
+     - 28,367
+     - 7,701
    * - `Release runs <release.rst>`_, release 1.1, clean clone of 7220dfa, both configurations
      - whole sign-off at the release bars, SIGNOFF PASS, read-back within the bound
      - +18.7, +19.0

@@ -2,10 +2,196 @@
 Release runs
 ============
 
+Release 1.2
+===========
+
+Release 1.2 is commit 5cdf208. It adds the speed grade at 1.25 GHz
+(run record Speed grade) beside the release at 1.125 GHz, whose RTL,
+layouts and committed views are those of release 1.1. ``make release`` and
+then ``make handoff`` ran on a fresh clone of that commit, with an empty
+build folder (a link to a new folder under ``/var/cache``), an empty
+``HOME`` and the lock folder beside the clone, from 12:07 to 13:09.
+
+Verdicts
+--------
+
+All four configurations gave SIGNOFF PASS at the release bars::
+
+    SIGNOFF PASS rdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdr: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rdr_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdr_1250: 31 passed; not applicable: antenna, levels, faults
+
+In order: the 1.125 GHz closed layout (``signoff/rdr.toml``) and
+Vt-recovered layout (``signoff/rdr_vt.toml``), then the speed grade's
+(``signoff/rdr_1250.toml``, ``signoff/rdr_1250_vt.toml``). In each
+Vt-recovered run, ``rebuilt`` (3 of 3) found the LEF and both Liberty
+models built in the clone equal to the committed ones, and ``frozen`` (24
+of 24) found cells resized only. The census checks (``make vt-check``),
+the project's own checks and both read-backs passed. Excerpts are in
+``runs/signoff/rdr_release.txt``, ``runs/signoff/rdr_vt_release.txt``,
+``runs/signoff/rdr_1250_release.txt`` and
+``runs/signoff/rdr_1250_vt_release.txt``.
+
+``make release`` took 3,712 s (62 min) with 8 threads for each run: 1,691 s for the
+1.125 GHz configurations and 2,021 s for the speed grade's, each with its
+read-back. ``make handoff`` then filled both grades' hand-off folders in
+under a minute. Every file of ``build/handoff`` and ``build/handoff_1250``
+equals the working checkout's, byte for byte, but for the date line of
+``rdr.spef``.
+
+The 1.125 GHz configuration is unchanged
+----------------------------------------
+
+Digests (SHA-256, first 16 digits) of the files in the clone's build
+folder, against release 1.1's clean-clone build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1 (7220dfa)
+     - Release 1.2 (5cdf208)
+   * - ``build/flow/synth.v``
+     - d2a39e41eac7df7c
+     - d2a39e41eac7df7c
+   * - ``build/flow/final.def``
+     - 339b4c84ad1dd9dd
+     - 339b4c84ad1dd9dd
+   * - ``build/flow/vt/final.def``
+     - 679a3d6ae2b72af1
+     - 679a3d6ae2b72af1
+
+Its sign-off figures equal release 1.1's but for the bench's wall time
+(setup +18.7 and +19.0 ps at SS, hold +5.8 ps at FF, 65.69 and 65.62 mW),
+its ``rebuilt`` check passed on the committed views, and its read-back
+gave the same range, -14.4 to +0.5 ps.
+
+The speed grade
+---------------
+
+The grade's synthesized netlist and both final DEFs equal the working
+checkout's (``build/flow_1250/synth.v`` 4d7d3a6e40754277,
+``final.def`` 404ef551403f9113, ``vt/final.def`` e8942a7d36442f81), and so
+do its sign-off figures, which are those of the run record Speed grade's
+third layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed layout
+     - Vt-recovered layout
+   * - Setup, ``func``, SS
+     - +18.6 ps
+     - +18.6 ps
+   * - Hold, FF
+     - +3.9 ps
+     - +3.9 ps
+   * - Placed cells, cell area
+     - 50,398, 7,701.1 um2
+     - the same
+   * - Power on the workload, TT
+     - 73.11 mW
+     - 73.07 mW
+   * - Leakage, TT
+     - 1.3567 mW
+     - 1.3526 mW
+   * - Static IR drop (``VDD``, the worse rail)
+     - 1.291%
+     - 1.289%
+   * - RVT / SLVT share (``make GRADE=1250 vt-check``)
+     - 52.4% / 6.8%
+     - 57.0% / 6.1%, no slack lost
+
+The Vt recovery stage swapped 2,283 cells, 435 of them among the 547
+candidates at the ports. The LEF in ``build/handoff_1250`` equals
+``views/rdr.lef``.
+
+Read-back
+---------
+
+Both read-backs passed, with their self-tests: the writer's unadjusted
+model failed all 40 port group checks in each, and a LEF of the wrong size
+and a model 100 ps off were caught. The 1.125 GHz models lie within -14.4
+to +0.5 ps of the lesser flat slack, as in release 1.1
+(``build/readback/compare.txt``); the speed grade's within -16.6 to
++0.6 ps (``build/readback_1250/compare.txt``):
+
+.. list-table:: Speed grade, worst slack by port group, model / lesser flat (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``link_in``
+     - 98
+     - +59.3 / +58.9
+     - +28.2 / +27.7
+     - +237.4 / +237.0
+     - +5.2 / +5.0
+   * - ``link_out``
+     - 2
+     - +177.4 / +189.2
+     - +111.3 / +126.4
+     - +316.2 / +322.8
+     - +54.8 / +61.1
+   * - ``refined_in``
+     - 1
+     - +114.4 / +113.9
+     - +56.7 / +56.2
+     - +231.3 / +230.9
+     - +19.1 / +19.0
+   * - ``refined_out``
+     - 65
+     - +159.4 / +175.9
+     - +49.1 / +61.5
+     - +267.1 / +273.8
+     - +21.4 / +27.6
+   * - ``fh_in``
+     - 257
+     - +136.9 / +136.4
+     - +24.4 / +23.8
+     - +260.4 / +259.8
+     - +4.9 / +4.8
+   * - ``fh_out``
+     - 257
+     - +86.3 / +98.1
+     - +73.8 / +86.7
+     - +225.5 / +232.0
+     - +30.3 / +37.0
+   * - ``reg_in``
+     - 46
+     - +2,580.6 / +2,580.2
+     - +36.5 / +36.0
+     - +2,654.8 / +2,654.6
+     - +9.2 / +9.1
+   * - ``reg_out``
+     - 33
+     - +2,537.8 / +2,544.4
+     - +104.6 / +111.1
+     - +2,631.3 / +2,634.5
+     - +48.7 / +51.6
+   * - ``scan_in``
+     - 16
+     - +399.1 / +398.7
+     - +30.2 / +29.7
+     - +509.2 / +508.9
+     - +5.5 / +5.4
+   * - ``scan_out``
+     - 16
+     - +323.2 / +334.6
+     - +56.1 / +68.8
+     - +472.3 / +482.0
+     - +22.9 / +29.0
+
 Release 1.1
 ===========
 
-Release 1.1 is commit 7220dfa. It changes the timing views and their
+This was the release until release 1.2. Release 1.1 is commit 7220dfa. It changes the timing views and their
 read-back (run record Timing models); the RTL, the layout and the sign-off
 configurations are those of release 1.0. ``make release`` and then ``make
 handoff`` ran on a fresh clone of that commit, with an empty build folder
@@ -26,8 +212,8 @@ of 3) found the LEF and both Liberty models built in the clone equal to the
 committed ones, and whose ``frozen`` check (24 of 24) found 3,121 cells
 resized and none added, removed or moved. The census check (``make
 vt-check``) passed on the two reports, and so did the project's own checks
-and the read-back. Excerpts are in ``runs/signoff/rdr_release.txt`` and
-``runs/signoff/rdr_vt_release.txt``.
+and the read-back. Excerpts are in ``runs/signoff/rdr_release_1.1.txt`` and
+``runs/signoff/rdr_vt_release_1.1.txt``.
 
 ``make release`` took 1,869 s (31 min) with 8 threads for each run, and
 ``make handoff`` added under a minute.
