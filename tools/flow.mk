@@ -21,3 +21,6 @@ endef
 # hold repair after routing touches only endpoints that miss; without it the
 # router's repair pads about 1,600 paths that already meet hold
 ROUTE_HOLD_ARGS := -hold_missed_only
+
+# the functional ECO's netlist step
+ECO_NETLIST_HOOK := $(abspath tools/eco_netlist.tcl)
