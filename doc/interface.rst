@@ -204,6 +204,13 @@ Registers
      - 0
      - bits 15:0 detections finished, bits 31:16 refined detections sent,
        both since reset, wrapping
+   * - 0x003
+     - ``SAT``
+     - R, W1C
+     - 0
+     - release 1.3: bit 0 ``CHIRP``, bit 1 ``RANGE``, bit 2 ``CLEAN``, each
+       set by a saturation (specification, Saturation status) and cleared
+       by a write of 1; unused in release 1.2, where it reads 0
    * - 0x010
      - ``ZSTEP_D``
      - RW, held
@@ -257,7 +264,8 @@ The registers marked held are the detection parameters. A detection uses the
 values that they hold when it starts, for its whole length. A write to one of
 them is therefore held, with its acknowledge, while a detection runs, and is
 performed once ``STATUS.IDLE`` is 1. While such a write waits, no detection
-starts. Reads of any register, and writes of ``CTRL``, act at once.
+starts. Reads of any register, and writes of ``CTRL`` and ``SAT``, act at
+once, also while a detection runs, and never hold off its start.
 
 A held write may wait for a whole detection (about 23,000 cycles of ``clk``,
 longer while ``refined_ready`` is low). To change a group of parameters
@@ -286,6 +294,13 @@ Requests on one resource
    * - ``refined_ready`` in the cycle the output register is reloaded
      - The register takes the queue's head in the same cycle that the
        current word is taken; there is no gap.
+   * - A write of 1 to a ``SAT`` bit, and a saturation that sets that bit,
+       in the same cycle of ``clk``
+     - The bit stays set, so no saturation is lost. Bits written with 0 keep
+       their value in any case.
+   * - A write of 1 to a ``SAT`` bit during a detection
+     - The bit is cleared at once. Saturations of the same detection after
+       the clear set it again.
 
 Resets
 ======
@@ -310,8 +325,9 @@ register port, which holds ``reg_req`` low while it is asserted.
 Compute reset alone
 -------------------
 
-- All registers return to their reset values. The descriptors, the patches,
-  a detection in progress and the output queue are discarded.
+- All registers return to their reset values, ``SAT`` to 0 with every
+  saturation on its way to it. The descriptors, the patches, a detection in
+  progress and the output queue are discarded.
 - ``desc_ready``, ``patch_ready`` and ``refined_valid`` are low from the 4th
   rising edge of ``clk`` after ``rst_n`` falls, until at least the 4th rising
   edge after it rises. Ready rises by the 8th edge after ``rst_n`` rises,
@@ -330,7 +346,7 @@ Configuration reset alone
 
 - ``reg_ack`` is low from the 4th rising edge of ``cfg_clk`` after
   ``cfg_rst_n`` falls, until at least the 4th rising edge after it rises.
-- No compute-domain register changes. A held write that has not been
+- No compute-domain register changes, ``SAT`` included. A held write that has not been
   performed when the reset reaches the compute side is cancelled. A write in
   flight is thus performed once or not at all.
 - After the reset, the port takes a new request once the compute side's

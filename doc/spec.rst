@@ -236,6 +236,37 @@ Bits        Field
 
 A detection with no confirmed target sends nothing.
 
+Saturation status
+-----------------
+
+Release 1.3 records every saturation of a formed result in the register
+``SAT``, so that software can tell a clipped map from a strong target. A bit
+is set by each saturating result of any detection and stays set until
+software clears it:
+
+===  =========  =============================================================
+Bit  Name       Set when
+===  =========  =============================================================
+0    ``CHIRP``  ``sat16`` clips ``Y[r][k]`` (I or Q), ``k`` 0 to 15
+1    ``RANGE``  ``sat24`` clips ``Z[m][k]`` (I or Q), ``m`` and ``k`` 0 to 15
+2    ``CLEAN``  in an iteration that subtracts, ``c``, a ``wp`` or a ``Z'``
+                clips
+===  =========  =============================================================
+
+Only results that this chapter forms count. With ``LANES`` = 3 the zoom also
+rounds bins 16 and 17 of each pass and drops them, and their saturation is
+not recorded. An iteration subtracts when its peak is at or above the floor
+and fewer than ``N`` targets are recorded, so ``ITER`` = 0 or a loop that
+ends on the floor records nothing for ``c``. ``c`` clips only for ``GAIN`` =
+0x8000 (-1.0) with a component of ``P`` at ``-2**23``, and ``wp`` only when
+``WIN_R[dm]`` and ``WIN_D[dk]`` are both 0x8000. A detection that saturates
+nothing leaves ``SAT`` as it was.
+
+By the time ``STATUS.IDLE`` reads 1 after a detection, ``SAT`` holds that
+detection's saturations. Read during a detection, it may or may not show
+them yet. The register's access, clear and reset rules are in the interface
+specification (Registers, Requests on one resource, Resets).
+
 Memories
 ========
 
