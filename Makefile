@@ -163,14 +163,15 @@ function:
 # flow through placement with its stage checks, the equivalence check and the
 # early sign-off run
 .PHONY: ci-grade
-ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check
+ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check \
+		sat-tests sat-ci
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 endif
 
 ci-grade:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early
+	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early sat-ci
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -209,13 +210,16 @@ own-checks: $(B)/final.odb
 	python3 scripts/count_hold_cells.py $(B)/final.v | tee $(B)/reports/hold_cells.txt
 
 # whole sign-off of one grade: the layout from a clean checkout, the sign-off
-# command and the project's own checks, then the Vt recovery ECO and its
-# sign-off; a failing sign-off still runs the rest
+# command and the project's own checks, then the Vt recovery ECO and the
+# saturation-status ECO with their sign-off; a failing sign-off still runs
+# the rest
 .PHONY: signoff-grade release-grade
 signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory vt-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory vt-signoff || status=1; \
+	$(MAKE) --no-print-directory sat-signoff || status=1; \
+	$(MAKE) --no-print-directory sat-check || status=1; exit $$status
 
 # the same at the release bars, with the hand-off views built, held equal to
 # the committed ones and read back
@@ -224,6 +228,7 @@ release-grade:
 	/usr/bin/time -f '%e s' -o build/release$(if $(GRADE),_$(GRADE)).time \
 		$(MAKE) --no-print-directory signoff-grade SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory read-views
+	$(MAKE) --no-print-directory sat-read-views
 	cat build/release$(if $(GRADE),_$(GRADE)).time
 
 # without a grade, both grades in turn: the release, then the speed grade;
@@ -237,3 +242,6 @@ signoff release:
 
 # Vt recovery ECO on the routed layout
 -include flow/vt.mk
+
+# saturation-status ECO on the Vt-recovered layout
+-include flow/sat.mk

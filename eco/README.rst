@@ -73,3 +73,135 @@ ECO's main figures with the recorded ones of the signed-off layout. Its
 ``[frozen]`` table takes the pre-ECO final DEF as the start and keeps the
 ports, logic, clock tree, placement, pins, pin order, outline and the wires
 and vias of M1 to M9. Only the cell masters may change.
+
+=========================
+Saturation-status ECO
+=========================
+
+Release 1.3 adds the register ``SAT`` (specification, Saturation status) to
+both released macros as a functional ECO on their Vt-recovered databases,
+``build/flow/vt/final.odb`` and ``build/flow_1250/vt/final.odb``. Release
+1.2's RTL, bench, model, generator, cases, constraints, flow scripts and
+sign-off configurations are left as they are, so make still rebuilds
+release 1.2 exactly.
+
+The patches
+===========
+
+``eco/sat_rtl.patch`` is the RTL change and ``eco/sat_bench.patch`` the
+model, generator, bench and unit bench change. ``make sat-tree`` copies the
+checkout's tracked files to ``build/sat_tree``, applies both patches and
+runs the patched generator there, so the checkout's ``tests/cases`` stays as
+the released generator writes it. The ECO's design descriptions
+(``designs/rdr_sat.json``, ``designs/rdr_1250_sat.json``) name the copy's
+RTL, bench and cases.
+
+How it works
+============
+
+The stage runs in the router's Tcl, from ``flow/sat.mk``, in the grade's
+build folder (``build/flow/sat``, ``build/flow_1250/sat``):
+
+#. The patched RTL is synthesized with the release's script, constraints
+   and grade settings (``synth.v``).
+#. ``scripts/eco_target.py`` writes the netlist that the layout is brought
+   to: the new synthesis, with every flip-flop that the layout has in the
+   layout's cell and with the scan input that its chain gives it, and every
+   scan output on its chain's end. The eight new flip-flops become scan
+   flip-flops with an open scan input.
+#. ``flow/sat_eco.tcl`` takes the filler out and updates the netlist
+   (``tools/eco_netlist.tcl``). The update pairs registers, memories and
+   ports by name, proves which nets already carry the new signals, and adds
+   gates only for the rest, so the changed registers' fan-in cones come in
+   as the few gates that the layout lacks rather than as whole copies.
+#. Each new cell is placed at the mean of the drivers of its inputs and the
+   loads of its output, repeated until chains of new cells settle. A new
+   load on a standing net whose setup slack at SS is under 40 ps (on the
+   start's own parasitics) gets a buffer beside the net's driver. Start
+   cells are locked while the new cells are legalized into free sites, and
+   the stage stops if any start cell moved.
+#. Each new flip-flop hangs on the free-running clock's leaf whose driver
+   is nearest (the tree is not rebuilt), takes the scan enable net of the
+   nearest standing flip-flop, and goes into that flip-flop's chain right
+   after it. ``scan_order.txt`` and ``scan_chains.txt`` give the new order.
+#. Cells that the change leaves without a load are removed (none so far).
+#. The nets to route are the new nets, the standing nets whose pins
+   changed, and the standing nets with a wire within 20 nm of a new cell's
+   M1 or M2 shapes (scan flip-flops have pins and blockages on M2). Standing
+   nets that the update rewired for a while and left with their old pins get
+   the start's wires back.
+#. ``flow/sat_route.tcl`` routes them in a scratch session opened from the
+   DEF, in which every other routed net is turned into special wiring, so
+   that the router routes around it and never rewires it. Where a try leaves
+   violations, the standing nets within 0.3 um of them are released and
+   routed again with the changed nets, up to three tries.
+   ``scripts/def_splice.py`` puts the routed nets' wiring into the patched
+   DEF.
+#. ``flow/sat_finish.tcl`` reads the spliced DEF, fills, writes the
+   database, DEF and netlist, and extracts.
+#. ``flow/sat_timing.tcl`` times every endpoint in both modes at SS, TT and
+   FF, on the start (read from its DEF and extracted the same way, so that
+   both sides see one extraction) and on the ECO's layout, and lists the
+   endpoints that the change reaches: the fan-out of every new cell and of
+   the driver of every rerouted net, and what the flip-flops on a rerouted
+   clock net launch and capture. ``scripts/eco_slack.py`` lists every
+   endpoint that lost slack with its slack before and after, and fails on
+   one that nothing of the change reaches or on a negative slack.
+
+The counts
+==========
+
+The goals of the ECO's sign-off configurations come from the netlist step
+and the plan, and were set before the first sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - 1.125 GHz
+     - 1.25 GHz
+   * - cells moved
+     - start cells are locked
+     - 0
+     - 0
+   * - cells removed
+     - the update removes none, and the dead-cell sweep finds none
+     - 0
+     - 0
+   * - cells added
+     - 8 flip-flops and the update's gates (64 and 69), plus at most one
+       buffer for each tight standing net that gains a load (15 and 19
+       such nets), with room for 30 more
+     - at most 120
+     - at most 130
+   * - nets rerouted
+     - the update's nets with other pins (225 and 232), two scan joints
+       and a clock leaf and a scan enable net for each new flip-flop (32),
+       two nets for each buffer, and up to 20 displaced or released nets
+     - at most 310
+     - at most 330
+
+Running
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make sat-tree``
+     - the patched copy of the checkout
+   * - ``make sat``
+     - the ECO's layout, its timing and its chains (about 4 minutes)
+   * - ``make sat-handoff``
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, chain
+       order and census in ``build/handoff_sat`` (``build/handoff_1250_sat``)
+   * - ``make sat-check``
+     - census, LEF against ``views/rdr.lef``, slack against the start, and
+       the four-state and scan shift simulations of the ECO's netlist
+   * - ``make sat-signoff``
+     - the whole sign-off of ``signoff/rdr_sat.toml``
+       (``signoff/rdr_1250_sat.toml`` with ``GRADE=1250``)
+   * - ``make sat-read-views``
+     - the read-back of the ECO layout's models

@@ -12,6 +12,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", help="also write the chain table (chain length domain head tail) here")
+    parser.add_argument("--domains", help="chain table whose clock domains the new one keeps")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -28,6 +30,19 @@ def main():
                 parity = (parity + inversions) % 2
                 out.write(f"{index} {position} {flop} {parity}\n")
             out.write(f"{index} out scan_out[{index}] {(parity + exits[index]) % 2}\n")
+    if args.chains:
+        if not args.domains:
+            sys.exit("scan_order: --chains needs --domains")
+        domains = {}
+        for line in open(args.domains):
+            if not line.startswith("#") and line.strip():
+                fields = line.split()
+                domains[int(fields[0])] = fields[2]
+        with open(args.chains, "w") as out:
+            out.write("# chain length domain head tail\n")
+            for index, links in enumerate(chains):
+                names = [flop.replace("[", "\\[").replace("]", "\\]") for flop, _ in links]
+                out.write(f"{index} {len(links)} {domains[index]} {names[0]} {names[-1]}\n")
     print(f"scan_order: {sum(len(links) for links in chains)} flops in {len(chains)} chains")
 
 
