@@ -123,7 +123,11 @@ build folder (``build/flow/sat``, ``build/flow_1250/sat``):
 #. Each new flip-flop hangs on the free-running clock's leaf whose driver
    is nearest (the tree is not rebuilt), takes the scan enable net of the
    nearest standing flip-flop, and goes into that flip-flop's chain right
-   after it. ``scan_order.txt`` and ``scan_chains.txt`` give the new order.
+   after it. The joint from the new flip-flop to the next gets a delay cell
+   (``HB1xp67``), because the next flip-flop can sit on a later leaf, a gated
+   one too: without it the grade's first ECO layout met hold on such a
+   joint by only 2.4 ps at FF. ``scan_order.txt`` and ``scan_chains.txt``
+   give the new order.
 #. Cells that the change leaves without a load are removed (none so far).
 #. The nets to route are the new nets, the standing nets whose pins
    changed, and the standing nets with a wire within 20 nm of a new cell's
@@ -170,14 +174,15 @@ and the plan, and were set before the first sign-off run:
      - 0
      - 0
    * - cells added
-     - 8 flip-flops and the update's gates (64 and 69), plus at most one
-       buffer for each tight standing net that gains a load (15 and 19
-       such nets), with room for 30 more
+     - 8 flip-flops, the update's gates (64 and 69) and 8 delay cells on
+       the scan joints, plus at most one buffer for each tight standing net
+       that gains a load (15 and 19 such nets), with room for 20 more
      - at most 120
      - at most 130
    * - nets rerouted
-     - the update's nets with other pins (225 and 232), two scan joints
-       and a clock leaf and a scan enable net for each new flip-flop (32),
+     - the update's nets with other pins (225 and 232), three scan joint
+       nets and a clock leaf and a scan enable net for each new flip-flop
+       (40),
        two nets for each buffer, and up to 20 displaced or released nets
      - at most 310
      - at most 330

@@ -211,6 +211,11 @@ sat-check: sat $(SAT)/reports/endpoints_before.txt $(SAT_HANDOFF)/rdr.lef
 		--joined $(SAT)/reports/joined.txt --beside $(SAT)/reports/beside_none.txt --out $(SAT)/reports/slack_lost_selftest.txt \
 		> /dev/null
 	@echo "sat-check self-test: with nothing beside the new wires, the endpoints that lost slack there are caught"
+	for side in before after; do \
+		awk -v side=$$side '$$1 == "func_fast" && $$2 == "min" && $$5 ~ /^fh_in_/ && (worst == "" || $$4 < worst) { worst = $$4; end = $$3 } \
+			END { if (worst == "") exit 1; printf "fh_in hold at FF %s the ECO: %.2f ps at %s\n", side, worst, end }' \
+			$(SAT)/reports/endpoints_$$side.txt || exit 1; \
+	done | tee $(SAT)/reports/fh_in_hold.txt
 	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(SAT)/final.v SIM_BUILD=build/verif$(if $(GRADE),_$(GRADE))_sat
 	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(SAT)/final.v SIM_CHAINS=$(SAT)/scan_chains.txt \
 		SIM_BUILD=build/verif$(if $(GRADE),_$(GRADE))_sat

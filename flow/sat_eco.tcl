@@ -241,7 +241,12 @@ proc chain_next {inst} {
   return ""
 }
 
+# The flip-flop after a new one can sit on a later leaf, a gated one too,
+# and would read the new flip-flop's output at once, so each new joint gets a
+# delay cell for hold.
 set chain_report [open $out_dir/reports/scan_insertions.txt w]
+set scan_delays {}
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 foreach flop $new_flops {
   set here [centre $flop]
   set best ""
@@ -263,7 +268,14 @@ foreach flop $new_flops {
     set out [odb::dbNet_create $block "scan_net_sat_[$flop getId]"]
     [$flop findITerm QN] connect $out
   }
-  $next_si connect $out
+  set joint_net [odb::dbNet_create $block "sat_scan_joint_[llength $scan_delays]"]
+  set delay [odb::dbInst_create $block $delay_master "sat_scan_delay_[llength $scan_delays]"]
+  [$delay findITerm A] connect $out
+  [$delay findITerm Y] connect $joint_net
+  $next_si connect $joint_net
+  lassign [centre [$next_si getInst]] x1 y1
+  place_at $delay [expr {([lindex $here 0] + $x1) / 2}] [expr {([lindex $here 1] + $y1) / 2}]
+  lappend scan_delays $delay
   set se [$flop findITerm SE]
   set old [$se getNet]
   $se disconnect
@@ -273,6 +285,20 @@ foreach flop $new_flops {
   lappend standing [list $flop $here]
 }
 close $chain_report
+
+# the delay cells go into free sites with every other cell locked
+set held_status {}
+foreach inst [$block getInsts] {
+  if {$inst in $scan_delays} continue
+  dict set held_status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $held_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $held_status [$inst getName]]
+  }
+}
 
 # dead cells: new cells whose outputs nothing reads, and start cells that the
 # change left without a load
