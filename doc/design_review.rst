@@ -191,3 +191,87 @@ them are in the run record Speed grade and the release record.
      - The grade's sign-off power and IR checks; the integration notes'
        IR table for both grades.
 
+
+Saturation-status ECO
+=====================
+
+The plan of release 1.3's functional ECO (the register ``SAT``, added to
+both released layouts) was reviewed the same way before its RTL and scripts
+were written. Rows E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The register block holds every write whose field code lies above
+       ``F_COUNT``. A clear of ``SAT`` issued at range-pass cycle 1,000
+       waits about 4,400 cycles for ``STATUS.IDLE``, is acknowledged about
+       4 us late, and erases the saturations of the range pass that came
+       after software wrote.
+     - serious
+     - ``SAT`` takes the field code after ``F_WIN``, so no code moves, and
+       the held-write rule excludes it. The interface specification names
+       ``SAT`` beside ``CTRL`` as acting at once (Held writes).
+     - The register block's unit bench: a ``SAT`` write during a detection,
+       acknowledged with the usual latency and in effect; the top bench's
+       clear in mid-detection (both from the ECO's bench patch).
+   * - E2
+     - With ``LANES`` = 3 the zoom rounds and saturates bins 16 and 17 and
+       drops them, so a strong tone just beyond the fine grid would set
+       ``CHIRP``. CLEAN's datapath runs on its gated clock after the loop
+       stops, so ``ITER`` = 0 with ``GAIN`` = 0x8000 and a peak at
+       ``-2**23`` forms a saturating coefficient that the specification
+       never forms, and does so again in the next, quiet detection.
+     - serious
+     - Each set condition is taken on a formed value: the rounding stage
+       by ``rc_valid & ~rc_bin[4]``, ``Z'`` by ``cell_pipe[6]``, ``c`` in
+       closed form at the decision of an iteration that subtracts, ``wp``
+       from the two window entries by ``cell_pipe[0]`` (specification,
+       Saturation status).
+     - Bench cases: a strong tone where bin 17 would lie in Doppler and in
+       range (no bit), ``ITER`` = 0 with ``GAIN`` = 0x8000 and a ``-2**23``
+       peak and then a quiet detection (no ``CLEAN`` bit), and a case for
+       each saturation point; the model's expected ``SAT`` for every case.
+   * - E3
+     - A flag flip-flop on CLEAN's gated clock, which has no reset, ticks
+       once as the compute reset arrives with a saturating cell in flight,
+       then stays frozen through the reset: ``SAT.CLEAN`` reads 1 with no
+       detection since, and every clear meets the stale flag.
+     - serious
+     - Every new flip-flop (five flags and ``SAT``) is on the free-running
+       ``clk`` with the compute reset; values from the gated side are
+       qualified by the reset ``clk``-domain pipeline flags.
+     - Bench run with a compute reset during a saturating iteration, then
+       ``SAT`` reads 0 and a clear works; the four-state simulation of each
+       ECO netlist (``make sat-check``).
+   * - E4
+     - The router moves neighbouring nets and clock trunks whatever their
+       wire type or dont_touch, so rerouting only the changed nets rewires
+       others: more nets are rerouted than counted, and standing paths
+       shift (the grade's hold on ``fh_in_`` has +3.9 ps).
+     - serious
+     - The changed nets are routed in a scratch session from the DEF in
+       which every other routed net is special wiring, and only their
+       wiring is spliced into the patched DEF. Standing nets that the new
+       cells cover, or that the router finds beside a violation, are
+       released by name and counted (ECO document, How it works).
+     - The ECO configurations' ``[frozen]`` check with goals on cells
+       moved, removed and added and nets rerouted; slack of every endpoint
+       in both modes at SS, TT and FF against the start (``make
+       sat-check``), with the endpoints that lost slack listed.
+   * - E5
+     - Cases that the patched generator writes into the checkout's
+       ``tests/cases`` make the released generator's check, run by CI, fail
+       on every new folder and on the rewritten index.
+     - moderate
+     - The ECO's cases are generated in the patched copy
+       (``build/sat_tree``), and its design descriptions take the bench
+       data from there; the checkout's cases stay as released.
+     - CI's model check on the checkout (``make test-model``) and on the
+       copy (``make sat-tests``); the ECO configurations' bench runs.
