@@ -265,7 +265,9 @@ values that they hold when it starts, for its whole length. A write to one of
 them is therefore held, with its acknowledge, while a detection runs, and is
 performed once ``STATUS.IDLE`` is 1. While such a write waits, no detection
 starts. Reads of any register, and writes of ``CTRL`` and ``SAT``, act at
-once, also while a detection runs, and never hold off its start.
+once, also while a detection runs. Like every access, they hold off the start
+of a detection only for the two ``clk`` cycles in which the register block
+decodes them.
 
 A held write may wait for a whole detection (about 23,000 cycles of ``clk``,
 longer while ``refined_ready`` is low). To change a group of parameters
@@ -346,8 +348,8 @@ Configuration reset alone
 
 - ``reg_ack`` is low from the 4th rising edge of ``cfg_clk`` after
   ``cfg_rst_n`` falls, until at least the 4th rising edge after it rises.
-- No compute-domain register changes, ``SAT`` included. A held write that has not been
-  performed when the reset reaches the compute side is cancelled. A write in
+- No compute-domain register changes, ``SAT`` included. A held write that
+  has not been performed when the reset reaches the compute side is cancelled. A write in
   flight is thus performed once or not at all.
 - After the reset, the port takes a new request once the compute side's
   acknowledge of the old one is low. The first access after the reset,
