@@ -13,6 +13,20 @@ rdr,setup_slack_ns,0.018727
 rdr,synth_cells,44439
 rdr,timed_endpoints,39064
 rdr,wire_length_um,335600
+rdr-sat,bench_cycles_per_detection,17690
+rdr-sat,cell_area_um2,7594.56
+rdr-sat,core_area_um2,26901.8
+rdr-sat,die_area_um2,28366.8
+rdr-sat,excepted_endpoints,3450
+rdr-sat,exceptions,12
+rdr-sat,hold_slack_ns,0.005881
+rdr-sat,max_delays_ns,15.889
+rdr-sat,period_ns,0.889
+rdr-sat,power_mw,65.6348
+rdr-sat,setup_slack_ns,0.017772
+rdr-sat,synth_cells,44794
+rdr-sat,timed_endpoints,39096
+rdr-sat,wire_length_um,337002
 rdr_1250,bench_cycles_per_detection,17690
 rdr_1250,cell_area_um2,7701.11
 rdr_1250,core_area_um2,26901.8
@@ -27,3 +41,17 @@ rdr_1250,setup_slack_ns,0.018575
 rdr_1250,synth_cells,45892
 rdr_1250,timed_endpoints,39062
 rdr_1250,wire_length_um,341942
+rdr_1250-sat,bench_cycles_per_detection,17690
+rdr_1250-sat,cell_area_um2,7712.3
+rdr_1250-sat,core_area_um2,26901.8
+rdr_1250-sat,die_area_um2,28366.8
+rdr_1250-sat,excepted_endpoints,3446
+rdr_1250-sat,exceptions,12
+rdr_1250-sat,hold_slack_ns,0.003826
+rdr_1250-sat,max_delays_ns,15.8
+rdr_1250-sat,period_ns,0.8
+rdr_1250-sat,power_mw,73.0865
+rdr_1250-sat,setup_slack_ns,0.017992
+rdr_1250-sat,synth_cells,45921
+rdr_1250-sat,timed_endpoints,39094
+rdr_1250-sat,wire_length_um,343547
