@@ -301,3 +301,10 @@ sat-equiv: $(SAT)/synth.v
 
 sat-ci: sat-equiv
 	signoff run signoff/$(CONFIG)_sat.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/sat$(if $(GRADE),_$(GRADE))
+
+# the ECO's added cells over the released layout (runs/sat_eco.png)
+$(SAT)/eco.png: $(SAT)/final.def $(SAT)/final.odb scripts/eco_picture.py scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/eco_picture.py --def $(SAT)/final.def --cells $(SAT)/new_cells.txt \
+		$(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
+
+sat-picture: $(SAT)/eco.png
