@@ -1183,6 +1183,106 @@ No worst slack of either mode fell at any corner between the grade's two
 release runs (``make GRADE=1250 vt-check`` on their reports). Leakage at TT
 fell from 1.3567 mW to 1.3526 mW, almost all of it the memories'.
 
+Release 1.3: saturation status
+==============================
+
+Release 1.3 adds the register ``SAT`` at 0x003 (interface specification,
+Registers; specification, Saturation status) to both grades by a functional
+ECO on their released layouts. The released macros are now the ECO
+layouts, ``build/flow/sat/final.def`` and ``build/flow_1250/sat/final.def``,
+made by ``make sat`` and ``make GRADE=1250 sat`` from the Vt-recovered ones.
+Their hand-off goes to ``build/handoff_sat`` and ``build/handoff_1250_sat``
+(``make handoff`` builds it with the release's), with the file names of the
+release's and two more: ``scan_order.txt``, the order of every chain, and
+``vt_census.txt``, the census of the ECO's netlist. The Liberty models are
+committed as ``views/rdr_sat_slow.lib``, ``views/rdr_sat_fast.lib``,
+``views/rdr_1250_sat_slow.lib`` and ``views/rdr_1250_sat_fast.lib``.
+
+Nothing at the boundary changes. Both grades' ECO abstracts equal
+``views/rdr.lef`` line for line but for the first line, which names the rule
+that made them, and the ports, pins, pin order, outline and every standing
+cell's place are those of the Vt-recovered layouts (sign-off's frozen check).
+The clock tree is not rebuilt: the eight new flip-flops hang on existing
+leaves of ``clk``, and the mean arrival at the port registers is unchanged
+(233.3 ps at SS at 1.125 GHz, 241.4 ps at 1.25 GHz, within 0.1 ps of
+release 1.2's). A parent built for release 1.2 takes release
+1.3 with no change but its netlist, GDS, SPEF and models.
+
+Software use
+------------
+
+``SAT`` records that a result was clipped since software last cleared the
+bit: ``CHIRP`` for the chirp pass (choose a larger ``SHIFT_C``), ``RANGE``
+for the range pass (``SHIFT_R``), and ``CLEAN`` for the loop (``GAIN``, or
+windows at -1.0). A detection's saturations are in ``SAT`` by the time
+``STATUS.IDLE`` reads 1 after it. To read and clear the saturations of one
+or more detections, software reads ``SAT`` and writes the value read back:
+only the bits that were set are cleared, and a saturation that arrives in
+the cycle of the clear keeps its bit. The write acts at once, also during a
+detection, and is acknowledged with the usual latency of the register port.
+The compute reset clears ``SAT``; the configuration reset alone leaves it.
+
+Scan of the ECO layouts
+-----------------------
+
+The new flip-flops are scan flip-flops, each in the chain of the nearest
+standing flip-flop right after it, with a delay cell on the joint to the
+next one. At 1.125 GHz chains 6 and 8 are 611 and 615 long, at 1.25 GHz
+chains 6, 8, 9 and 10 are 612, 610, 611 and 610 long; the order of every
+chain is in ``scan_order.txt``. The scan shift of each ECO netlist is
+simulated through every chain by ``make sat-check``.
+
+Figures of the ECO layouts
+--------------------------
+
+From the sign-off runs of ``signoff/rdr_sat.toml`` (name ``rdr-sat``) and
+``signoff/rdr_1250_sat.toml`` (``rdr_1250-sat``), which keep their own rows
+in the record (run record Saturation-status ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz, release 1.2
+     - 1.125 GHz, ECO
+     - 1.25 GHz, release 1.2
+     - 1.25 GHz, ECO
+   * - Setup at SS
+     - +19.0 ps
+     - +17.8 ps
+     - +18.6 ps
+     - +18.0 ps
+   * - Hold at FF
+     - +5.8 ps
+     - +5.9 ps
+     - +3.9 ps
+     - +3.8 ps
+   * - Cells added, moved, removed
+     - n/a
+     - 95, 0, 0
+     - n/a
+     - 104, 0, 0
+   * - Nets rerouted
+     - n/a
+     - 270
+     - n/a
+     - 287
+   * - Leakage at TT
+     - 1.3421 mW
+     - 1.3421 mW
+     - 1.3526 mW
+     - 1.3526 mW
+   * - Power on the workload, TT (estimate)
+     - 65.62 mW
+     - 65.63 mW
+     - 73.07 mW
+     - 73.09 mW
+   * - Static IR drop (estimate)
+     - 1.011%
+     - 1.011%
+     - 1.289%
+     - 1.289%
+
 What was not checked
 ====================
 
@@ -1222,6 +1322,10 @@ What was not checked
   only (Timing models).
 - The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.
+- The ECO layouts were judged the same way. Their bench, coverage and
+  mutant runs take the patched copy of the checkout (``build/sat_tree``),
+  in which the locked bench carries the ECO's additions; the checkout's own
+  bench and cases are release 1.2's.
 - The speed grade was judged the same way, with the same limits of the
   checks above: DRC on a sample of windows, no antenna or LVS deck, the
   memories' typical-only view (1.67 mW each), static IR drop, one set of RC

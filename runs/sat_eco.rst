@@ -1,0 +1,131 @@
+=======================
+Saturation-status ECO
+=======================
+
+Release 1.3 adds the register ``SAT`` to both released macros by a
+functional ECO on their Vt-recovered databases (ECO document,
+Saturation-status ECO). The runs below built it, each from the same start
+and with 8 threads; each failure is kept with its cause and fix. Timing
+figures marked "router" come from the flow's own extraction of the layout
+read from its DEF, "sign-off" figures from the sign-off command's.
+
+.. image:: sat_eco.png
+   :width: 480
+
+The picture (``make sat-picture``, ``scripts/eco_picture.py`` on
+``build/flow/sat/final.def`` with ``new_cells.txt``) marks each added cell of the 1.125 GHz layout by a
+magenta square over the released layout. The added logic lies between the
+register block (south-east), CLEAN's window term and cell pipeline (west of
+the middle), and the zoom's rounding stage and the two residual memories
+(middle, south).
+
+Netlist step on the new synthesis as it comes
+=============================================
+
+The router's netlist update was first given the patched RTL's synthesis
+as it comes, with plain flip-flops and no chains. It took every scan
+flip-flop for a changed register and changed their kind: of 438,743 cells
+9,983 went and 9,299 came, the 772 others among them being the chains' hold
+buffers and scan enable buffers, and 18,064 nets had other pins. The scan
+chains and their hold repair would have been lost.
+
+Fix: ``scripts/eco_target.py`` writes the netlist that the layout is to
+take, with every standing flip-flop in its layout cell, its scan input from
+the chain order and every scan output on its chain's end. On it the update
+changed only the logic of the edit: 0 cells went, 72 came (8 flip-flops, 64
+gates), 225 nets had other pins, after it proved 5,787 nets of the layout
+equal to nets of the new synthesis.
+
+First routes: shorts under the scan flip-flops, and open nets
+=============================================================
+
+The first scratch route of the changed nets left 4 shorts on M2, each at a
+new ``SDFHx1``: scan flip-flops have pins and blockages on M2, and the held
+wires of standing nets ran over the free sites where they were placed.
+Fix: standing nets with a wire within 20 nm of a new cell's M1 or M2 shapes
+are displaced and rerouted with the changed nets (5 such nets here; at
+40 nm there were 49). The route was then clean.
+
+The extraction of that layout then stopped on 4 open nets
+(``clknet_mem_res03768``, the clock of residual memory 0, and three scan
+enable nets): the update had connected new flip-flops to them for a while,
+dropped their wires, and the ECO had then moved those pins to a clock leaf
+and to a scan enable net of its own choice, so the nets came back with
+their old pins and no wires. Fix: such nets take the start's wires back
+(``restored_nets.txt``, 6 at 1.125 GHz and 10 at 1.25 GHz) and are not
+rerouted.
+
+Slack lost on long branches
+===========================
+
+With the update's places, the first complete layout missed setup at SS by
+41.5 ps (router). The update puts a new cell near some pin of its nets, and
+standing nets then carried long branches to it::
+
+    lost_ps  endpoint                              before_ps  after_ps  from
+    -104.65  u_regs.field[3]/D                        433.92    329.27  u_regs.op_addr[11]
+     -90.95  u_core.u_clean.gq_part[1][0][2]/D        428.66    337.71  u_core.u_clean.peak_q[0]
+     -77.85  u_core.u_clean.gq_part[0][0][12]/D       108.98     31.13  u_core.u_clean.peak_q[6]
+
+Fix: each new cell goes to the mean of the drivers of its inputs and the
+loads of its output, repeated until chains of new cells settle, before
+legalization. Setup at SS came back to +2.8 ps (router), with CLEAN's
+``wpp_lo[12]`` the worst: its path from the window registers ``wr`` and
+``wd`` lost 16 ps to the new ``WIN_R``/``WIN_D`` comparison, whose gates
+load those registers' outputs. Second fix: a new load on a standing net
+whose setup slack at SS is under 40 ps gets a buffer beside the net's
+driver (15 buffers at 1.125 GHz, 19 at 1.25 GHz). The loss on ``wpp_lo[12]``
+fell to 9.5 ps, and setup at SS to +8.3 ps on the router's extraction.
+
+The start's own DEF, read back and extracted the same way, times 1.7 ps
+worse at SS (+10.6 ps) than the SPEF that the Vt recovery ECO wrote from
+its database (+12.3 ps), since that extraction saw the router's patches.
+The slack comparison therefore takes the start through the same path as
+the ECO's layout (``build/flow/sat/start``).
+
+The scratch route with these places left 7 violations at one new AND3 cell
+after three router calls (DRT-9910, "more nets than tracks"). Fix: the
+standing nets within 0.3 um of a violation are released and routed with the
+changed nets on the next try (7 at 1.125 GHz, 14 at 1.25 GHz); the second
+try was clean in both grades.
+
+Slack against the start
+=======================
+
+``scripts/eco_slack.py`` compares every endpoint in both modes at SS, TT
+and FF. Of about 40,000 endpoints that lost more than 0.01 ps, the first
+version of the comparison found 26,022 with no part of the change on them,
+the worst the zoom's ``step[2]`` to the echo banks' address (8.1 ps). Their
+paths hold no rerouted net, but the net ``step[2]`` drives rose from 8.36 to
+9.10 fF: the new wires beside it couple to it. The comparison now also
+traces the nets whose capacitance the new wires changed (``spef_changed.py``
+on the two extractions, 6,570 nets) and what the flip-flops on such a clock
+net launch and capture, and calls those endpoints "beside". With that, no
+endpoint lost slack without a part of the change on it.
+
+First sign-off runs
+===================
+
+``signoff/rdr_sat.toml`` on the 1.125 GHz layout: every check passed but
+three. ``frozen`` failed on the eight new flip-flops as added clock sinks,
+which were not yet listed under ``except``. ``rebuilt`` failed on the LEF:
+the abstract written from the layout read back from DEF lists the supply
+pins first, and its first line names the ECO; ``scripts/lef_pin_order.py``
+now puts the pins in the released abstract's order, the ECO layout's LEF
+equals ``views/rdr.lef`` but for its first line (checked by ``make
+sat-check``), and the configuration holds only the two Liberty models by
+``[[rebuilt]]``. ``record`` failed on ``excepted_endpoints`` (3,450 against
+3,434 recorded): the eight new flip-flops have the compute reset, whose
+paths from ``rst_n`` stand under the two reset exceptions, and the check
+reports any widening of what the exceptions cover. The record is kept by a
+configuration's name, and the last row of a name is the one read, so a
+configuration named ``rdr`` cannot pass beside release 1.2's: the ECO
+configurations are named ``rdr-sat`` and ``rdr_1250-sat``, the design
+``rdr`` in its variant ``sat``, and record their figures in rows of their
+own.
+
+``signoff/rdr_1250_sat.toml`` on the 1.25 GHz layout: every check passed
+but ``record`` (no row yet). Its worst hold at FF was 2.4 ps, on a new scan
+joint: ``u_core.u_zoom.sat_range`` on a free-running clock leaf feeding
+the scan input of ``u_core.u_clean.win_d[23][7]``, whose gated leaf is
+27 ps later. Fix: every new scan joint gets a delay cell (``HB1xp67``).
