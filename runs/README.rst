@@ -256,6 +256,51 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,701
+   * - `Saturation-status ECO <sat_eco.rst>`_, netlist step on the plain synthesis
+     - netlist update only (failed: 9,983 cells went, the chains' hold buffers among them)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,367
+     - n/a
+   * - `Saturation-status ECO <sat_eco.rst>`_, first layouts at 1.125 GHz
+     - scratch route with 4 shorts, then clean; extraction stopped on 4 open nets; then setup -41.5 ps (router)
+     - -41.5 (router)
+     - n/a
+     - +6.4 (router)
+     - n/a
+     - 4, then 0
+     - 28,367
+     - n/a
+   * - `Saturation-status ECO <sat_eco.rst>`_, 1.125 GHz, first sign-off
+     - whole sign-off failed on frozen (sinks not excepted), rebuilt (LEF pin order) and record (excepted endpoints)
+     - +17.8
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - 28,367
+     - 7,594
+   * - `Saturation-status ECO <sat_eco.rst>`_, 1.25 GHz, first sign-off
+     - whole sign-off failed on record (no row); hold +2.4 ps on a new scan joint
+     - +18.0
+     - 0
+     - +2.4
+     - n/a
+     - 0
+     - 28,367
+     - 7,712
+   * - `Saturation-status ECO <sat_eco.rst>`_, both grades with delay cells on the scan joints
+     - SIGNOFF PASS (rdr-sat, rdr_1250-sat), recorded; ``sat-check`` and read-back passed
+     - +17.8 / +18.0
+     - 0
+     - +5.9 / +3.8
+     - n/a
+     - 0
+     - 28,367
+     - 7,595 / 7,712
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
