@@ -1283,6 +1283,20 @@ in the record (run record Saturation-status ECO):
      - 1.289%
      - 1.289%
 
+Timing models of the ECO layouts
+--------------------------------
+
+The ECO layouts' models are written and adjusted as release 1.2's (Timing
+models) and read back against each layout's flat timing
+(``make sat-read-views``). At 1.125 GHz they lie within -12.9 to +0.5 ps
+of the lesser flat slack. At 1.25 GHz the outputs at SS read up to 25.6 ps
+less than flat (``refined_out`` setup and hold, ``scan_out`` hold), over the
+20 ps bound: the reference register of the grade's port budgets changed
+with the ECO (``out_data[24]`` to ``out_data[10]``), and flat timing takes
+the common-path credit to it, which the models leave out. A parent timed
+with the grade's ECO models therefore sees those outputs up to 25.6 ps
+later than they are; it is pessimistic, and listed as open.
+
 What was not checked
 ====================
 

@@ -129,3 +129,48 @@ but ``record`` (no row yet). Its worst hold at FF was 2.4 ps, on a new scan
 joint: ``u_core.u_zoom.sat_range`` on a free-running clock leaf feeding
 the scan input of ``u_core.u_clean.win_d[23][7]``, whose gated leaf is
 27 ps later. Fix: every new scan joint gets a delay cell (``HB1xp67``).
+
+Read-back of the ECO layouts' models
+====================================
+
+``make sat-read-views`` on the working checkout, against the sign-off runs
+above. At 1.125 GHz the models lie within -12.9 to +0.5 ps of the lesser
+flat slack, inside the bound (-20 to +1 ps). At 1.25 GHz three checks fail::
+
+    FAIL SS refined_out setup_ps: model 158.4 ps below the flat 183.9 ps by 25.6 ps (at most 20.0)
+    FAIL SS refined_out hold_ps: model 48.0 ps below the flat 73.1 ps by 25.1 ps (at most 20.0)
+    FAIL SS scan_out hold_ps: model 55.1 ps below the flat 80.4 ps by 25.2 ps (at most 20.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``refined_out`` setup at SS (ps)
+     - model
+     - flat, router's extraction
+     - flat, sign-off's extraction
+     - model less the lesser flat
+   * - release 1.2 (Vt-recovered)
+     - +159.4
+     - +184.6
+     - +175.9
+     - -16.6
+   * - release 1.3 (ECO)
+     - +158.4
+     - +183.9
+     - +188.3
+     - -25.6
+
+The model and the router's flat timing barely moved; the router's flat
+timing already lay 25.2 ps over the model in release 1.2, and passed only
+because sign-off's extraction read less. The constraints reference each
+clock's port budgets to the register whose arrival lies nearest the mean of
+all its registers, and the eight new sinks and the new wires' coupling moved
+that mean: the reference register changed from ``u_passthru.out_data[24]``
+to ``out_data[10]`` (``build/flow_1250/sat/final_func.sdc``). Flat timing on
+sign-off's extraction then takes 12 ps more common-path credit between the
+output registers and the reference register, which the models, referenced
+to the mean arrival, leave out. The models are pessimistic by that much,
+not optimistic. The miss stands in ``signoff/pending``
+(``sat-read-views-1250``); folding the common-path credit into the output
+arcs, in the ECO's views only so that release 1.2's stay as built, is the
+next attempt.
