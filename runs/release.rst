@@ -2,6 +2,107 @@
 Release runs
 ============
 
+Release 1.3
+===========
+
+Release 1.3 is commit db2aefb. It adds the saturation-status register to
+both grades by the functional ECO on their Vt-recovered layouts (run record
+Saturation-status ECO). ``make release`` and then ``make handoff`` ran on a
+fresh clone of that commit, with an empty build folder (a link to a new
+folder under ``/var/cache``), an empty ``HOME`` and the lock folder beside
+the clone, from 18:27 to 20:25. ``make ci`` ran beside it on a second
+fresh clone of db2aefb, with 7 threads on the other cores, and passed in
+919 s.
+
+Verdicts
+--------
+
+Release 1.2's four configurations and the two ECO configurations, at the
+release bars::
+
+    SIGNOFF PASS rdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdr: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rdr-sat: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rdr_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdr_1250: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rdr_1250-sat: 31 passed; not applicable: antenna, levels, faults
+
+In order: the 1.125 GHz closed, Vt-recovered and ECO layouts
+(``signoff/rdr.toml``, ``rdr_vt.toml``, ``rdr_sat.toml``), then the speed
+grade's (``rdr_1250.toml``, ``rdr_1250_vt.toml``, ``rdr_1250_sat.toml``).
+In each ECO run ``frozen`` found the ports, pins, pin order, outline,
+placement and clock tree unchanged but the eight new sinks, ``goals`` held
+cells moved and removed at 0, cells added at 95 (104) and nets rerouted at
+270 (287) within their bounds, ``rebuilt`` found both Liberty models built
+in the clone equal to the committed ones, and the bench, coverage and
+mutants ran on the patched copy. ``make sat-check`` passed for both grades:
+census, LEF equal to ``views/rdr.lef`` but for its first line, no endpoint
+losing slack without a part of the change on it, and the four-state and
+scan shift simulations of the ECO netlists (9,219 flip-flops in 16 chains).
+The project's own checks and census checks of release 1.2's layouts
+passed as before.
+
+Read-backs: 1.125 GHz Vt-recovered -14.4 to +0.5 ps, 1.125 GHz ECO -12.9
+to +0.5 ps, 1.25 GHz Vt-recovered -16.6 to +0.6 ps, 1.25 GHz ECO
+-25.6 to +0.6 ps, failing its bound on three checks at SS (``refined_out`` setup and hold, ``scan_out`` hold; pending ``sat-read-views-1250``, run record Saturation-status ECO), so ``make release`` ended with exit 2 after every sign-off run had passed.
+
+Release 1.2 is unchanged
+------------------------
+
+Digests (SHA-256, first 16 digits) of the clone's build, against release
+1.2's clean-clone build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.2 (5cdf208)
+     - Release 1.3 (db2aefb)
+   * - ``build/flow/synth.v``
+     - d2a39e41eac7df7c
+     - d2a39e41eac7df7c
+   * - ``build/flow/final.def``
+     - 339b4c84ad1dd9dd
+     - 339b4c84ad1dd9dd
+   * - ``build/flow/vt/final.def``
+     - 679a3d6ae2b72af1
+     - 679a3d6ae2b72af1
+   * - ``build/flow_1250/synth.v``
+     - 4d7d3a6e40754277
+     - 4d7d3a6e40754277
+   * - ``build/flow_1250/final.def``
+     - 404ef551403f9113
+     - 404ef551403f9113
+   * - ``build/flow_1250/vt/final.def``
+     - e8942a7d36442f81
+     - e8942a7d36442f81
+
+The ECO layouts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``sat/synth.v``
+     - 3969c0a4c79b3d65
+     - a637df3a3739ebce
+   * - ``sat/final.def``
+     - cbfabb07be4e7dca (equal to the working checkout's)
+     - c62b177a39dea599 (equal to the working checkout's)
+
+``make release`` took 7,026 s (117 min) with 8 threads for each run: 3,589 s
+for the 1.125 GHz configurations and 3,438 s for the speed grade's, each
+with its two read-backs. ``make handoff`` then filled the four hand-off
+folders (``build/handoff``, ``handoff_1250``, ``handoff_sat``,
+``handoff_1250_sat``) in under a minute. Every file in them equals the
+working checkout's, byte for byte, but for the date line of ``rdr.spef``.
+Excerpts of the ECO runs are in ``runs/signoff/rdr_sat_release.txt`` and
+``runs/signoff/rdr_1250_sat_release.txt``; release 1.2's four runs gave the
+verdicts and figures of release 1.2.
+
 Release 1.2
 ===========
 
