@@ -31,6 +31,15 @@ if {$::env(VIEW_MODE) eq "flat"} {
   set ::clock_tree_built 1
   set ::env(SDC_MODE) func
   read_sdc $::env(SDC_FILE)
+  # VIEW_CRPR off times the block flat without the common-path credit, as a
+  # parent sees it: none of its registers shares the block's clock path below
+  # the pin (the credit study of make sat-credit-study; the read-back leaves
+  # it on)
+  if {[info exists ::env(VIEW_CRPR)] && $::env(VIEW_CRPR) eq "off"} {
+    set ::sta_crpr_enabled 0
+  } elseif {[info exists ::env(VIEW_CRPR)] && $::env(VIEW_CRPR) ne "on"} {
+    error "read_views: VIEW_CRPR is $::env(VIEW_CRPR), not on or off"
+  }
 } else {
   # the port budgets of the constraints, counted from the clock pin. The
   # block's constraints count them from a reference register whose arrival
@@ -119,6 +128,33 @@ dict for {group entry} $groups {
 set out [open $out_file w]
 puts $out "\{\n[join $lines ",\n"]\n\}"
 close $out
+
+# with VIEW_CREDIT, the common-path credit of each output port's worst setup
+# and hold path, flat (the credit study)
+if {$::env(VIEW_MODE) eq "flat" && [info exists ::env(VIEW_CREDIT)] && $::env(VIEW_CREDIT) ne ""} {
+  set lines {}
+  dict for {group entry} $groups {
+    lassign $entry direction patterns
+    if {$direction ne "out"} continue
+    foreach port [get_ports $patterns] {
+      set credit {}
+      foreach side {max min} {
+        set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+          error "read_views: no $side path to [get_full_name $port]"
+        }
+        # the slack that the credit adds: the setup path's required time
+        # rises by it, the hold path's falls
+        set sign [expr {$side eq "max" ? 1 : -1}]
+        lappend credit [format %.3f [expr {$sign * 1e12 * [[lindex $paths 0] crpr]}]]
+      }
+      lappend lines [format {  "%s": {"max_ps": %s, "min_ps": %s}} [get_full_name $port] {*}$credit]
+    }
+  }
+  set out [open $::env(VIEW_CREDIT) w]
+  puts $out "\{\n[join $lines ",\n"]\n\}"
+  close $out
+}
 
 # the worst input and output path of each clock, in full
 if {[info exists ::env(VIEW_PATHS)] && $::env(VIEW_PATHS) ne ""} {

@@ -308,3 +308,62 @@ $(SAT)/eco.png: $(SAT)/final.def $(SAT)/final.odb scripts/eco_picture.py scripts
 		$(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
 
 sat-picture: $(SAT)/eco.png
+
+# Credit study (not part of the release): the outputs' common-path credit to
+# the constraints' reference register, which flat timing takes and the models
+# leave out. Each corner and extraction is timed flat twice, with the credit
+# and without it (a parent's view: no register of the parent shares the
+# block's clock path below the pin), and the credit of each output's worst
+# path is written. scripts/fold_credit.py folds that credit into a copy of the
+# hand-off model. Both models are then compared with both flat timings by the
+# read-back's comparison; the four tables and their verdicts go to
+# $(SAT_STUDY)/study.txt. A run that stops fails the target; a table that
+# fails its bound does not, since finding which do is the study.
+SAT_STUDY := build/credit_study$(if $(GRADE),_$(GRADE))
+.PHONY: sat-credit-study
+sat-credit-study: $(addprefix $(SAT_HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(SAT)/final.odb scripts/view_wrapper.py \
+		scripts/compare_views.py scripts/fold_credit.py flow/read_views.tcl
+	rm -rf $(SAT_STUDY)
+	mkdir -p $(SAT_STUDY)
+	python3 scripts/view_wrapper.py $(SAT_HANDOFF)/rdr_slow.lib -o $(SAT_STUDY)/parent.v
+	for corner in slow fast; do \
+		tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
+		signoff_spef=$(abspath $(SAT_SIGNOFF_OUT))/parasitics/$$tag.spef; \
+		test -f $$signoff_spef || { echo "credit study: no sign-off extraction $$signoff_spef"; exit 1; }; \
+		test -f $(SAT_REPORT) || { echo "credit study: no sign-off report $(SAT_REPORT)"; exit 1; }; \
+		for extraction in router signoff; do \
+			spef=$$([ $$extraction = router ] && echo $(abspath $(SAT))/final.spef || echo $$signoff_spef); \
+			for crpr in on off; do \
+				name=$$([ $$crpr = on ] && echo flat || echo parent)_$${extraction}_$$corner; \
+				VIEW_MODE=flat VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_CRPR=$$crpr VIEW_OUT=$(abspath $(SAT_STUDY))/$$name.json \
+					VIEW_CREDIT=$$([ $$crpr = on ] && echo $(abspath $(SAT_STUDY))/credit_$${extraction}_$$corner.json) \
+					$(SAT_READ_VIEWS) > $(SAT_STUDY)/$$name.log 2>&1 || { tail $(SAT_STUDY)/$$name.log; exit 1; }; \
+			done; \
+		done; \
+		python3 scripts/fold_credit.py $(SAT_HANDOFF)/rdr_$$corner.lib --credit $(SAT_STUDY)/credit_router_$$corner.json \
+			--credit $(SAT_STUDY)/credit_signoff_$$corner.json -o $(SAT_STUDY)/folded_$$corner.lib \
+			--stamp "credit study of make sat-credit-study: not a hand-off view" || exit 1; \
+		for model in model folded; do \
+			lib=$$([ $$model = model ] && echo $(abspath $(SAT_HANDOFF))/rdr_$$corner.lib || echo $(abspath $(SAT_STUDY))/folded_$$corner.lib); \
+			VIEW_MODE=model VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(SAT_STUDY))/$${model}_$$corner.json \
+				VIEW_LIB=$$lib VIEW_PARENT=$(abspath $(SAT_STUDY))/parent.v \
+				VIEW_ARRIVAL_CLK=$(call sat_signoff_arrival,clk,$${tag}) VIEW_ARRIVAL_CFG=$(call sat_signoff_arrival,cfg_clk,$${tag}) \
+				$(SAT_READ_VIEWS) > $(SAT_STUDY)/$${model}_$$corner.log 2>&1 || { tail $(SAT_STUDY)/$${model}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	for model in model folded; do \
+		for flat in flat parent; do \
+			python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --above-ps 1 --below-ps 20 \
+				--liberty $(SAT_HANDOFF)/rdr_slow.lib --liberty $(SAT_HANDOFF)/rdr_fast.lib --lef $(SAT_HANDOFF)/rdr.lef \
+				--pair SS $(SAT_STUDY)/$${model}_slow.json $(SAT_STUDY)/$${flat}_router_slow.json $(SAT_STUDY)/$${flat}_signoff_slow.json \
+				--pair FF $(SAT_STUDY)/$${model}_fast.json $(SAT_STUDY)/$${flat}_router_fast.json $(SAT_STUDY)/$${flat}_signoff_fast.json \
+				> $(SAT_STUDY)/$${model}_against_$$flat.txt 2>&1; status=$$?; \
+			grep -q "^model less flat" $(SAT_STUDY)/$${model}_against_$$flat.txt \
+				|| { cat $(SAT_STUDY)/$${model}_against_$$flat.txt; echo "credit study: comparison did not run"; exit 1; }; \
+			echo "=== $$([ $$model = model ] && echo "hand-off model" || echo "model with the credit folded in")" \
+				"against flat timing $$([ $$flat = flat ] && echo "with" || echo "without") the common-path credit:" \
+				"$$([ $$status = 0 ] && echo "within" || echo "outside") the bound"; \
+			sed -n '/^SS:/,$$p' $(SAT_STUDY)/$${model}_against_$$flat.txt; \
+		done; \
+	done > $(SAT_STUDY)/study.txt
+	cat $(SAT_STUDY)/study.txt
