@@ -1291,11 +1291,21 @@ models) and read back against each layout's flat timing
 (``make sat-read-views``). At 1.125 GHz they lie within -12.9 to +0.5 ps
 of the lesser flat slack. At 1.25 GHz the outputs at SS read up to 25.6 ps
 less than flat (``refined_out`` setup and hold, ``scan_out`` hold), over the
-20 ps bound: the reference register of the grade's port budgets changed
-with the ECO (``out_data[24]`` to ``out_data[10]``), and flat timing takes
-the common-path credit to it, which the models leave out. A parent timed
-with the grade's ECO models therefore sees those outputs up to 25.6 ps
-later than they are; it is pessimistic, and listed as open.
+20 ps bound, which stays a listed miss.
+
+The difference is the common-path credit that flat timing takes between an
+output's register and the reference register of the port budgets, the
+register nearest the mean arrival, which each timing session picks anew.
+At SS after the ECO that register lies in the output queue, and its credit
+to the registers of ``refined_valid``, ``refined_data`` and the last
+flip-flops of chains 0 to 4 is 25.3 ps (12.1 ps in release 1.2). No register
+of the parent shares the block's clock path below its clock pin, so the
+parent gets no such credit, and the models leave it out. Timed flat without
+the credit, as a parent sees the block, both ECO layouts' models lie within
+-0.3 to +0.6 ps of the block (``make sat-credit-study``, run record
+"Saturation-status ECO", Credit study). A model with the credit folded in
+would read back within the bound but promise the parent up to 25.7 ps of
+output slack that it does not have; it is not handed off.
 
 What was not checked
 ====================

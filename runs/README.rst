@@ -293,7 +293,16 @@ router's adjusted capacity, and DRC the router's violations.
      - 28,367
      - 7,712
    * - `Saturation-status ECO <sat_eco.rst>`_, both grades with delay cells on the scan joints
-     - SIGNOFF PASS (rdr-sat, rdr_1250-sat), recorded; ``sat-check`` and read-back passed
+     - SIGNOFF PASS (rdr-sat, rdr_1250-sat), recorded; ``sat-check`` passed; read-back within the bound at 1.125 GHz, 3 of 40 checks 25.1 to 25.6 ps under it at 1.25 GHz
+     - +17.8 / +18.0
+     - 0
+     - +5.9 / +3.8
+     - n/a
+     - 0
+     - 28,367
+     - 7,595 / 7,712
+   * - `Saturation-status ECO <sat_eco.rst>`_, credit study (both grades)
+     - models timed against flat timing with and without the outputs' common-path credit: -0.3 to +0.6 ps without it; the credit folded in passes the bound but reads up to 25.7 ps over flat timing without it, so not adopted
      - +17.8 / +18.0
      - 0
      - +5.9 / +3.8

@@ -161,16 +161,99 @@ flat slack, inside the bound (-20 to +1 ps). At 1.25 GHz three checks fail::
      - -25.6
 
 The model and the router's flat timing barely moved; the router's flat
-timing already lay 25.2 ps over the model in release 1.2, and passed only
-because sign-off's extraction read less. The constraints reference each
-clock's port budgets to the register whose arrival lies nearest the mean of
-all its registers, and the eight new sinks and the new wires' coupling moved
-that mean: the reference register changed from ``u_passthru.out_data[24]``
-to ``out_data[10]`` (``build/flow_1250/sat/final_func.sdc``). Flat timing on
-sign-off's extraction then takes 12 ps more common-path credit between the
-output registers and the reference register, which the models, referenced
-to the mean arrival, leave out. The models are pessimistic by that much,
-not optimistic. The miss stands in ``signoff/pending``
-(``sat-read-views-1250``); folding the common-path credit into the output
-arcs, in the ECO's views only so that release 1.2's stay as built, is the
-next attempt.
+timing already lay 25.2 ps over the model in release 1.2, and the check
+passed only because sign-off's extraction read less. The analysis recorded
+first blamed a change of the constraints' reference register from
+``u_passthru.out_data[24]`` to ``out_data[10]``; those are the references of
+the flow's resolved constraints (``final_func.sdc``), which the flow picks
+with two corners loaded. The read-back times one corner in a session, and
+each session picks its own reference: the credit study below names the
+right ones.
+
+Credit study
+============
+
+``make GRADE=1250 sat-credit-study`` and ``make sat-credit-study`` on the
+working checkout at commit 90f0fb1, against the sign-off runs of both ECO
+configurations made again with ``--only timing`` (setup and hold figures
+equal to the recorded whole runs', and the read-back repeated -25.6 to
++0.6 and -12.9 to +0.5 ps on them). For
+each corner and extraction the layout is timed flat twice, with the
+common-path credit and without it (``VIEW_CRPR`` = off in
+``flow/read_views.tcl``), and the credit of each output's worst setup and
+hold path is written. ``scripts/fold_credit.py`` folds the smaller credit
+of the two extractions into a copy of the hand-off model: each output's
+late clock-to-output arcs shorter by its setup credit, its early arcs longer
+by its hold credit. The read-back's comparison then times both models
+against both flat timings (``build/credit_study_1250/study.txt``, copied
+to ``runs/credit_study_1250.txt``, and ``runs/credit_study.txt`` at
+1.125 GHz).
+
+The constraints count each port budget from the register whose arrival is
+nearest the mean of all the clock's registers, picked again in each
+one-corner session, and flat timing takes the common-path credit between an
+output's register and that register. Inputs take none. At SS on sign-off's
+extraction (OpenRCX's, which the views stage makes again), release 1.2's
+1.25 GHz layout took ``u_passthru.out_data[44]``, whose credit to the
+output queue's registers is 12.1 ps; the ECO layout takes
+``u_outq.g_entry[2].word[0]``, inside the output queue, whose credit to the
+registers of ``refined_valid``, ``refined_data`` and the last flip-flops of
+chains 0 to 4 is 25.3 ps. On the router's extraction both layouts take a
+register of the output queue (``g_entry[5].word[41]``, then
+``g_entry[6].word[5]``), with 25.2 and 25.5 ps. The credits of the 373
+outputs at SS on sign-off's extraction after the ECO: 12.1 ps on 268, 25.3
+ps on 70, 6.9 ps on 24 (``cfg_clk``), 11.9 ps on 10, 18.1 ps on 1.
+Release 1.2's references and credits come from the same flat runs at SS
+(``flow/read_views.tcl`` with ``VIEW_CREDIT``) on ``build/flow_1250/vt``,
+its router SPEF and ``views/rcx.spef``, started by hand with the study's
+settings; no make target repeats them.
+
+The term-by-term account (``scripts/path_terms.py``) of the worst
+``refined_out`` hold path at SS puts the whole difference in that credit:
+model less flat -25.06 ps, of which reconvergence -25.46, clock driver
++0.50, remainder -0.10 ps.
+
+.. list-table:: Model slack less the lesser flat slack, 40 checks at SS and FF (ps)
+   :header-rows: 1
+
+   * - Model
+     - Flat timing
+     - 1.25 GHz
+     - 1.125 GHz
+   * - hand-off model (credit left out)
+     - with the credit (the read-back)
+     - -25.6 to +0.6, 3 checks outside
+     - -12.9 to +0.5
+   * - hand-off model (credit left out)
+     - without the credit (a parent's view)
+     - -0.3 to +0.6
+     - -0.3 to +0.5
+   * - credit folded in
+     - with the credit
+     - -0.3 to +0.6
+     - -2.4 to +0.5
+   * - credit folded in
+     - without the credit
+     - +0.1 to +25.7, 20 checks above by more than 1 ps
+     - +0.1 to +12.2
+
+Excerpt of ``study.txt`` at 1.25 GHz, SS, the model with the credit folded
+in against flat timing without it::
+
+    group        ports  setup model    flat 1    flat 2    diff   hold model    flat 1    flat 2    diff
+    link_out         2       +187.1    +175.0    +183.8   +12.1       +122.2    +114.4    +110.0   +12.2
+    refined_out     65       +183.7    +158.5    +163.0   +25.2        +73.3     +47.6     +48.3   +25.7
+    fh_out         257        +96.4     +84.3     +88.7   +12.1        +84.8     +73.7     +72.8   +12.0
+    scan_out        16       +332.8    +320.6    +329.6   +12.2        +80.4     +54.9     +55.6   +25.5
+
+Decision. Folding the credit would pass the bound, but no register of a
+parent shares the block's clock path below its clock pin, so a parent
+timed with such a model would be promised up to 25.7 ps of hold and 25.2 ps
+of setup slack on the outputs that it does not have; the models are held
+never to promise that (release 1.1). The hand-off models therefore keep the
+credit out. Timed as a parent sees them, they lie within -0.3 to +0.6 ps of
+the block at both grades. The read-back's bound is left as it is, and its
+three checks at 1.25 GHz stay a listed miss (``sat-read-views-1250`` in
+``signoff/pending``): the flat timing that it compares with depends on
+which register lies nearest the mean arrival in each session, not on the
+model.
