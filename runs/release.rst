@@ -103,6 +103,34 @@ Excerpts of the ECO runs are in ``runs/signoff/rdr_sat_release.txt`` and
 ``runs/signoff/rdr_1250_sat_release.txt``; release 1.2's four runs gave the
 verdicts and figures of release 1.2.
 
+Release 1.3 repeated on a new machine
+-------------------------------------
+
+The build machine was replaced after the release run, and its sign-off
+command reports version 1.6d. ``make release`` and then ``make handoff``
+ran again on a fresh clone of commit 90f0fb1 (release 1.3 with the credit
+study's make target and the off-by-default options it sets in
+``flow/read_views.tcl``), with an empty build folder under
+``/var/cache``, an empty ``HOME`` and the lock folder beside the clone,
+from 21:41 to 23:26 (6,259 s; ``make release`` 3,303 s for the 1.125 GHz
+configurations and 2,912 s for the speed grade's). ``make ci`` ran beside
+it on a second fresh clone with 7 threads on the other cores and passed in
+809 s.
+
+- The six configurations gave the verdicts above, word for word, SIGNOFF
+  PASS at the release bars; ``sat-check`` passed for both grades.
+- ``synth.v``, ``final.def`` and ``vt/final.def`` of both grades have
+  release 1.2's digests above; the ECO layouts' ``sat/final.def`` have
+  release 1.3's (cbfabb07be4e7dca, c62b177a39dea599).
+- The ECO runs' setup and hold equal release 1.3's (+17.772 / +17.992 ps,
+  +5.881 / +3.826 ps), with 3,450 and 3,446 excepted endpoints.
+- The read-backs repeated release 1.3's: -14.4 to +0.5, -12.9 to +0.5,
+  -16.6 to +0.6 and -25.6 to +0.6 ps, the last with the same three checks
+  over the bound, so ``make release`` again ended with exit 2 after every
+  sign-off run had passed.
+- The ECO layouts' hand-off LEF and Liberty models equal those of the
+  working checkout, where the credit study ran.
+
 Release 1.2
 ===========
 
