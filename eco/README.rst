@@ -210,3 +210,7 @@ Running
        (``signoff/rdr_1250_sat.toml`` with ``GRADE=1250``)
    * - ``make sat-read-views``
      - the read-back of the ECO layout's models
+   * - ``make sat-credit-study``
+     - the models against flat timing with and without the outputs'
+       common-path credit, and a copy with the credit folded in (a study,
+       not part of the release)
