@@ -1310,6 +1310,16 @@ output slack that it does not have; it is not handed off.
 What was not checked
 ====================
 
+- The block was not timed flat inside a parent. Inside the ECO layouts, the
+  smallest hold margin at FF between two of the block's registers is
+  7.2 ps at 1.125 GHz and 8.1 ps at 1.25 GHz, both on a scan joint, in
+  ``func`` and ``shift`` alike (router's extraction,
+  ``build/flow/sat/reports/endpoints_after.txt`` and the grade's, from
+  the repeated release run). The sign-off command's notes on closing report
+  a block's internal hold reading 4 to 6 ps worse in flat timing at its
+  parent than alone; these margins stay above that, with 1.2 ps and 2.1 ps
+  to spare. The fronthaul inputs' smaller margins (Timing contract) are
+  port paths, which the models give the parent within 0.6 ps.
 - The memory has a typical-only view. Its timing at SS and FF is the
   typical view derated by 10%, in the sign-off and in both models. The power
   and IR drop figures take it at TT with 1.5 mW added for each memory, and
