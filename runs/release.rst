@@ -14,6 +14,46 @@ the clone, from 18:27 to 20:25. ``make ci`` ran beside it on a second
 fresh clone of db2aefb, with 7 threads on the other cores, and passed in
 919 s.
 
+The released macros are the ECO layouts (``build/flow/sat``,
+``build/flow_1250/sat``), with their hand-off in ``build/handoff_sat`` and
+``build/handoff_1250_sat``. Pins, outline, placement of every standing cell
+and the clock tree are those of release 1.2, and both ECO abstracts equal
+``views/rdr.lef`` but for their first line. The RTL, model, generator and
+bench changes are patches in ``eco/`` that make applies to a copy of the
+checkout (``build/sat_tree``), so make still rebuilds release 1.2 exactly
+(ECO document, Saturation-status ECO; design review E1 to E5).
+
+Changes
+-------
+
+- The register ``SAT`` at 0x003 (bits ``CHIRP``, ``RANGE``, ``CLEAN``),
+  sticky and cleared by a write of 1 at once, set only by results that the
+  specification forms. The five flags and ``SAT`` run on the free-running
+  clock with the compute reset (``eco/sat_rtl.patch``).
+- The model, generator and bench changes in ``eco/sat_bench.patch``: the
+  expected ``SAT`` of every case, the cases ``saturation`` and ``formed``, a
+  run ``+test=saturation`` with clears, partial clears, resets and a clear
+  during a detection, and the set-and-clear collision cycle by cycle in the
+  register block's unit bench. The locked bench and the checkout's cases are
+  unchanged, and ``make sat-tree`` applies the patches to a copy.
+- The functional ECO (``make sat``, ``flow/sat*.tcl``). The patched RTL is
+  synthesized with the release's settings and the router's netlist update
+  brings the layout to it. The new cells are placed by their drivers and
+  loads with every start cell locked, new loads on tight nets get buffers,
+  and the new flip-flops go on existing clock leaves and into the nearest
+  chain with a delay cell on each joint. The changed nets are routed with
+  all other wiring held as special wiring, then spliced and filled, and the
+  slack of every endpoint is compared with the start.
+- Sign-off configurations ``signoff/rdr_sat.toml`` and
+  ``signoff/rdr_1250_sat.toml`` with the locked limits, a ``[frozen]``
+  table from the Vt-recovered DEF and the ECO's own goals. They are named
+  ``rdr-sat`` and ``rdr_1250-sat``, the design ``rdr`` in its variant
+  ``sat``, because the record check keeps one row for each name and the
+  ECO widens what the reset exceptions cover by the new flip-flops (3,434 to
+  3,450 endpoints), so one name cannot pass for both releases.
+- ``make signoff``, ``release``, ``handoff`` and ``ci`` cover the ECO of both
+  grades.
+
 Verdicts
 --------
 
@@ -103,6 +143,155 @@ Excerpts of the ECO runs are in ``runs/signoff/rdr_sat_release.txt`` and
 ``runs/signoff/rdr_1250_sat_release.txt``; release 1.2's four runs gave the
 verdicts and figures of release 1.2.
 
+Targets against results
+-----------------------
+
+Both ECO layouts against their limits, each beside its Vt-recovered start
+of release 1.2. "ECO runs" are the sign-off runs of ``signoff/rdr_sat.toml``
+and ``signoff/rdr_1250_sat.toml`` on the working checkout at commit 8ca7b34
+(``runs/signoff/rdr_sat.txt``, ``rdr_1250_sat.txt``), which the release run
+above repeated with setup, hold, cells, nets, power and IR drop equal. The
+starts' figures come from the release runs of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 14 14 14 14
+
+   * - Target
+     - Limit
+     - 1.125 GHz, start
+     - 1.125 GHz, ECO
+     - 1.25 GHz, start
+     - 1.25 GHz, ECO
+   * - Setup, SS, 5% OCV (``func``)
+     - no negative slack
+     - +19.0 ps
+     - +17.8 ps
+     - +18.6 ps
+     - +18.0 ps
+   * - Hold, every corner and mode
+     - no negative slack
+     - +5.8 ps (FF)
+     - +5.9 ps (FF)
+     - +3.9 ps (FF)
+     - +3.8 ps (FF)
+   * - Hold on ``fh_in_``, FF (router's extraction)
+     - reported
+     - +7.93 ps
+     - +8.12 ps
+     - +4.79 ps
+     - +4.79 ps
+   * - Start cells moved, removed
+     - 0 (ECO goals)
+     - n/a
+     - 0, 0
+     - n/a
+     - 0, 0
+   * - Cells added
+     - at most 120 and 130 (ECO goals)
+     - n/a
+     - 95
+     - n/a
+     - 104
+   * - Nets rerouted
+     - at most 310 and 330 (ECO goals)
+     - n/a
+     - 270
+     - n/a
+     - 287
+   * - Standing paths that lost slack
+     - only where the change joins them
+     - n/a
+     - 14,082 joined, 25,920 beside new wires, 0 other
+     - n/a
+     - 16,789 joined, 22,177 beside, 0 other
+   * - Throughput, 8 CLEAN iterations
+     - at most 23,500 cycles per detection
+     - 17,690
+     - 17,690
+     - 17,690
+     - 17,690
+   * - Placed cells
+     - about 51,000
+     - 49,127
+     - 49,222
+     - 50,398
+     - 50,502
+   * - SLVT share
+     - at most 28% of cells
+     - 4.2%
+     - 4.2%
+     - 6.1%
+     - 6.1%
+   * - RVT share
+     - at least 35%
+     - 61.5%
+     - 61.6%
+     - 57.0%
+     - 57.0%
+   * - Leakage at TT
+     - recorded
+     - 1.3421 mW
+     - 1.3421 mW
+     - 1.3526 mW
+     - 1.3526 mW
+   * - Power on the workload, TT
+     - recorded
+     - 65.62 mW (estimate)
+     - 65.63 mW (estimate)
+     - 73.07 mW (estimate)
+     - 73.09 mW (estimate)
+   * - Static IR drop
+     - 2.5% per rail
+     - 1.011% (estimate)
+     - 1.011% (estimate)
+     - 1.289% (estimate)
+     - 1.289% (estimate)
+   * - Clock at the port registers, SS
+     - within 5% of the period of the mean
+     - 233.2 ps latency
+     - 233.3 ps latency
+     - 241.3 ps
+     - 241.4 ps
+   * - Timing models
+     - at most 1 ps above and 20 ps below the lesser flat slack
+     - -14.4 to +0.5 ps
+     - -12.9 to +0.5 ps, all 40 checks
+     - -16.6 to +0.6 ps
+     - -25.6 to +0.6 ps: 3 of 40 checks over the bound (refined_out, scan_out at SS), a listed miss; -0.3 to +0.6 ps against flat timing without the common-path credit
+   * - Full scan, 16 chains
+     - every flip-flop but the reset synchronizers
+     - 9,211 scan flip-flops
+     - 9,219, every chain shifts (``make sat-check``)
+     - 9,211
+     - 9,219, every chain shifts
+   * - Four-state simulation
+     - no control output unknown after reset
+     - passed
+     - passed (``make sat-check``)
+     - passed
+     - passed
+
+Open at the release
+-------------------
+
+Three of the 80 checks of the ECO layouts' model read-back stay open as a
+listed miss (``sat-read-views-1250`` in ``signoff/pending``). The 1.25 GHz
+ECO layout's models read the outputs up to 25.6 ps below the lesser flat
+slack at SS (``refined_out`` setup and hold, ``scan_out`` hold), against a
+bound of 20 ps. They are pessimistic there, not optimistic.
+
+The whole difference is the common-path credit that flat timing takes
+between an output's register and the constraints' reference register. That
+register is the one nearest the mean arrival, and each timing session picks
+it anew. After the ECO it lies in the output queue at SS, with 25.3 ps of
+credit to ``refined_out``'s registers (12.1 ps in release 1.2). A parent
+gets no such credit. Timed without it, the models of both ECO layouts lie
+within -0.3 to +0.6 ps of the block. Folded in, the credit would pass the
+bound but promise a parent up to 25.7 ps of slack that it does not have, so
+the models are handed off without it (``make sat-credit-study``; run record
+Saturation-status ECO, Credit study). Nothing that sign-off judges is open.
+
 Release 1.3 repeated on a new machine
 -------------------------------------
 
@@ -131,6 +320,119 @@ it on a second fresh clone with 7 threads on the other cores and passed in
 - The ECO layouts' hand-off LEF and Liberty models equal those of the
   working checkout, where the credit study ran.
 
+Checks at every landing
+-----------------------
+
+``make ci`` took 13 min 29 s on a clean clone of 90f0fb1 with both grades
+and 7 threads, beside the repeated release run. It runs the sign-off
+command's lock, design, bench, coverage and mutants checks, the model's own
+test, the unit benches with their planted mutants, the flow through
+placement with its stage checks, the pin table of the integration notes
+against the committed LEF, the equivalence of the placed netlist with the
+RTL, the sign-off command's early run on the placed DEF, the floorplan
+check, and the four-state and scan shift simulations of the placed netlist.
+
+For the speed grade it adds the lock, design and bench checks, the flow
+through placement with the stage checks and their self-tests, the floorplan
+check, the equivalence check and the early sign-off run. For the
+saturation-status ECO it adds the patched copy (``make sat-tree``), the
+copy's model test, case check and unit benches (``make sat-tests``), the
+equivalence of the patched RTL's synthesis with the patched RTL for each
+grade (``make sat-equiv``), and the lock, design and bench checks of both
+ECO configurations. The ECO configurations' coverage and mutants run in
+``make signoff`` and ``make release``, not in CI.
+
+Known weaknesses
+----------------
+
+These stand at release 1.3. Each is in its run record or document.
+
+Saturation-status ECO:
+
+- The ECO's bench, coverage and mutants run on the patched copy, whose
+  bench is the locked bench with the patch's additions. Survivors of the
+  ECO's runs on the default draw are the release's listed ones. In extra
+  draws one mutant of the new logic survives, the rounding bit of CLEAN's
+  clip flag stuck at 1, which no input can reach. The clip decision only
+  changes where the rounded quotient crosses a limit, and both limits'
+  neighbours are odd, where the two roundings agree (bench README).
+- The check that a clear of ``SAT`` holds off no start sees only the
+  release's 400-cycle window. That ``SAT`` holds a detection's bits by the
+  time ``STATUS.IDLE`` reads 1 is checked 40 to 50 cycles after that read.
+- About 40,000 endpoints lost slack in each grade, up to 9.5 ps on CLEAN's
+  ``wpp_lo`` from the new window comparison at 1.125 GHz. Of them 26,000
+  and 22,000 lost it only through coupling to the new wires (``beside``),
+  which the plan's rule (losses only where the change joins a path) did not
+  foresee. No endpoint lost slack without a part of the change on it.
+- The grade's hold at FF is +3.8 ps, 0.1 ps under release 1.2's.
+- The netlist update reuses nets of the layout that it proves equal to the
+  new synthesis, so the changed registers' cones come in as 64 and 69 gates
+  rather than as whole copies, and standing nets gain loads (225 and 232
+  nets). The equivalence and RTL checks of both ECO layouts passed.
+- The read-back compares the models with flat timing whose output budgets
+  count from the register nearest the mean arrival, picked anew in each
+  session, and take the common-path credit to it. That credit, 6.9 to
+  25.3 ps by output, moves with the pick, so a layout change that moves the
+  mean can move the read-back by over 10 ps with no change of the model
+  (run record Saturation-status ECO, Credit study).
+- The ECO layouts' abstracts differ from ``views/rdr.lef`` in their first
+  line, which names their rule. ``make sat-check`` therefore compares the
+  rest, and the configurations hold only the Liberty models by the rebuilt
+  check.
+
+Speed grade:
+
+- Hold at FF is +3.9 ps (``fh_in_data[204]``), 1.9 ps less than the
+  release's, and setup at SS +18.6 ps, 2.3% of the period.
+- The ``clk`` insertion delay is 241.3 ps at SS, 8.1 ps longer than the
+  release's. A parent balanced to one grade loses that much of the budgets
+  with the other unless balanced again (integration notes, Clocks of the
+  grade).
+- The block's IR drop leaves the parent 1.21% of the supply, against 1.48%
+  with the release. A parent grid sized for the release does not serve the
+  grade.
+- The define ``RDR_1250`` selects no RTL difference, so the grade's bench,
+  coverage, mutants and equivalence runs judge the released RTL with
+  ``clk`` at 0.800 ns.
+- The grade's Vt recovery ECO undoes swaps on any slack lost. The
+  release's keeps the 0.01 ps with which it was built.
+- The models' inputs keep up to 0.6 ps more slack than flat timing, the
+  derate of the ports' drivers, which the clock roots and port buffers at
+  the pins keep small. The outputs read up to 16.6 ps less.
+
+Both grades:
+
+- The timing models leave out the common-path credit that flat timing
+  takes between the port registers and the reference register, so the
+  outputs read 3 to 14 ps less slack through the models than flat. Against
+  sign-off's extraction alone they read up to 24.2 ps less
+  (``refined_out``, ``scan_out`` at SS). The inputs keep up to 0.5 ps more,
+  the derate of the clock port's driver (run record Timing models).
+- The clock tree is built from the clock pin at the middle of the south
+  edge. A trunk to the core centre left the trees unbalanced against each
+  other and missed setup by 21 ps, so it was dropped.
+- Global routing ends with 12 gcell edges one track over the router's
+  adjusted capacity. Detailed routing and DRC are clean.
+- Skew and insertion delay at the port registers are the sign-off
+  command's clocks figures. No script of the project's own repeats them.
+- The hold cells on the port inputs (649) follow from the port budgets'
+  minimum delay of 0 against the mean clock arrival. The worst hold slack,
+  +5.8 ps at FF on ``fh_in_data``, is the block's smallest margin.
+- The worst logic stages have under 3% of the period to spare at SS
+  (+18.7 ps), not the 25% that the plan gives paths meant for the RVT
+  swap.
+- The ECO's 30 ps setup guard over the flow's extraction covers the gap to
+  sign-off's extraction on the paths seen, not by proof.
+- The sign-off command's DRC runs on a sample of the die's windows (59 of
+  294), the kit has no antenna rules and no LVS deck, and LVS traces metal
+  to the cells' pins without extracting devices. Power and IR drop rest on
+  the memory's typical-only view, so they are estimates. The GDS holds the
+  memories as black boxes.
+- The sign-off check's draw leaves four mutants alive. Three are
+  equivalences under the specifications, with their reasons in the bench
+  README. ``det_count[7]`` stuck at 0 is killed by the register block's
+  unit bench, which the sign-off check does not run.
+
 Release 1.2
 ===========
 
@@ -140,6 +442,25 @@ layouts and committed views are those of release 1.1. ``make release`` and
 then ``make handoff`` ran on a fresh clone of that commit, with an empty
 build folder (a link to a new folder under ``/var/cache``), an empty
 ``HOME`` and the lock folder beside the clone, from 12:07 to 13:09.
+
+Changes
+-------
+
+- The speed grade at 1.25 GHz. ``make GRADE=1250`` builds it, and ``make
+  signoff``, ``release``, ``handoff`` and ``ci`` take both grades. Its
+  design description defines ``RDR_1250``, which no RTL file tests: the
+  trial layout of the released RTL at 0.800 ns met every path, the link
+  inputs and CLEAN's window product included, so no pipeline stage was
+  added (run record Speed grade; design review S1 to S3).
+- The constraints hold both grades' clock and budgets in one table, chosen
+  by ``RDR_GRADE``.
+- Setup repair holds the port buffers where setup misses, and the clock
+  root buffers stand at their pins. Both leave the 1.125 GHz layout
+  byte-equal.
+- The rules that read the final DEF, netlist, SPEF or SDC also name the
+  database, so that make remerges the GDS after a new layout.
+- The integration notes give the grade's clocking, contract, models, power
+  and IR drop with the parent's share for each grade.
 
 Verdicts
 --------
@@ -317,6 +638,244 @@ to +0.5 ps of the lesser flat slack, as in release 1.1
      - +472.3 / +482.0
      - +22.9 / +29.0
 
+Targets against results
+-----------------------
+
+Both grades' closed and Vt-recovered layouts against their limits. The
+Vt-recovered layouts are the starts of release 1.3's ECO. "Release runs"
+are those of release 1.2, whose figures for the 1.125 GHz configurations
+equal release 1.1's.
+
+At 1.125 GHz
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 18 18
+
+   * - Target
+     - Limit
+     - Closed layout
+     - Released (Vt-recovered)
+     - Run
+   * - Setup, ``clk`` at 0.889 ns, SS, 5% OCV
+     - no negative slack
+     - +18.7 ps (func), +7.544 ns (shift)
+     - +19.0 ps (func), +7.544 ns (shift)
+     - release runs
+   * - Hold, every corner and mode
+     - no negative slack
+     - +5.8 ps (FF)
+     - +5.8 ps (FF)
+     - release runs
+   * - Throughput, 8 CLEAN iterations
+     - at most 23,500 cycles per detection
+     - 17,690
+     - 17,690
+     - bench ``+test=workload``, release runs
+   * - Placed cells
+     - about 51,000
+     - 49,127
+     - 49,127
+     - release runs (placement)
+   * - Hold delay cells
+     - 740 to 1,500 planned for the memory inputs
+     - 1,693, of them 706 on the memory inputs
+     - the same
+     - ``make own-checks``
+   * - SLVT share
+     - at most 28% of cells
+     - 4.9%
+     - 4.2%
+     - ``make own-checks``, ``make vt-check``
+   * - RVT share after the Vt recovery ECO
+     - at least 35%, no timing lost
+     - 55.2%
+     - 61.5%, no slack lost in either mode at any corner
+     - ``make vt-check`` on both release runs
+   * - Leakage at TT
+     - recorded
+     - 1.3469 mW
+     - 1.3421 mW
+     - release runs
+   * - Static IR drop, 1.5 mW for each SRAM
+     - 2.5% per rail
+     - 1.012% (estimate)
+     - 1.011% (estimate)
+     - release runs
+   * - Power on the workload, TT
+     - recorded
+     - 65.69 mW (estimate)
+     - 65.62 mW (estimate)
+     - release runs
+   * - Die area
+     - at most 28,367 um2 (frozen die)
+     - 28,366.8 um2, 1.484:1; core 133.920 x 200.880 um (1.5:1), 52.8% at the start, 54.9% routed
+     - the same
+     - release runs (goals, placement)
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - met; DRC and router violations 0
+     - the same
+     - release runs
+   * - Clock at the port registers, SS
+     - within 5% of the period of the mean
+     - 17.6 ps from the mean, 233.2 ps latency
+     - the same
+     - release runs (clocks)
+   * - Full scan, 16 chains
+     - every flip-flop but the reset synchronizers
+     - 9,211 scan flip-flops, every chain shifts
+     - the same cells
+     - ``make own-checks``
+
+The requirements' 1.5:1 at 53% starting utilization is read as the core's
+(133.920 um by 200.880 um, 52.8%), and the die, with its 2.16 um margin, is
+1.484:1 (floorplan chapter).
+
+Slack by mode and corner of the 1.125 GHz released layout (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +0.019
+     - +0.191
+     - +0.240
+     - +0.028
+     - +0.016
+     - +0.006
+   * - ``shift``
+     - +7.544
+     - +7.602
+     - +7.636
+     - +0.028
+     - +0.016
+     - +0.006
+
+DRC finds 0 markers outside the rules that stock blocks break, LVS 0 opens,
+shorts and port faults, and the router's checker 0 violations.
+
+At 1.25 GHz
+~~~~~~~~~~~
+
+The speed grade's configurations are ``signoff/rdr_1250.toml`` and
+``signoff/rdr_1250_vt.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 18 18
+
+   * - Target
+     - Limit
+     - Closed layout
+     - Released (Vt-recovered)
+     - Run
+   * - Setup, ``clk`` at 0.800 ns, SS, 5% OCV
+     - no negative slack
+     - +18.6 ps (func), +7.553 ns (shift)
+     - +18.6 ps (func), +7.553 ns (shift)
+     - release runs
+   * - Hold, every corner and mode
+     - no negative slack
+     - +3.9 ps (FF)
+     - +3.9 ps (FF)
+     - release runs
+   * - Port budgets at the release's share of the cycle
+     - links 320, refined 400, ``fh_in_`` 360, ``fh_out_`` 400 ps, register port 2.25 ns
+     - met; link inputs +59.9 ps at SS (router), +61.7 ps (sign-off's extraction)
+     - met
+     - release runs, ``make GRADE=1250 port-slack``, read-back
+   * - Throughput, 8 CLEAN iterations
+     - at most 23,500 cycles per detection
+     - 17,690
+     - 17,690
+     - release runs (bench at 0.800 ns)
+   * - Cells
+     - at most 102,000 (ceiling); about 51,000
+     - 50,398 placed
+     - 50,398
+     - release runs (placement)
+   * - SLVT share
+     - at most 28% of cells
+     - 6.8%
+     - 6.1%
+     - ``make GRADE=1250 own-checks``, ``vt-check``
+   * - RVT share after the Vt recovery ECO
+     - at least 35%, no timing lost
+     - 52.4%
+     - 57.0%, no slack lost in either mode at any corner
+     - ``make GRADE=1250 vt-check`` on both release runs
+   * - Leakage at TT
+     - recorded
+     - 1.3567 mW
+     - 1.3526 mW
+     - release runs
+   * - Static IR drop, 1.67 mW for each SRAM
+     - 2.5% per rail
+     - 1.291% (estimate)
+     - 1.289% (estimate)
+     - release runs
+   * - Power on the workload, TT
+     - recorded
+     - 73.11 mW (estimate)
+     - 73.07 mW (estimate)
+     - release runs
+   * - Die area, layers
+     - at most 28,367 um2; signals M1 to M7, power M8 and M9
+     - the release's die and pins, LEF equal to ``views/rdr.lef``; DRC and router violations 0
+     - the same
+     - release runs
+   * - Clock at the port registers, SS
+     - within 5% of the period of the mean
+     - 14.3 ps from the mean, 241.3 ps latency
+     - the same
+     - release runs (clocks)
+   * - Timing models
+     - at most 1 ps above and 20 ps below the lesser flat slack
+     - n/a
+     - -16.6 to +0.6 ps, all 40 checks
+     - ``make GRADE=1250 read-views``
+   * - Full scan, 16 chains
+     - every flip-flop but the reset synchronizers
+     - 9,211 scan flip-flops, every chain shifts
+     - the same cells
+     - ``make GRADE=1250 own-checks``
+
+Slack by mode and corner of the speed grade's released layout (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +0.019
+     - +0.177
+     - +0.235
+     - +0.023
+     - +0.014
+     - +0.004
+   * - ``shift``
+     - +7.553
+     - +7.607
+     - +7.639
+     - +0.023
+     - +0.014
+     - +0.004
+
 Release 1.1
 ===========
 
@@ -326,6 +885,24 @@ configurations are those of release 1.0. ``make release`` and then ``make
 handoff`` ran on a fresh clone of that commit, with an empty build folder
 (a link to a new folder under ``/var/cache``), an empty ``HOME`` and the
 lock folder beside the clone, from 08:01 to 08:33.
+
+Changes
+-------
+
+- The timing models carry the terms that the model writer leaves out: the
+  5% derates on the clock-to-output arcs, and the difference between the
+  block's reference register and the derated mean arrival on every arc.
+  Each corner is timed on the router's extraction and on sign-off's, made
+  again with OpenRCX, and the model holds the worse of the two. Model slack
+  lies between 14.4 ps below and 0.5 ps above the lesser of the two
+  extractions' flat slack on every port group, at SS and FF, for setup and
+  hold (run record Timing models).
+- ``make read-views`` holds the models to that two-sided bound, against
+  flat timing on both extractions, and fails the writer's own model.
+- The hand-off SPEF is sign-off's extraction. The LEF is unchanged.
+- The README's picture is drawn for its width by ``scripts/layout_picture.py``.
+- The Vt recovery stage reruns when its inputs' content changes, not their
+  dates.
 
 Verdicts
 --------
@@ -460,6 +1037,27 @@ That run's read-back placed the parent's clock at the plain mean arrival
 two targets ran again on a clean clone of commit 7dd1234, which differs from
 the release only in documents and in the read-back. Both runs gave the same
 verdicts and the same files; the figures below are those of the second.
+
+Changes
+-------
+
+- The scan chains are reordered by clock leaf once the tree stands, which
+  cut the hold cells from 2,757 to 1,693 (run record Scan order by clock
+  leaf). The specification's timing plan counts the rest by interface and
+  gives their causes.
+- The Vt recovery ECO times both modes at every corner with floors of its
+  own, so that port cells are swapped where timing allows. 378 of the 420
+  port candidates went to RVT (run record Vt recovery ECO).
+- ``make handoff`` builds the hand-off views. The LEF and both Liberty
+  models are committed under ``views/``, and the sign-off run holds them
+  equal to the rebuilt ones. ``make read-views`` reads them back.
+- ``make release`` runs both sign-off configurations at the release bars
+  with the project's own checks and the read-back.
+- The integration notes give the macro's outline, pins, clocks, timing
+  contract, resets, supply, scan and Vt census for the chip integrator.
+- Two mutants that the sign-off check leaves alive (``det_count[7]`` stuck
+  at 0, and ``cross_ack`` stuck at 0 in the register port) are killed by
+  the register block's unit bench.
 
 Verdicts
 --------
