@@ -4,7 +4,7 @@ ROUTER := laypnr
 # synthesis of $(1) into folder $(2) with LANES=$(3), the grade's defines and constraints
 define run_synthesis
 	mkdir -p $(2)
-	RDR_DEFINES="$(DEFINES)" RDR_GRADE=$(GRADE) /usr/bin/time -f '%e s, %M kB' -o $(2)/synth.time $(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	RDR_DEFINES="$(DEFINES)" RDR_GRADE=$(SPEED_GRADE) /usr/bin/time -f '%e s, %M kB' -o $(2)/synth.time $(SYNTHESIS) tools/synth.tcl $(2) $(3) $(SDC) $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-040|ERROR" $(2)/synth.log
 endef
 
