@@ -66,7 +66,53 @@ proc repair_limits {} {
   set value [expr {$::sdc_mode eq "func" ? 0 : 1}]
   unset_case_analysis $mode_pins
   repair_design
+  split_scan_enable 64
   set_case_analysis $value $mode_pins
+}
+
+# Design and setup repair can remove a buffer of the scan enable tree and
+# hang its loads on the next net up, which then drives more than the 64 pins that the
+# floorplan check allows. The east-most leaves over that number move to a
+# buffer of their own, placed at their centre.
+proc split_scan_enable {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set loads {}
+      set leaves {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend leaves [list [lindex [$inst getLocation] 0] $iterm]
+        }
+      }
+      set over [expr {[llength $loads] - $limit + 1}]
+      if {$over <= 1 || $over > [llength $leaves]} continue
+      set moved [lrange [lsort -integer -index 0 $leaves] end-[expr {$over - 1}] end]
+      set pins {}
+      set x 0
+      set y 0
+      foreach leaf $moved {
+        set iterm [lindex $leaf 1]
+        set inst [$iterm getInst]
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set x [expr {$x + [lindex [$inst getLocation] 0]}]
+        set y [expr {$y + [lindex [$inst getLocation] 1]}]
+      }
+      set location [list [expr {$x / double($over * $dbu)}] [expr {$y / double($over * $dbu)}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name scan_enable_buffer -net_name scan_enable_net
+      puts "scan enable: [llength $loads] loads on [$net getName], $over moved to a new buffer"
+    }
+    set frontier $next
+  }
 }
 
 # Setup repair may remove buffers on the way to better slack, the port buffers
@@ -86,6 +132,7 @@ proc repair_setup {margin} {
     foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus LOCKED }
   }
   repair_timing -setup -setup_margin $margin -skip_pin_swap
+  split_scan_enable 64
   if {[llength $held]} {
     unset_dont_touch $held
     foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus PLACED }
