@@ -1,8 +1,13 @@
-# grade: empty for the release at 1.125 GHz, or 1250 for the 1.25 GHz speed
-# grade, which has a design description, a build folder and sign-off
-# configurations of its own; its RTL differences follow the defines of its
-# design description, and its constraints follow RDR_GRADE
+# grade: empty for the release at 1.125 GHz, 1250 for the 1.25 GHz speed
+# grade, or compact for the compact derivative. Each has a design
+# description, a build folder and sign-off configurations of its own; the
+# speed grade's RTL differences follow the defines of its design description,
+# and its constraints follow RDR_GRADE. The compact derivative is the
+# release's 1.125 GHz block with the saturation-status change (the ECO's
+# patched copy), laid out anew from its own floorplan settings.
 GRADE ?=
+FLOORPLAN_SETTINGS := flow/floorplan.json
+DIE_UM := 138.24 205.2
 ifeq ($(GRADE),)
 DESIGN_JSON := design.json
 CONFIG := rdr
@@ -11,9 +16,19 @@ else ifeq ($(GRADE),1250)
 DESIGN_JSON := designs/rdr_1250.json
 CONFIG := rdr_1250
 GRADE_BUILD := build/flow_1250
+else ifeq ($(GRADE),compact)
+DESIGN_JSON := designs/rdr_sat.json
+CONFIG := rdr_compact
+GRADE_BUILD := build/flow_compact
+FLOORPLAN_SETTINGS := flow/floorplan_compact.json
+DIE_UM := 120.96 179.28
+DERIVATIVE := compact
 else
-$(error unknown GRADE $(GRADE): empty or 1250)
+$(error unknown GRADE $(GRADE): empty, 1250 or compact)
 endif
+SPEED_GRADE := $(filter 1250,$(GRADE))
+# a die 0.432 um too wide, for the read-back's self-test
+BAD_LEF_SIZE := $(shell echo "$(DIE_UM)" | awk '{ printf "%.3f BY %s", $$1 + 0.432, $$2 }')
 FLOW_BUILD ?= $(GRADE_BUILD)
 # the RTL in the order of the design description, else every file of rtl/
 RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null),\
@@ -31,7 +46,7 @@ TAP_DISTANCE := 25
 B := $(FLOW_BUILD)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef
-STAGE_ENV := FLOW_BUILD=$(abspath $(B)) SDC_FILE=$(abspath $(SDC)) SDC_MODE=func RDR_GRADE=$(GRADE) THREADS=$(THREADS) \
+STAGE_ENV := FLOW_BUILD=$(abspath $(B)) SDC_FILE=$(abspath $(SDC)) SDC_MODE=func RDR_GRADE=$(SPEED_GRADE) THREADS=$(THREADS) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
 	TAP_DISTANCE=$(TAP_DISTANCE)
 PIN := taskset -c $(CPUS)
@@ -61,12 +76,12 @@ $(B)/synth.v: $(B)/synth.digest
 	cp $(B)/synth/synth.v $@
 	python3 scripts/count_cells.py $@ --max-slvt 0.28 --json $(B)/synth.counts.json
 
-$(B)/floorplan.digest: $(B)/synth.v flow/floorplan.json flow/floorplan.py flow/floorplan.tcl \
+$(B)/floorplan.digest: $(B)/synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.py flow/floorplan.tcl \
 		flow/common.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/checks.tcl $(SDC) FORCE
 	$(digest)
 
 $(B)/floorplan.odb: $(B)/floorplan.digest
-	python3 flow/floorplan.py --netlist $(B)/synth.v --settings flow/floorplan.json \
+	python3 flow/floorplan.py --netlist $(B)/synth.v --settings $(FLOORPLAN_SETTINGS) \
 		--lef $(CELL_LEFS) --tcl $(B)/plan.tcl --json $(B)/plan.json
 	$(call run_stage,flow/floorplan.tcl,$(B)/floorplan.log)
 	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/floorplan.log
@@ -111,7 +126,7 @@ early: $(B)/place.odb
 	test -f signoff/$(CONFIG).toml
 	/usr/bin/time -f '%e s, %M kB' -o $(B)/early.time signoff run signoff/$(CONFIG).toml --early $(B)/place.def
 
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) --plan $(B)/plan.json \
 	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
 
 check-floorplan: $(B)/place.odb
@@ -159,19 +174,20 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(CONFIG).toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/function$(if $(GRADE),_$(GRADE))
 
-# the release's checks, then the speed grade's: lock, design and bench, the
-# flow through placement with its stage checks, the equivalence check and the
-# early sign-off run
+# the release's checks, then the speed grade's and the compact derivative's:
+# lock, design and bench, the flow through placement with its stage checks,
+# the equivalence check and the early sign-off run
 .PHONY: ci-grade
 ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check \
 		sat-tests sat-ci
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
+	$(MAKE) --no-print-directory GRADE=compact ci-grade
 endif
 
 ci-grade:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early sat-ci
+	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early $(if $(DERIVATIVE),,sat-ci)
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -197,7 +213,7 @@ include tools/sim.mk
 # the project's own checks of the routed design: Vt census, floorplan and
 # pins, unknown control outputs and scan shift on the final netlist. Each
 # check's failure on a bad input is part of its run.
-FINAL_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/floorplan.json --plan $(B)/plan.json \
+FINAL_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) --plan $(B)/plan.json \
 	--def $(B)/final.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
 
 own-checks: $(B)/final.odb
@@ -208,9 +224,14 @@ own-checks: $(B)/final.odb
 	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(B)/final.v
 	$(MAKE) --no-print-directory sim-selftest SIM_NETLIST=$(B)/final.v
 	python3 scripts/count_hold_cells.py $(B)/final.v | tee $(B)/reports/hold_cells.txt
+ifneq ($(DERIVATIVE),)
+	$(MAKE) --no-print-directory $(B)/views/rdr.lef
+	python3 scripts/check_pin_order.py $(B)/views/rdr.lef --like views/rdr.lef --self-test
+endif
 
 # whole sign-off of one grade: the layout from a clean checkout, the sign-off
-# command and the project's own checks, then the Vt recovery ECO and the
+# command and the project's own checks, then the Vt recovery ECO and, but in
+# the compact derivative, whose netlist has the change already, the
 # saturation-status ECO with their sign-off; a failing sign-off still runs
 # the rest
 .PHONY: signoff-grade release-grade
@@ -218,8 +239,8 @@ signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; \
-	$(MAKE) --no-print-directory sat-signoff || status=1; \
-	$(MAKE) --no-print-directory sat-check || status=1; exit $$status
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-signoff || status=1;) \
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) exit $$status
 
 # the same at the release bars, with the hand-off views built, held equal to
 # the committed ones and read back
@@ -228,14 +249,15 @@ release-grade:
 	/usr/bin/time -f '%e s' -o build/release$(if $(GRADE),_$(GRADE)).time \
 		$(MAKE) --no-print-directory signoff-grade SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory read-views
-	$(MAKE) --no-print-directory sat-read-views
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views)
 	cat build/release$(if $(GRADE),_$(GRADE)).time
 
-# without a grade, both grades in turn: the release, then the speed grade;
-# the second runs whatever the first gave
+# without a grade, every grade in turn: the release, the speed grade and the
+# compact derivative; each runs whatever the one before gave
 signoff release:
 	status=0; $(MAKE) --no-print-directory $@-grade || status=1; \
-	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1250 $@-grade || status=1;) exit $$status
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1250 $@-grade || status=1;) \
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=compact $@-grade || status=1;) exit $$status
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk
@@ -245,3 +267,8 @@ signoff release:
 
 # saturation-status ECO on the Vt-recovered layout
 -include flow/sat.mk
+
+# the compact derivative's RTL is the ECO's patched copy
+ifeq ($(GRADE),compact)
+$(RTL): $(SAT_TREE)/tree.done ;
+endif

@@ -287,7 +287,9 @@ sat-read-views: $(addprefix $(SAT_HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $
 	@echo "read-views self-test: a LEF of the wrong size and a model 100 ps off are caught"
 
 # the ECO's hand-off goes with the grade's
+ifeq ($(DERIVATIVE),)
 handoff-grade: sat-handoff
+endif
 
 # CI: the patched copy's model, case and unit checks, the equivalence of the
 # patched RTL's synthesis with the patched RTL, and the ECO configuration's
