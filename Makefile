@@ -104,6 +104,27 @@ $(B)/congestion.log: $(B)/place.odb flow/congestion.tcl
 	$(call run_stage,flow/congestion.tcl,$@)
 	grep -E "GRT-0096|overflow|Total" $@ | tail -12
 
+# the global route's congestion per gcell after placement, as a picture with
+# the memories in outline, and its top percentiles
+$(B)/congestion_map.csv: $(B)/place.odb flow/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen MAP_DEF=$(B)/place.def MAP_CSV=$@.new SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+		$(PIN) openroad -gui -threads $(THREADS) -exit flow/congestion_map.tcl > $(B)/congestion_map.log 2>&1 \
+		|| { tail $(B)/congestion_map.log; exit 1; }
+	mv $@.new $@
+
+$(B)/congestion_map.png: $(B)/congestion_map.csv scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< --plan $(B)/plan.json -o $@ | tee $(B)/reports/congestion_map.txt
+
+.PHONY: congestion-map
+congestion-map: $(B)/congestion_map.png
+
+# worst setup slack at SS of the echo read, the sample broadcast to the lanes
+# and the residual read, on the routed layout
+.PHONY: broadcast-slack
+broadcast-slack: $(B)/final.odb flow/broadcast_slack.tcl
+	BROADCAST_OUT=$(abspath $(B))/reports/broadcast.txt $(call run_stage,flow/broadcast_slack.tcl,$(B)/reports/broadcast.log)
+	cat $(B)/reports/broadcast.txt
+
 # worst setup and hold slack of each port group and of each unit at both
 # corners, with the worst path of each port group, on a stage's database
 PORT_STAGE ?= final

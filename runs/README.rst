@@ -310,6 +310,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,595 / 7,712
+   * - `Compact derivative, trial placement <compact_trial.rst>`_
+     - global route after placement, 270 x 81 outline at 69.8%: 3 gcells one track over, no gcell over 100% in the map; flow continued
+     - +53.6
+     - 0
+     - -8.3
+     - 3
+     - n/a
+     - 21,686
+     - 7,455
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
