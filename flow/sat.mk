@@ -228,63 +228,13 @@ sat-signoff: sat sat-gds sat-views sat-handoff
 # run
 SAT_REPORT ?= $(SAT_SIGNOFF_OUT)/report.json
 SAT_READ_VIEWS = $(STAGE_ENV) FLOW_BUILD=$(abspath $(SAT)) $(PIN) $(ROUTER) -exit flow/read_views.tcl
-SAT_COMPARE_VIEWS := python3 scripts/compare_views.py --die 138.24 205.2 --supply-layer M9 --above-ps 1 --below-ps 20 \
-	--liberty $(SAT_HANDOFF)/rdr_slow.lib --liberty $(SAT_HANDOFF)/rdr_fast.lib
 # the mean arrival of clock $(1) at corner $(2) in sign-off's report
 sat_signoff_arrival = $$(python3 -c "import json; print(round(1000*json.load(open('$(SAT_REPORT)'))['figures']['clock_arrival_$(1)_func_$(2)_ns'],2))")
 
 sat-read-views: $(addprefix $(SAT_HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(SAT)/final.odb scripts/view_wrapper.py \
-		scripts/compare_views.py scripts/path_terms.py flow/read_views.tcl $(SAT_VIEWS)/raw/slow_router.lib $(SAT_VIEWS)/raw/fast_router.lib
-	rm -rf $(SAT_READBACK)
-	mkdir -p $(SAT_READBACK)
-	python3 scripts/view_wrapper.py $(SAT_HANDOFF)/rdr_slow.lib -o $(SAT_READBACK)/parent.v
-	for corner in slow fast; do \
-		tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
-		signoff_spef=$(abspath $(SAT_SIGNOFF_OUT))/parasitics/$$tag.spef; \
-		test -f $$signoff_spef || { echo "read-views: no sign-off extraction $$signoff_spef"; exit 1; }; \
-		test -f $(SAT_REPORT) || { echo "read-views: no sign-off report $(SAT_REPORT)"; exit 1; }; \
-		for extraction in router signoff; do \
-			spef=$$([ $$extraction = router ] && echo $(abspath $(SAT))/final.spef || echo $$signoff_spef); \
-			VIEW_MODE=flat VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_OUT=$(abspath $(SAT_READBACK))/flat_$${extraction}_$$corner.json \
-				VIEW_PATHS=$(abspath $(SAT_READBACK))/paths_flat_$${extraction}_$$corner.txt \
-				VIEW_PATH_PORTS=$(abspath $(SAT_READBACK))/path_ports_$$corner.txt \
-				$(SAT_READ_VIEWS) > $(SAT_READBACK)/flat_$${extraction}_$$corner.log 2>&1 \
-				|| { tail $(SAT_READBACK)/flat_$${extraction}_$$corner.log; exit 1; }; \
-		done; \
-		for model in model writer; do \
-			lib=$$([ $$model = model ] && echo $(abspath $(SAT_HANDOFF))/rdr_$$corner.lib || echo $(abspath $(SAT_VIEWS))/raw/$${corner}_router.lib); \
-			VIEW_MODE=model VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(SAT_READBACK))/$${model}_$$corner.json \
-				VIEW_LIB=$$lib VIEW_PARENT=$(abspath $(SAT_READBACK))/parent.v \
-				VIEW_PATHS=$(abspath $(SAT_READBACK))/paths_$${model}_$$corner.txt \
-				VIEW_PATH_PORTS=$(abspath $(SAT_READBACK))/path_ports_$$corner.txt \
-				VIEW_ARRIVAL_CLK=$(call sat_signoff_arrival,clk,$${tag}) VIEW_ARRIVAL_CFG=$(call sat_signoff_arrival,cfg_clk,$${tag}) \
-				$(SAT_READ_VIEWS) > $(SAT_READBACK)/$${model}_$$corner.log 2>&1 || { tail $(SAT_READBACK)/$${model}_$$corner.log; exit 1; }; \
-		done; \
-	done
-	$(SAT_COMPARE_VIEWS) --lef $(SAT_HANDOFF)/rdr.lef \
-		--pair SS $(SAT_READBACK)/model_slow.json $(SAT_READBACK)/flat_router_slow.json $(SAT_READBACK)/flat_signoff_slow.json \
-		--pair FF $(SAT_READBACK)/model_fast.json $(SAT_READBACK)/flat_router_fast.json $(SAT_READBACK)/flat_signoff_fast.json \
-		> $(SAT_READBACK)/compare.txt 2>&1; status=$$?; cat $(SAT_READBACK)/compare.txt; exit $$status
-	for corner in slow fast; do \
-		python3 scripts/path_terms.py --corner $$corner --sdc $(SDC) --flat $(SAT_READBACK)/paths_flat_router_$$corner.txt \
-			--other-flat $(SAT_READBACK)/paths_flat_signoff_$$corner.txt --writer writer \
-			--model writer $(SAT_READBACK)/paths_writer_$$corner.txt --model adjusted $(SAT_READBACK)/paths_model_$$corner.txt \
-			|| exit 1; \
-	done > $(SAT_READBACK)/terms.txt; status=$$?; cat $(SAT_READBACK)/terms.txt; exit $$status
-	sed 's/^  SIZE .*/  SIZE 138.672 BY 205.2 ;/' $(SAT_HANDOFF)/rdr.lef > $(SAT_READBACK)/bad.lef
-	python3 -c "import json; d=json.load(open('$(SAT_READBACK)/model_slow.json')); d['fh_in']['hold_ps']+=100; json.dump(d, open('$(SAT_READBACK)/bad_model.json','w'))"
-	! $(SAT_COMPARE_VIEWS) --lef $(SAT_READBACK)/bad.lef > /dev/null 2>&1
-	! $(SAT_COMPARE_VIEWS) --lef $(SAT_HANDOFF)/rdr.lef \
-		--pair SS $(SAT_READBACK)/bad_model.json $(SAT_READBACK)/flat_router_slow.json $(SAT_READBACK)/flat_signoff_slow.json > /dev/null 2>&1
-	status=0; $(SAT_COMPARE_VIEWS) --lef $(SAT_HANDOFF)/rdr.lef \
-		--pair SS $(SAT_READBACK)/writer_slow.json $(SAT_READBACK)/flat_router_slow.json $(SAT_READBACK)/flat_signoff_slow.json \
-		--pair FF $(SAT_READBACK)/writer_fast.json $(SAT_READBACK)/flat_router_fast.json $(SAT_READBACK)/flat_signoff_fast.json \
-		> $(SAT_READBACK)/compare_writer.txt 2>&1 || status=1; \
-		test $$status = 1 && grep -q "above the flat" $(SAT_READBACK)/compare_writer.txt \
-		|| { echo "read-views: the writer's unadjusted model was not found above the flat slack"; exit 1; }
-	@echo "read-views self-test: the writer's unadjusted model fails the bound at" \
-		"$$(grep -c 'above the flat' $(SAT_READBACK)/compare_writer.txt) port group checks ($(SAT_READBACK)/compare_writer.txt)"
-	@echo "read-views self-test: a LEF of the wrong size and a model 100 ps off are caught"
+		scripts/compare_views.py scripts/path_terms.py scripts/fold_credit.py flow/read_views.tcl \
+		$(SAT_VIEWS)/raw/slow_router.lib $(SAT_VIEWS)/raw/fast_router.lib
+	$(call read_back,$(SAT),$(SAT_VIEWS),$(SAT_HANDOFF),$(SAT_SIGNOFF_OUT),$(SAT_READBACK),$(DIE_UM))
 
 # the ECO's hand-off goes with the grade's
 ifeq ($(DERIVATIVE),)

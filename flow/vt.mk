@@ -151,73 +151,115 @@ vt-signoff: vt-gds vt-views handoff-grade
 	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/$(CONFIG)/report.json \
 		VT_AFTER=$(VT_SIGNOFF_OUT)/report.json || status=1; exit $$status
 
-# read-back of the hand-off views: the LEF's size and supply pins, an arc on
+# Read-back of a layout's views: the LEF's size and supply pins, an arc on
 # every signal pin of both models, and each port group's worst slack through
 # the model in a parent of one block against the block's flat timing on the
-# router's extraction and on sign-off's own (from the sign-off run), with the
-# parent clocked at the mean arrival that sign-off measured. The bound is
-# two-sided: the model's slack at most 1 ps above the lesser flat slack and at
-# most 20 ps below it. The writer's own model, unadjusted, is read back too
-# and must fail that bound, and so must a LEF of the wrong size and a model
-# with 100 ps more hold slack.
-READBACK := build/readback$(if $(GRADE),_$(GRADE))
-VT_REPORT ?= $(VT_SIGNOFF_OUT)/report.json
-READ_VIEWS = $(STAGE_ENV) FLOW_BUILD=$(abspath $(VT)) $(PIN) $(ROUTER) -exit flow/read_views.tcl
-COMPARE_VIEWS := python3 scripts/compare_views.py --die $(DIE_UM) --supply-layer M9 --above-ps 1 --below-ps 20 \
-	--liberty $(HANDOFF)/rdr_slow.lib --liberty $(HANDOFF)/rdr_fast.lib
-# the mean arrival of clock $(1) at corner $(2) in sign-off's report
-signoff_arrival = $$(python3 -c "import json; print(round(1000*json.load(open('$(VT_REPORT)'))['figures']['clock_arrival_$(1)_func_$(2)_ns'],2))")
+# router's extraction and on sign-off's own (from the layout's sign-off run),
+# with the parent clocked at the mean arrival that sign-off measured.
+# The reference is flat timing without the common-path credit between the
+# block's registers, since no register of a parent shares the block's clock
+# path; the credited flat slack is printed beside it. Against that reference
+# the models leave out the clock port's driver derate (up to 0.5 ps, the
+# model optimistic) and the arcs' slew and load interpolation (within 0.3 ps
+# either way), and the merge of the two extractions takes the worse value of
+# each, which at the worst arc is the lesser flat slack. So the model's slack
+# must lie within 1 ps of the reference on both sides (the timing models
+# record, section Reference without the credit). The writer's unadjusted
+# model and a copy of the model with the credit folded in must fail that
+# bound, and so must a LEF of the wrong size and a model with 100 ps more
+# hold slack.
+READBACK_ABOVE_PS := 1
+READBACK_BELOW_PS := 1
+read_compare = python3 scripts/compare_views.py --die $(2) --supply-layer M9 --above-ps $(READBACK_ABOVE_PS) \
+	--below-ps $(READBACK_BELOW_PS) --liberty $(1)/rdr_slow.lib --liberty $(1)/rdr_fast.lib
+# the mean arrival of clock $(1) at corner $(2) in sign-off report $(3)
+signoff_arrival = $$(python3 -c "import json; print(round(1000*json.load(open('$(3)'))['figures']['clock_arrival_$(1)_func_$(2)_ns'],2))")
 
-.PHONY: read-views
-read-views: $(addprefix $(HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(VT)/final.odb scripts/view_wrapper.py \
-		scripts/compare_views.py scripts/path_terms.py flow/read_views.tcl $(VT_VIEWS)/raw/slow_router.lib $(VT_VIEWS)/raw/fast_router.lib
-	rm -rf $(READBACK)
-	mkdir -p $(READBACK)
-	python3 scripts/view_wrapper.py $(HANDOFF)/rdr_slow.lib -o $(READBACK)/parent.v
+# Read-back of the layout in folder $(1), the writer's models of which are in
+# $(2)/raw, of the LEF and models in folder $(3), against sign-off run $(4),
+# into folder $(5), for a die of $(6)
+define read_back
+	rm -rf $(5)
+	mkdir -p $(5)
+	test -f $(4)/report.json || { echo "read-views: no sign-off report $(4)/report.json"; exit 1; }
+	python3 scripts/view_wrapper.py $(3)/rdr_slow.lib -o $(5)/parent.v
 	for corner in slow fast; do \
 		tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
-		signoff_spef=$(abspath $(VT_SIGNOFF_OUT))/parasitics/$$tag.spef; \
+		signoff_spef=$(abspath $(4))/parasitics/$$tag.spef; \
 		test -f $$signoff_spef || { echo "read-views: no sign-off extraction $$signoff_spef"; exit 1; }; \
-		test -f $(VT_REPORT) || { echo "read-views: no sign-off report $(VT_REPORT)"; exit 1; }; \
 		for extraction in router signoff; do \
-			spef=$$([ $$extraction = router ] && echo $(abspath $(VT))/final.spef || echo $$signoff_spef); \
-			VIEW_MODE=flat VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_OUT=$(abspath $(READBACK))/flat_$${extraction}_$$corner.json \
-				VIEW_PATHS=$(abspath $(READBACK))/paths_flat_$${extraction}_$$corner.txt \
-				VIEW_PATH_PORTS=$(abspath $(READBACK))/path_ports_$$corner.txt \
-				$(READ_VIEWS) > $(READBACK)/flat_$${extraction}_$$corner.log 2>&1 \
-				|| { tail $(READBACK)/flat_$${extraction}_$$corner.log; exit 1; }; \
+			spef=$$([ $$extraction = router ] && echo $(abspath $(1))/final.spef || echo $$signoff_spef); \
+			for credit in off on; do \
+				name=$$([ $$credit = off ] && echo flat || echo credited)_$${extraction}_$$corner; \
+				VIEW_MODE=flat VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_CRPR=$$credit VIEW_OUT=$(abspath $(5))/$$name.json \
+					VIEW_CREDIT=$$([ $$credit = on ] && echo $(abspath $(5))/credit_$${extraction}_$$corner.json) \
+					VIEW_PATHS=$$([ $$credit = on ] && echo $(abspath $(5))/paths_flat_$${extraction}_$$corner.txt) \
+					VIEW_PATH_PORTS=$(abspath $(5))/path_ports_$$corner.txt \
+					$(STAGE_ENV) FLOW_BUILD=$(abspath $(1)) $(PIN) $(ROUTER) -exit flow/read_views.tcl > $(5)/$$name.log 2>&1 \
+					|| { tail $(5)/$$name.log; exit 1; }; \
+			done; \
 		done; \
-		for model in model writer; do \
-			lib=$$([ $$model = model ] && echo $(abspath $(HANDOFF))/rdr_$$corner.lib || echo $(abspath $(VT_VIEWS))/raw/$${corner}_router.lib); \
-			VIEW_MODE=model VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(READBACK))/$${model}_$$corner.json \
-				VIEW_LIB=$$lib VIEW_PARENT=$(abspath $(READBACK))/parent.v \
-				VIEW_PATHS=$(abspath $(READBACK))/paths_$${model}_$$corner.txt \
-				VIEW_PATH_PORTS=$(abspath $(READBACK))/path_ports_$$corner.txt \
-				VIEW_ARRIVAL_CLK=$(call signoff_arrival,clk,$${tag}) VIEW_ARRIVAL_CFG=$(call signoff_arrival,cfg_clk,$${tag}) \
-				$(READ_VIEWS) > $(READBACK)/$${model}_$$corner.log 2>&1 || { tail $(READBACK)/$${model}_$$corner.log; exit 1; }; \
+		python3 scripts/fold_credit.py $(3)/rdr_$$corner.lib --credit $(5)/credit_router_$$corner.json \
+			--credit $(5)/credit_signoff_$$corner.json -o $(5)/folded_$$corner.lib \
+			--stamp "read-back self-test: the model with the common-path credit folded in; not a view" || exit 1; \
+		for model in model writer folded; do \
+			case $$model in \
+				model) lib=$(abspath $(3))/rdr_$$corner.lib;; \
+				writer) lib=$(abspath $(2))/raw/$${corner}_router.lib;; \
+				folded) lib=$(abspath $(5))/folded_$$corner.lib;; \
+			esac; \
+			VIEW_MODE=model VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(5))/$${model}_$$corner.json \
+				VIEW_LIB=$$lib VIEW_PARENT=$(abspath $(5))/parent.v \
+				VIEW_PATHS=$$([ $$model = folded ] || echo $(abspath $(5))/paths_$${model}_$$corner.txt) \
+				VIEW_PATH_PORTS=$(abspath $(5))/path_ports_$$corner.txt \
+				VIEW_ARRIVAL_CLK=$(call signoff_arrival,clk,$${tag},$(4)/report.json) \
+				VIEW_ARRIVAL_CFG=$(call signoff_arrival,cfg_clk,$${tag},$(4)/report.json) \
+				$(STAGE_ENV) FLOW_BUILD=$(abspath $(1)) $(PIN) $(ROUTER) -exit flow/read_views.tcl > $(5)/$${model}_$$corner.log 2>&1 \
+				|| { tail $(5)/$${model}_$$corner.log; exit 1; }; \
 		done; \
 	done
-	$(COMPARE_VIEWS) --lef $(HANDOFF)/rdr.lef \
-		--pair SS $(READBACK)/model_slow.json $(READBACK)/flat_router_slow.json $(READBACK)/flat_signoff_slow.json \
-		--pair FF $(READBACK)/model_fast.json $(READBACK)/flat_router_fast.json $(READBACK)/flat_signoff_fast.json \
-		> $(READBACK)/compare.txt 2>&1; status=$$?; cat $(READBACK)/compare.txt; exit $$status
+	status=0; $(call read_compare,$(3),$(6)) --lef $(3)/rdr.lef \
+		--pair SS $(5)/model_slow.json $(5)/flat_router_slow.json $(5)/flat_signoff_slow.json \
+		--credited SS $(5)/credited_router_slow.json $(5)/credited_signoff_slow.json \
+		--pair FF $(5)/model_fast.json $(5)/flat_router_fast.json $(5)/flat_signoff_fast.json \
+		--credited FF $(5)/credited_router_fast.json $(5)/credited_signoff_fast.json \
+		> $(5)/compare.txt 2>&1 || status=1; echo $$status > $(5)/compare.status; cat $(5)/compare.txt
+	grep -q "^model less flat" $(5)/compare.txt || { echo "read-views: the comparison did not run"; exit 1; }
 	for corner in slow fast; do \
-		python3 scripts/path_terms.py --corner $$corner --sdc $(SDC) --flat $(READBACK)/paths_flat_router_$$corner.txt \
-			--other-flat $(READBACK)/paths_flat_signoff_$$corner.txt --writer writer \
-			--model writer $(READBACK)/paths_writer_$$corner.txt --model adjusted $(READBACK)/paths_model_$$corner.txt \
+		python3 scripts/path_terms.py --corner $$corner --sdc $(SDC) --flat $(5)/paths_flat_router_$$corner.txt \
+			--other-flat $(5)/paths_flat_signoff_$$corner.txt --writer writer \
+			--model writer $(5)/paths_writer_$$corner.txt --model adjusted $(5)/paths_model_$$corner.txt \
 			|| exit 1; \
-	done > $(READBACK)/terms.txt; status=$$?; cat $(READBACK)/terms.txt; exit $$status
-	sed 's/^  SIZE .*/  SIZE $(BAD_LEF_SIZE) ;/' $(HANDOFF)/rdr.lef > $(READBACK)/bad.lef
-	python3 -c "import json; d=json.load(open('$(READBACK)/model_slow.json')); d['fh_in']['hold_ps']+=100; json.dump(d, open('$(READBACK)/bad_model.json','w'))"
-	! $(COMPARE_VIEWS) --lef $(READBACK)/bad.lef > /dev/null 2>&1
-	! $(COMPARE_VIEWS) --lef $(HANDOFF)/rdr.lef \
-		--pair SS $(READBACK)/bad_model.json $(READBACK)/flat_router_slow.json $(READBACK)/flat_signoff_slow.json > /dev/null 2>&1
-	status=0; $(COMPARE_VIEWS) --lef $(HANDOFF)/rdr.lef \
-		--pair SS $(READBACK)/writer_slow.json $(READBACK)/flat_router_slow.json $(READBACK)/flat_signoff_slow.json \
-		--pair FF $(READBACK)/writer_fast.json $(READBACK)/flat_router_fast.json $(READBACK)/flat_signoff_fast.json \
-		> $(READBACK)/compare_writer.txt 2>&1 || status=1; \
-		test $$status = 1 && grep -q "above the flat" $(READBACK)/compare_writer.txt \
-		|| { echo "read-views: the writer's unadjusted model was not found above the flat slack"; exit 1; }
-	@echo "read-views self-test: the writer's unadjusted model fails the bound at" \
-		"$$(grep -c 'above the flat' $(READBACK)/compare_writer.txt) port group checks ($(READBACK)/compare_writer.txt)"
+	done > $(5)/terms.txt; status=$$?; cat $(5)/terms.txt; exit $$status
+	sed 's/^  SIZE .*/  SIZE $(BAD_LEF_SIZE) ;/' $(3)/rdr.lef > $(5)/bad.lef
+	python3 -c "import json; d=json.load(open('$(5)/model_slow.json')); d['fh_in']['hold_ps']+=100; json.dump(d, open('$(5)/bad_model.json','w'))"
+	! $(call read_compare,$(3),$(6)) --lef $(5)/bad.lef > /dev/null 2>&1
+	! $(call read_compare,$(3),$(6)) --lef $(3)/rdr.lef \
+		--pair SS $(5)/bad_model.json $(5)/flat_router_slow.json $(5)/flat_signoff_slow.json > /dev/null 2>&1
+	for model in writer folded; do \
+		status=0; $(call read_compare,$(3),$(6)) --lef $(3)/rdr.lef \
+			--pair SS $(5)/$${model}_slow.json $(5)/flat_router_slow.json $(5)/flat_signoff_slow.json \
+			--pair FF $(5)/$${model}_fast.json $(5)/flat_router_fast.json $(5)/flat_signoff_fast.json \
+			> $(5)/compare_$$model.txt 2>&1 || status=1; \
+		test $$status = 1 && grep -q "above the flat" $(5)/compare_$$model.txt \
+			|| { echo "read-views: the $$model model was not found above the flat slack"; exit 1; }; \
+		echo "read-views self-test: the $$model model fails the bound at" \
+			"$$(grep -c 'above the flat' $(5)/compare_$$model.txt) port group checks ($(5)/compare_$$model.txt)"; \
+	done
 	@echo "read-views self-test: a LEF of the wrong size and a model 100 ps off are caught"
+	@test "$$(cat $(5)/compare.status)" = 0 || { echo "read-views: the models miss the bound ($(5)/compare.txt)"; exit 1; }
+endef
+
+READBACK := build/readback$(if $(GRADE),_$(GRADE))
+VT_REPORT ?= $(VT_SIGNOFF_OUT)/report.json
+
+.PHONY: read-views read-views-closed
+read-views: $(addprefix $(HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(VT)/final.odb scripts/view_wrapper.py \
+		scripts/compare_views.py scripts/path_terms.py scripts/fold_credit.py flow/read_views.tcl \
+		$(VT_VIEWS)/raw/slow_router.lib $(VT_VIEWS)/raw/fast_router.lib
+	$(call read_back,$(VT),$(VT_VIEWS),$(HANDOFF),$(VT_SIGNOFF_OUT),$(READBACK),$(DIE_UM))
+
+# the closed layout's views (make views), against its own sign-off run
+read-views-closed: $(addprefix $(VIEWS)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(B)/final.odb scripts/view_wrapper.py \
+		scripts/compare_views.py scripts/path_terms.py scripts/fold_credit.py flow/read_views.tcl
+	$(call read_back,$(B),$(VIEWS),$(VIEWS),build/signoff/$(CONFIG),build/readback_closed$(if $(GRADE),_$(GRADE)),$(DIE_UM))

@@ -335,3 +335,75 @@ What remains
 - The clock-tree-path arcs stay as the writer makes them, without derates.
   A parent's timing does not use them.
 - ``shift`` mode and TT have no model, as before.
+
+Reference without the credit
+============================
+
+Release 1.3's read-back held each model to flat timing that took the
+common-path credit between an output's register and the constraints'
+reference register. Each one-corner session picks that register anew, so at
+1.25 GHz the check moved by over 10 ps after the saturation-status ECO with
+no change of the model, and three checks missed the 20 ps bound (run record
+Saturation-status ECO, section Credit study). A parent gets no such credit.
+
+The read-back's reference is now the block's flat timing without the
+credit (the timer's common-path pessimism removal off), on both extractions,
+and the credited flat slack is printed beside it (column ``credited`` of
+``compare.txt``) and not judged. The bound is derived from what the models
+leave out against that reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Left out of the model
+     - Size
+   * - Clock driver
+     - The read-back's parent does not derate the ``BUFx2`` that drives the
+       clock port; the block does.
+     - +0.2 to +0.5 ps (model optimistic)
+   * - Remainder
+     - The arcs' slew and load interpolation and the data port's boundary.
+     - within 0.3 ps either way
+   * - Extractions
+     - The model takes the worse value of the two extractions, arc by arc,
+       which at the worst arc is the lesser of the two flat slacks.
+     - none beyond the remainder
+
+So the model's slack must lie within 1 ps of the reference, above and below
+(``READBACK_ABOVE_PS`` and ``READBACK_BELOW_PS`` in ``flow/vt.mk``), in
+place of the 1 ps above and 20 ps below against the credited flat slack.
+The reference, extraction, derate and reconvergence terms of the term tables
+above stay as they were, since those tables are still made from the
+credited flat paths.
+
+Every read-back (``make read-views``, ``read-views-closed`` and
+``sat-read-views``) also reads back a copy of the model with the credit
+folded in (``scripts/fold_credit.py``), which must fail the bound on the
+side of the model being above the flat slack, beside the writer's
+unadjusted model, a LEF of the wrong size and a model with 100 ps more hold.
+
+First runs, on the saturation-status ECO layouts with their release 1.3
+views and sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Model less reference (ps)
+     - Writer's model fails
+     - Credit folded in fails
+   * - 1.125 GHz ECO
+     - -0.3 to +0.5
+     - 37 of 40 checks
+     - 20 of 40 checks
+   * - 1.25 GHz ECO
+     - -0.3 to +0.6
+     - 39 of 40 checks
+     - 20 of 40 checks
+
+At 1.25 GHz the three checks that missed the earlier bound (``refined_out``
+setup and hold, ``scan_out`` hold at SS) now lie within it, since the
+credit that the reference register's pick moved is no longer part of the
+reference. The runs on all eight layouts are in the release record
+(Release 1.4).

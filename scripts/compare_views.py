@@ -4,9 +4,11 @@ constraint on every signal pin of each Liberty model, and the worst slack of
 each port group through the model against the block's flat timing.
 
 The block's flat slack of a group is the lesser of its flat slacks on the
-extractions given (the router's and sign-off's). The model's slack must be no
-greater than that, less --above-ps of rounding, and no more than --below-ps
-below it, for setup and for hold."""
+extractions given (the router's and sign-off's), timed as a parent sees the
+block, without the common-path credit between its own registers. The model's
+slack must lie no more than --above-ps above that and no more than --below-ps
+below it, for setup and for hold. The flat slack with the credit (--credited)
+is printed beside it and not judged."""
 import argparse
 import json
 import re
@@ -53,8 +55,10 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--pair", action="append", nargs="+", default=[], metavar="CORNER MODEL FLAT",
                         help="slack files of one corner: through the model, then flat on each extraction")
+    parser.add_argument("--credited", action="append", nargs="+", default=[], metavar="CORNER FLAT",
+                        help="flat slack files of one corner with the common-path credit, shown beside")
     parser.add_argument("--above-ps", type=float, required=True,
-                        help="how far the model's slack may lie above the flat slack (rounding)")
+                        help="how far the model's slack may lie above the flat slack")
     parser.add_argument("--below-ps", type=float, required=True,
                         help="how far the model's slack may lie below the flat slack")
     args = parser.parse_args()
@@ -88,6 +92,13 @@ def main():
             if direction == "output" and "rising_edge" not in types:
                 failures.append(f"{path}: output {name} has no clock-to-output arc")
 
+    credited = {}
+    for entry in args.credited:
+        if len(entry) < 2:
+            failures.append(f"--credited {' '.join(entry)}: a corner and at least one flat file are needed")
+            continue
+        credited[entry[0]] = [json.load(open(path)) for path in entry[1:]]
+
     extremes = []
     for pair in args.pair:
         if len(pair) < 3:
@@ -96,12 +107,13 @@ def main():
         corner, model_path, flat_paths = pair[0], pair[1], pair[2:]
         model = json.load(open(model_path))
         flats = [json.load(open(path)) for path in flat_paths]
-        print(f"\n{corner}: worst slack (ps) by port group, model against the lesser flat slack of "
-              f"{len(flats)} extractions ({', '.join(flat_paths)})")
+        print(f"\n{corner}: worst slack (ps) by port group, model against the lesser flat slack without the "
+              f"common-path credit of {len(flats)} extractions ({', '.join(flat_paths)})"
+              + ("; credited: the lesser flat slack with the credit, not judged" if corner in credited else ""))
         header = f"{'group':<12} {'ports':>5}"
         for side in ("setup", "hold"):
             header += f" {side + ' model':>12} " + " ".join(f"{'flat ' + str(n + 1):>9}" for n in range(len(flats))) \
-                + f" {'diff':>7}"
+                + f" {'diff':>7}" + (f" {'credited':>9}" if corner in credited else "")
         print(header)
         for group in flats[0]:
             if group not in model or any(group not in flat for flat in flats):
@@ -118,6 +130,13 @@ def main():
                 difference = ours - reference
                 extremes.append(difference)
                 row += f" {ours:>+12.1f} " + " ".join(f"{value:>+9.1f}" for value in theirs) + f" {difference:>+7.1f}"
+                if corner in credited:
+                    with_credit = [flat.get(group, {}).get(side) for flat in credited[corner]]
+                    if None in with_credit:
+                        failures.append(f"{corner} {group} {side}: no credited flat path")
+                        row += f" {'-':>9}"
+                    else:
+                        row += f" {min(with_credit):>+9.1f}"
                 if difference > args.above_ps:
                     failures.append(f"{corner} {group} {side}: model {ours:.1f} ps above the flat {reference:.1f} ps "
                                     f"by {difference:.1f} ps (at most {args.above_ps:.1f})")
