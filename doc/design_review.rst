@@ -275,3 +275,97 @@ were written. Rows E1 to E5.
        data from there; the checkout's cases stay as released.
      - CI's model check on the checkout (``make test-model``) and on the
        copy (``make sat-tests``); the ECO configurations' bench runs.
+
+Compact derivative
+==================
+
+The plan of the compact derivative (release 1.4's block at 70% starting
+utilization) was reviewed the same way before its floorplan was written.
+Rows C1 to C7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan offered the lanes 116.64 - 2 x 16.72 = 83.2 um beside R0
+       and R1. That counts the pair's own pin channel (about 12 um, with the
+       wrapper and read flip-flops, their delay cells, buses and the clock
+       entry), which leaves 71.2 um in two strips before halos. Those strips
+       must already hold CLEAN, CFAR, the output queue, the window tables
+       and the register block (at least 1,676 flip-flops, 611 um2 before
+       logic).
+     - serious
+     - The zoom keeps a full-width band between the lower echo row and the
+       residual row (35.76 um), on its data flow, and what does not fit goes
+       into the lower echo row's columns. The floorplan chapter derives
+       every band and column from its units' areas after channels and halos
+       (``scripts/unit_area.py``).
+     - The derivative's floorplan chapter (Bands); the trial placement's
+       picture and congestion map; the floorplan check on the placed and
+       the routed design.
+   * - C2
+     - Congestion was scaled on the whole core (1.15). The memories keep
+       their area, so the cells' room falls to 0.673, and demand over
+       capacity rises by 0.82 / 0.673 = 1.22, which takes the released hot
+       spot of 0.963 to about 1.17. The die-area limit admits only the 270
+       x 81 outline, so a layout that cannot route there has no fallback.
+     - serious
+     - The plan states the 22% rise. The first layout was a trial placement
+       and global route in the 270 x 81 outline, judged on its overflow,
+       congestion map and timing before the rest of the flow ran on it. A
+       miss after three well-founded attempts would be listed with its best
+       figure.
+     - Run record Compact derivative, trial placement (estimate 1.071 in
+       the top 1%, 3 gcells one track over, WNS +53.6 ps); the sign-off
+       goal on die area.
+   * - C3
+     - IR drop was scaled by the die ratio (1.31, to about 1.3%). The
+       memories keep their area and 1.5 mW each, so the cells' power
+       density rises by 1.49 and the drop to about 1.5%; a parent grid
+       planned on 1.2% of share would reach 2.7%.
+     - minor
+     - Scaled by the cell-region ratio in the floorplan chapter (Power
+       grid); the integration notes give the parent the measured drop and
+       only the rest.
+     - The derivative's sign-off IR check; the integration notes' table of
+       the derivative.
+   * - C4
+     - The fronthaul's share of M6 tracks ignored the grid's M6 straps, and
+       the field height held a gap that the height budget did not list.
+       Over the memories M6 is the only horizontal signal layer, so a lane
+       in the echo columns crosses the field on the bus's layer.
+     - minor
+     - The field is 2 x 42 um plus a 3.36 um gap, charged to the height
+       budget; the bus takes 257 of the 1,269 M6 tracks that the straps
+       leave (20%).
+     - Congestion map over the echo field (trial placement); detailed route
+       with no violations; sign-off DRC.
+   * - C5
+     - The plan said shorter wires help the echo read paths. The read data
+       is registered beside each bank's pins, so that path does not change,
+       and the sample broadcast to the lanes gets longer.
+     - minor
+     - Claim dropped; the broadcast is timed on the routed layout.
+     - ``make broadcast-slack`` on the routed derivative (run record Compact
+       derivative, closure).
+   * - C6
+     - The release's tree starts near the core's centre. In the derivative
+       that point (58.32, 87.48) lies inside the lower echo row, between
+       two banks.
+     - minor
+     - The root buffer stays at the ``clk`` pin, and the trunk runs up the
+       residual pair's channel to its branch point in the zoom band.
+     - The derivative's tree (run record Compact derivative, closure) and
+       sign-off's port-register clock figures.
+   * - C7
+     - The plan's reason said the released cells fill about 40% of the area
+       outside the memories; its own figure is 7,177.5 / 19,879.5 = 36%.
+     - minor
+     - Corrected to 36%.
+     - None needed.
