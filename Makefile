@@ -264,14 +264,15 @@ signoff-grade: gds views
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) exit $$status
 
 # the same at the release bars, with the hand-off views built, held equal to
-# the committed ones and read back
+# the committed ones, and the views of every layout read back
 release-grade:
 	mkdir -p build
-	/usr/bin/time -f '%e s' -o build/release$(if $(GRADE),_$(GRADE)).time \
-		$(MAKE) --no-print-directory signoff-grade SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory read-views
-	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views)
-	cat build/release$(if $(GRADE),_$(GRADE)).time
+	status=0; /usr/bin/time -f '%e s' -o build/release$(if $(GRADE),_$(GRADE)).time \
+		$(MAKE) --no-print-directory signoff-grade SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory read-views-closed || status=1; \
+	$(MAKE) --no-print-directory read-views || status=1; \
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views || status=1;) \
+	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
 # without a grade, every grade in turn: the release, the speed grade and the
 # compact derivative; each runs whatever the one before gave
