@@ -8,6 +8,7 @@
 GRADE ?=
 FLOORPLAN_SETTINGS := flow/floorplan.json
 DIE_UM := 138.24 205.2
+PICTURE_WIDTH := 960
 ifeq ($(GRADE),)
 DESIGN_JSON := design.json
 CONFIG := rdr
@@ -23,6 +24,8 @@ GRADE_BUILD := build/flow_compact
 FLOORPLAN_SETTINGS := flow/floorplan_compact.json
 DIE_UM := 120.96 179.28
 DERIVATIVE := compact
+# the release's picture width, scaled by the die and its 6 um frame
+PICTURE_WIDTH := 850
 else
 $(error unknown GRADE $(GRADE): empty, 1250 or compact)
 endif
@@ -119,11 +122,14 @@ $(B)/congestion_map.png: $(B)/congestion_map.csv scripts/congestion_map.py
 congestion-map: $(B)/congestion_map.png
 
 # worst setup slack at SS of the echo read, the sample broadcast to the lanes
-# and the residual read, on the routed layout
-.PHONY: broadcast-slack
-broadcast-slack: $(B)/final.odb flow/broadcast_slack.tcl
-	BROADCAST_OUT=$(abspath $(B))/reports/broadcast.txt $(call run_stage,flow/broadcast_slack.tcl,$(B)/reports/broadcast.log)
-	cat $(B)/reports/broadcast.txt
+# and the residual read, and hold at FF of the fronthaul and memory inputs,
+# on the routed layout (KEY_STAGE vt for the Vt-recovered one)
+KEY_BUILD := $(if $(filter vt,$(KEY_STAGE)),$(B)/vt,$(B))
+.PHONY: key-paths
+key-paths: $(KEY_BUILD)/final.odb flow/key_paths.tcl
+	KEY_PATHS_OUT=$(abspath $(KEY_BUILD))/reports/key_paths.txt KEY_BUILD=$(abspath $(KEY_BUILD)) \
+		$(call run_stage,flow/key_paths.tcl,$(KEY_BUILD)/reports/key_paths.log)
+	cat $(KEY_BUILD)/reports/key_paths.txt
 
 # worst setup and hold slack of each port group and of each unit at both
 # corners, with the worst path of each port group, on a stage's database

@@ -352,7 +352,7 @@ Rows C1 to C7.
        and the sample broadcast to the lanes gets longer.
      - minor
      - Claim dropped; the broadcast is timed on the routed layout.
-     - ``make broadcast-slack`` on the routed derivative (run record Compact
+     - ``make GRADE=compact key-paths`` on the routed derivative (run record Compact
        derivative, closure).
    * - C6
      - The release's tree starts near the core's centre. In the derivative
