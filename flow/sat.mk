@@ -259,7 +259,12 @@ $(SAT)/eco.png: $(SAT)/final.def $(SAT)/final.odb scripts/eco_picture.py scripts
 	$(LAYOUT_PYTHON) scripts/eco_picture.py --def $(SAT)/final.def --cells $(SAT)/new_cells.txt \
 		$(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
 
-sat-picture: $(SAT)/eco.png
+# the ECO layout as the README shows it, drawn as the release's layout picture
+$(SAT)/layout.png: $(SAT)/final.def $(SAT)/final.odb scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) \
+		--width $(PICTURE_WIDTH) -o $@
+
+sat-picture: $(SAT)/eco.png $(SAT)/layout.png
 
 # Credit study (not part of the release): the outputs' common-path credit to
 # the constraints' reference register, which flat timing takes and the models

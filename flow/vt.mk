@@ -92,7 +92,8 @@ $(VT)/final.png: $(VT)/final.def $(VT)/final.odb flow/picture.tcl
 # the README's picture: outlines, memories, cells by flavour, pins by edge and
 # the M8 and M9 grid, without signal wires
 $(VT)/layout.png: $(VT)/final.def $(VT)/final.odb scripts/layout_picture.py
-	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) \
+		--width $(PICTURE_WIDTH) -o $@
 
 vt-picture: $(VT)/final.png $(VT)/layout.png
 
