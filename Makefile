@@ -208,9 +208,18 @@ function:
 ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check \
 		sat-tests sat-ci
 ifeq ($(GRADE),)
-	$(MAKE) --no-print-directory GRADE=1250 ci-grade
-	$(MAKE) --no-print-directory GRADE=compact ci-grade
+	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 ci-grade \
+		> build/ci_1250.log 2>&1 & speed=$$!; \
+	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact ci-grade \
+		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_compact.log 2>&1 & compact=$$!; \
+	status=0; wait $$speed || status=1; wait $$compact || status=1; \
+	cat build/ci_1250.log build/ci_compact.log; exit $$status
 endif
+
+# The speed grade's and the derivative's checks run side by side, on cores of
+# their own where the machine has them. The patched copy is built by then and
+# is not remade, so that neither run rebuilds it under the other.
+CI_SECOND_CPUS := $(shell cores=$$(nproc); [ $$cores -gt 9 ] && echo 8-$$((cores - 1)) || echo $(CPUS))
 
 ci-grade:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
@@ -266,8 +275,16 @@ signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; \
+	$(if $(DERIVATIVE),$(MAKE) --no-print-directory vt-sims || status=1;) \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-signoff || status=1;) \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) exit $$status
+
+# four-state and scan shift simulations of the Vt-recovered netlist, whose
+# chains are the closed layout's
+.PHONY: vt-sims
+vt-sims: $(B)/vt/final.odb
+	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(B)/vt/final.v SIM_BUILD=$(SIM_BUILD)_vt
+	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(B)/vt/final.v SIM_BUILD=$(SIM_BUILD)_vt
 
 # the same at the release bars, with the hand-off views built, held equal to
 # the committed ones, and the views of every layout read back

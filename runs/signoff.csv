@@ -55,3 +55,17 @@ rdr_1250-sat,setup_slack_ns,0.017992
 rdr_1250-sat,synth_cells,45921
 rdr_1250-sat,timed_endpoints,39094
 rdr_1250-sat,wire_length_um,343547
+rdr_compact,bench_cycles_per_detection,17690
+rdr_compact,cell_area_um2,7671.91
+rdr_compact,core_area_um2,20407.3
+rdr_compact,die_area_um2,21685.7
+rdr_compact,excepted_endpoints,3450
+rdr_compact,exceptions,12
+rdr_compact,hold_slack_ns,0.00525
+rdr_compact,max_delays_ns,15.889
+rdr_compact,period_ns,0.889
+rdr_compact,power_mw,66.7148
+rdr_compact,setup_slack_ns,0.036233
+rdr_compact,synth_cells,44794
+rdr_compact,timed_endpoints,39096
+rdr_compact,wire_length_um,352222
