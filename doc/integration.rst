@@ -1287,25 +1287,98 @@ Timing models of the ECO layouts
 --------------------------------
 
 The ECO layouts' models are written and adjusted as release 1.2's (Timing
-models) and read back against each layout's flat timing
-(``make sat-read-views``). At 1.125 GHz they lie within -12.9 to +0.5 ps
-of the lesser flat slack. At 1.25 GHz the outputs at SS read up to 25.6 ps
-less than flat (``refined_out`` setup and hold, ``scan_out`` hold), over the
-20 ps bound, which stays a listed miss.
+models). The read-back (``make sat-read-views``) holds them to the block's
+flat timing without the common-path credit between the block's registers,
+since no register of the parent shares the block's clock path below its
+clock pin. Both lie within -0.3 to +0.6 ps of it, against a bound of 1 ps
+on either side (run record Timing models, section Reference without the
+credit).
 
-The difference is the common-path credit that flat timing takes between an
-output's register and the reference register of the port budgets, the
-register nearest the mean arrival, which each timing session picks anew.
-At SS after the ECO that register lies in the output queue, and its credit
-to the registers of ``refined_valid``, ``refined_data`` and the last
-flip-flops of chains 0 to 4 is 25.3 ps (12.1 ps in release 1.2). No register
-of the parent shares the block's clock path below its clock pin, so the
-parent gets no such credit, and the models leave it out. Timed flat without
-the credit, as a parent sees the block, both ECO layouts' models lie within
--0.3 to +0.6 ps of the block (``make sat-credit-study``, run record
-"Saturation-status ECO", Credit study). A model with the credit folded in
-would read back within the bound but promise the parent up to 25.7 ps of
-output slack that it does not have; it is not handed off.
+Flat timing with the credit, which release 1.3's read-back used as its
+reference, gives the outputs up to 25.3 ps more slack at SS, depending on
+which register each timing session picks as the reference of the port
+budgets. A parent does not get that slack, and the models do not promise
+it. A copy of the model with the credit folded in fails the read-back, as
+it must.
+
+Release 1.4: compact derivative
+===============================
+
+The compact derivative ``rdr_compact`` is the 1.125 GHz block with the
+saturation-status register, laid out anew in a smaller outline (floorplan
+chapter rdr_compact: floorplan) for a parent that places two refiners at
+production density. Its function, register map, clocks, modes, port budgets,
+drivers and loads, resets, scan chains (16, re-ordered by its own placement)
+and Vt rules are those of the 1.125 GHz ECO layout, and everything above
+holds for it except the figures of this section.
+
+Its layout is built by ``make GRADE=compact`` into ``build/flow_compact``
+and its hand-off by ``make GRADE=compact handoff-grade`` (or ``make
+handoff``) into ``build/handoff_compact``, with the release's file names.
+Its LEF and Liberty models are committed as ``views/rdr_compact.lef``,
+``views/rdr_compact_slow.lib`` and ``views/rdr_compact_fast.lib``. The cell
+in them is ``rdr``. The released macro is the Vt-recovered layout
+(``build/flow_compact/vt``).
+
+What differs for a parent
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz ECO layout
+     - Compact derivative
+   * - Die
+     - 138.240 x 205.200 um (28,367 um2)
+     - 120.960 x 179.280 um (21,686 um2)
+   * - Core, starting utilization
+     - 133.920 x 200.880 um, 52.8%
+     - 116.640 x 174.960 um, 69.8%
+   * - North pins (100, M5)
+     - 1.296 um pitch over the full width
+     - 1.152 um pitch, 3.420 to 117.468 um
+   * - South pins (183, M5)
+     - 0.48 um and 0.432 um pitch beside R0 and R1, ``clk`` at 69.036 um
+     - 0.384 um and 0.336 um pitch beside R0 and R1, ``clk`` at 60.396 um
+   * - West and east pins (257 each, M6)
+     - 0.32 um pitch, 104.208 to 186.128 um
+     - 0.32 um pitch, 82.640 to 164.560 um
+   * - Pin sides and order
+     - as in ``views/rdr.lef``
+     - the same sides and order (pin order check)
+   * - Mean ``clk`` arrival at the port registers, SS / FF
+     - 233.3 / 139.8 ps
+     - 243.9 / 146.0 ps
+   * - Port registers against the mean, SS
+     - 17.5 ps
+     - 9.9 ps
+   * - Static IR drop in the block, worst rail
+     - 1.011% (``VSS``)
+     - 1.071% (``VSS``)
+   * - Left for the parent's grid of the 2.5%
+     - 1.48%
+     - 1.42%
+   * - Power on the workload, TT (estimate)
+     - 65.63 mW
+     - 66.60 mW
+   * - Timing models
+     - ``views/rdr_sat_slow.lib``, ``views/rdr_sat_fast.lib``
+     - ``views/rdr_compact_slow.lib``, ``views/rdr_compact_fast.lib``
+
+The supply pins are the M9 straps at the release's pitch, over the smaller
+die. The keep-out (1.08 um along every edge), the routing blockages (the
+whole die on M1 to M9) and the layer rules are the release's. The figures
+come from the sign-off runs of ``signoff/rdr_compact.toml`` and
+``signoff/rdr_compact_vt.toml`` (both named ``rdr_compact``), on the layout
+that the files of commit 79c9998 build (run record Compact derivative,
+closure).
+The pin positions are those of ``views/rdr_compact.lef``.
+
+The derivative's setup slack at SS is +37.4 ps and its hold slack at FF
++5.2 ps (released ECO layout: +17.8 ps and +5.9 ps). By the router's
+extraction its smallest hold margin is on the fronthaul inputs
+(``fh_in_data[166]``, +5.1 ps at FF).
 
 What was not checked
 ====================
@@ -1338,9 +1411,10 @@ What was not checked
 - One set of RC rules serves every corner, so the wire capacitance is the
   same at SS, TT and FF (48.76 pF, both release runs).
 - The models are bounded against the lesser of the two extractions' flat
-  slack. Against sign-off's extraction alone, the outputs' model slack lies
-  up to 24.2 ps below flat (``refined_out`` setup and hold, ``scan_out`` hold, at SS),
-  where that extraction gives 10 to 11 ps more than the router's. The
+  slack without the common-path credit. Against sign-off's extraction alone
+  the ECO layouts' model slack lies up to 8.8 ps below flat, and against
+  the router's alone up to 5.8 ps, where the other extraction gives less
+  slack (``make sat-read-views`` on release 1.3's layouts and sign-off runs). The
   clock-tree-path arcs are left without derates. There is no TT model, and
   the models hold ``func`` mode only (Timing models).
 - The capture cycle of a scan test (``test_mode`` = 1, ``scan_en`` = 0) is

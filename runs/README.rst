@@ -319,6 +319,15 @@ router's adjusted capacity, and DRC the router's violations.
      - n/a
      - 21,686
      - 7,455
+   * - `Compact derivative, closure <compact_closure.rst>`_
+     - closed layout SIGNOFF PASS (recorded); Vt-recovered layout 30 passed, record and rebuilt failed on the row and views not yet committed
+     - +36.2 / +37.4
+     - 0
+     - +5.2
+     - 1
+     - 0
+     - 21,686
+     - 7,672
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
