@@ -328,6 +328,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 21,686
      - 7,672
+   * - `Compact derivative, closure <compact_closure.rst>`_, port buffers at the pins (reverted)
+     - clock tree stage failed its supply check, setup repair started at -26.7 ps; reverted, layout rebuilt to the signed-off DEF
+     - -26.7 (before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,686
+     - n/a
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

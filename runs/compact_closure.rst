@@ -185,6 +185,71 @@ Its one load, the trunk buffer ``clkbuf_leaf_0_clk``, stands at (62.0,
 76.1 um), in the residual pair's channel line and inside the zoom band, and
 branches from there to six buffers in the echo field and the zoom band.
 
+Timing models
+=============
+
+``make GRADE=compact read-views`` and ``read-views-closed`` held both
+layouts' models to flat timing without the common-path credit (run record
+Timing models, section Reference without the credit). Every check but the
+fronthaul inputs' lies within -0.2 to +0.6 ps; those miss the 1 ps bound on
+the optimistic side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Check
+     - Model (ps)
+     - Flat, router / sign-off (ps)
+     - Model less flat (ps)
+   * - Vt-recovered
+     - ``fh_in`` hold, SS
+     - +22.5
+     - +22.6 / +20.5
+     - +2.0
+   * - Vt-recovered
+     - ``fh_in`` hold, FF
+     - +6.2
+     - +6.6 / +4.8
+     - +1.4
+   * - Closed
+     - ``fh_in`` setup, SS
+     - +154.7
+     - +152.5 (lesser)
+     - +2.2
+   * - Closed
+     - ``fh_in`` hold, FF
+     - +6.2
+     - +4.8 (lesser)
+     - +1.4
+
+The writer's unadjusted model fails on all 40 checks and the model with the
+credit folded in on 22, as the self-tests require.
+
+The worst hold path at SS on sign-off's extraction starts at
+``fh_in_data[166]``, whose net runs 38 um from the pin to its first buffer
+(``rebuffer4508``, left there by placement's setup repair) before the
+pass-through register. Term by term against the model's path, +1.77 ps of
+the +1.99 ps lie in the delay of the input port itself (14.81 ps flat,
+driving the routed net, against 16.58 ps in the parent, driving the model's
+lumped pin capacitance, with a slew of 34.4 ps against 36.9 ps) and +0.22 ps
+in the reference terms. In the released ECO layout the worst ``fh_in``
+ports have short port nets, and the same check reads +0.2 ps. The derivative
+has 74 ports whose first or last buffer lies over 20 um from the pin, the
+released ECO layout 70.
+
+One fix was tried: with a setting ``PORT_BUFFER_REACH`` of 10 um, the clock
+tree stage counted a port's buffer farther than that from its pin as none
+and put a port buffer at the pin. The stage then started setup repair at
+-26.7 ps and failed its supply check on one cell cut off
+from ``VDD``::
+
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The change was reverted and the layout rebuilt to the signed-off DEF (same
+digest). The miss stays listed (``compact-read-views`` in the pending
+list), with the models handed off as they are.
+
 Checked and not checked
 =======================
 
@@ -194,7 +259,7 @@ Checked and not checked
   against the released LEF with its self-test: passed. The four-state and
   scan shift simulations of the Vt-recovered netlist (``make GRADE=compact
   vt-sims``): passed.
-- The timing models' read-back and the release-bar verdicts are from the
-  release run (release record, Release 1.4).
+- The release-bar verdicts are from the release run (release record,
+  Release 1.4).
 - DRC is sampled by the sign-off command (47 of 234 windows), with no
   antenna rules and no LVS deck, as for the release.
