@@ -1375,6 +1375,16 @@ that the files of commit 79c9998 build (run record Compact derivative,
 closure).
 The pin positions are those of ``views/rdr_compact.lef``.
 
+The derivative's models are read back as the ECO layouts' are (``make
+GRADE=compact read-views``). Every port group but the fronthaul inputs lies
+within -0.2 to +0.6 ps of flat timing without the common-path credit. The
+fronthaul inputs read up to 2.0 ps more hold slack through the model than
+flat at SS and 1.4 ps more at FF (4.8 ps flat at FF), because some of their
+port nets run up to 38 um to the first buffer and the model carries that
+net only as a pin capacitance. A parent that times ``fh_in_`` hold through
+the model should take 2 ps off its margin, or time the block flat with
+``rdr.v`` and ``rdr.spef`` (listed as ``compact-read-views``).
+
 The derivative's setup slack at SS is +37.4 ps and its hold slack at FF
 +5.2 ps (released ECO layout: +17.8 ps and +5.9 ps). By the router's
 extraction its smallest hold margin is on the fronthaul inputs
