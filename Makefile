@@ -26,6 +26,8 @@ DIE_UM := 120.96 179.28
 DERIVATIVE := compact
 # the release's picture width, scaled by the die and its 6 um frame
 PICTURE_WIDTH := 850
+# port buffers farther than this from their pins (um) go to the pins
+PORT_BUFFER_REACH := 10
 else
 $(error unknown GRADE $(GRADE): empty, 1250 or compact)
 endif

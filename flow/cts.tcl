@@ -48,6 +48,37 @@ foreach port [get_ports *] {
   insert_buffer -buffer_cell $::env(PORT_BUFFER) {*}$where -location [list $x $y] \
     -buffer_name port_buffer -net_name port_net
 }
+
+# port buffers at their pins
+# With PORT_BUFFER_REACH set, a port's buffer that placement left farther than
+# that from its pin goes to the pin and is kept from repair, so that the wire
+# between stands inside the block, behind the buffer. In front of it, the
+# parent's driver would see that wire as the model's lumped pin load.
+if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) ne ""} {
+  set moved 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]] || $name in {test_mode scan_en}} continue
+    set bterm [$block findBTerm $name]
+    set cell ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[get_property $port direction] eq "input" ? [$iterm isInputSignal] : ![$iterm isInputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "" || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+    lassign [$cell getLocation] cell_x cell_y
+    if {(abs($cell_x - $x) + abs($cell_y - $y)) / double($dbu) <= $::env(PORT_BUFFER_REACH)} continue
+    $cell setLocation $x $y
+    $cell setDoNotTouch 1
+    incr moved
+  }
+  puts "port buffers moved to their pins: $moved"
+}
+
 detailed_placement
 repair_limits
 
