@@ -310,6 +310,17 @@ the released one.
      - 82.640 to 164.560
      - 0.32 um, bit for bit at the heights of the west edge
 
+Port buffers
+------------
+
+Every signal port meets one buffer, as in the release. Placement's setup
+repair can leave that buffer far from its pin, and in the first layout of
+the derivative 74 ports had it over 20 um away, up to 91 um. A parent times
+the wire between as the timing model's lumped pin load, which read the
+fronthaul inputs up to 2.2 ps optimistic. The clock tree stage therefore
+moves a port's buffer that lies over 10 um from its pin to the pin and holds
+it there (``PORT_BUFFER_REACH``), as it does the clock roots.
+
 Fronthaul tracks
 ================
 

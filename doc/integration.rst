@@ -1349,19 +1349,22 @@ What differs for a parent
      - the same sides and order (pin order check)
    * - Mean ``clk`` arrival at the port registers, SS / FF
      - 233.3 / 139.8 ps
-     - 243.9 / 146.0 ps
+     - 243.7 / 145.5 ps
    * - Port registers against the mean, SS
      - 17.5 ps
-     - 9.9 ps
+     - 12.5 ps
    * - Static IR drop in the block, worst rail
      - 1.011% (``VSS``)
-     - 1.071% (``VSS``)
+     - 1.056% (``VSS``)
    * - Left for the parent's grid of the 2.5%
      - 1.48%
-     - 1.42%
+     - 1.44%
    * - Power on the workload, TT (estimate)
      - 65.63 mW
-     - 66.60 mW
+     - 66.59 mW
+   * - Port buffers
+     - where placement left them (70 over 20 um from the pin)
+     - within 10 um of the pin
    * - Timing models
      - ``views/rdr_sat_slow.lib``, ``views/rdr_sat_fast.lib``
      - ``views/rdr_compact_slow.lib``, ``views/rdr_compact_fast.lib``
@@ -1371,24 +1374,20 @@ die. The keep-out (1.08 um along every edge), the routing blockages (the
 whole die on M1 to M9) and the layer rules are the release's. The figures
 come from the sign-off runs of ``signoff/rdr_compact.toml`` and
 ``signoff/rdr_compact_vt.toml`` (both named ``rdr_compact``), on the layout
-that the files of commit 79c9998 build (run record Compact derivative,
+that the files of commit 5591ffb build (run record Compact derivative,
 closure).
 The pin positions are those of ``views/rdr_compact.lef``.
 
 The derivative's models are read back as the ECO layouts' are (``make
-GRADE=compact read-views``). Every port group but the fronthaul inputs lies
-within -0.2 to +0.6 ps of flat timing without the common-path credit. The
-fronthaul inputs read up to 2.0 ps more hold slack through the model than
-flat at SS and 1.4 ps more at FF (4.8 ps flat at FF), because some of their
-port nets run up to 38 um to the first buffer and the model carries that
-net only as a pin capacitance. A parent that times ``fh_in_`` hold through
-the model should take 2 ps off its margin, or time the block flat with
-``rdr.v`` and ``rdr.spef`` (listed as ``compact-read-views``).
+GRADE=compact read-views``) and lie within -0.2 to +0.6 ps of flat timing
+without the common-path credit on every port group. Every port's buffer
+stands within 10 um of its pin, so a parent's driver sees the buffer's
+input and a short wire, which the model's pin capacitance carries.
 
-The derivative's setup slack at SS is +37.4 ps and its hold slack at FF
-+5.2 ps (released ECO layout: +17.8 ps and +5.9 ps). By the router's
-extraction its smallest hold margin is on the fronthaul inputs
-(``fh_in_data[166]``, +5.1 ps at FF).
+The derivative's setup slack at SS is +28.1 ps and its hold slack at FF
++8.0 ps (released ECO layout: +17.8 ps and +5.9 ps). By the router's
+extraction its smallest hold margin on the fronthaul inputs is +11.1 ps at
+FF (``fh_in_data[126]``) on the closed layout.
 
 What was not checked
 ====================

@@ -319,8 +319,8 @@ router's adjusted capacity, and DRC the router's violations.
      - n/a
      - 21,686
      - 7,455
-   * - `Compact derivative, closure <compact_closure.rst>`_
-     - closed layout SIGNOFF PASS (recorded); Vt-recovered layout 30 passed, record and rebuilt failed on the row and views not yet committed
+   * - `Compact derivative, closure <compact_closure.rst>`_, first layout
+     - closed layout SIGNOFF PASS (recorded); Vt-recovered layout 30 passed, record and rebuilt failed on the row and views not yet committed; read-back ``fh_in`` up to 2.2 ps over the bound
      - +36.2 / +37.4
      - 0
      - +5.2
@@ -328,15 +328,24 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 21,686
      - 7,672
-   * - `Compact derivative, closure <compact_closure.rst>`_, port buffers at the pins (reverted)
-     - clock tree stage failed its supply check, setup repair started at -26.7 ps; reverted, layout rebuilt to the signed-off DEF
-     - -26.7 (before repair)
+   * - `Compact derivative, closure <compact_closure.rst>`_, attempt 1: second port buffers at the pins (reverted)
+     - clock tree stage failed its supply check, setup repair ended at -4.2 ps; reverted, layout rebuilt to the signed-off DEF
+     - -4.2 (clock tree)
      - n/a
      - n/a
      - n/a
      - n/a
      - 21,686
      - n/a
+   * - `Compact derivative, closure <compact_closure.rst>`_, attempt 2: port buffers moved to the pins (released)
+     - SIGNOFF PASS closed (29 passed) and Vt-recovered (31 passed); read-back within -0.2 to +0.6 ps on both
+     - +26.5 / +28.1
+     - 0
+     - +8.0
+     - 4
+     - 0
+     - 21,686
+     - 7,657
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

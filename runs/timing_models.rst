@@ -403,25 +403,27 @@ views and sign-off runs:
      - 20 of 40 checks
 
    * - Compact, Vt-recovered
-     - -0.2 to +2.0
+     - -0.2 to +0.6
      - 40 of 40 checks
-     - 22 of 40 checks
+     - 20 of 40 checks
    * - Compact, closed
-     - -0.2 to +2.2
+     - -0.2 to +0.6
      - 40 of 40 checks
-     - 22 of 40 checks
+     - 20 of 40 checks
 
 At 1.25 GHz the three checks that missed the earlier bound (``refined_out``
 setup and hold, ``scan_out`` hold at SS) now lie within it, since the
 credit that the reference register's pick moved is no longer part of the
 reference.
 
-The compact derivative's fronthaul inputs miss the bound by up to 1.2 ps on
-the optimistic side. The derivation above took the data port's boundary
-term from the release's layouts, where the worst port of each group meets
-its first buffer near the pin. In the derivative the worst ``fh_in`` hold
-port drives a 38 um net to its first buffer, and the parent's driver,
-loaded by the model's lumped pin capacitance, is 1.77 ps slower than the
-flat driver into the routed net (run record Compact derivative, closure).
-The bound stays at 1 ps, and the miss is listed with its cause. The runs on all eight layouts are in the release record
+The compact derivative's first layout missed the bound on the fronthaul
+inputs by up to 1.2 ps on the optimistic side. The derivation above takes
+the data port's boundary term from layouts where the worst port of each
+group meets its buffer near the pin. In that layout the worst ``fh_in``
+hold port drove a 38 um net to its first buffer, and the parent's driver,
+loaded by the model's lumped pin capacitance, was 1.77 ps slower than the
+flat driver into the routed net. Its released layout holds every port's
+buffer within 10 um of the pin, and reads within the bound (run record
+Compact derivative, closure). The term is part of the derivation only as
+long as the port buffers stay at their pins. The runs on all eight layouts are in the release record
 (Release 1.4).
