@@ -1443,6 +1443,11 @@ What was not checked
   mutant runs take the patched copy of the checkout (``build/sat_tree``),
   in which the locked bench carries the ECO's additions; the checkout's own
   bench and cases are release 1.2's.
+- The compact derivative was judged the same way, with the same limits of
+  the checks above (DRC on 47 of 234 windows). Its bench, coverage and
+  mutant runs take the ECO's patched copy, as the ECO layouts' do. Its
+  port buffers stand within 10 um of their pins, which the release's and
+  the speed grade's layouts do not guarantee.
 - The speed grade was judged the same way, with the same limits of the
   checks above: DRC on a sample of windows, no antenna or LVS deck, the
   memories' typical-only view (1.67 mW each), static IR drop, one set of RC
