@@ -26,12 +26,13 @@ DIE_UM := 120.96 179.28
 DERIVATIVE := compact
 # the release's picture width, scaled by the die and its 6 um frame
 PICTURE_WIDTH := 850
-# port buffers farther than this from their pins (um) go to the pins
-PORT_BUFFER_REACH := 10
 else
 $(error unknown GRADE $(GRADE): empty, 1250 or compact)
 endif
 SPEED_GRADE := $(filter 1250,$(GRADE))
+# port buffers farther than this from their pins (um) go to the pins, in
+# every line since release 1.5
+PORT_BUFFER_REACH := 10
 # a die 0.432 um too wide, for the read-back's self-test
 BAD_LEF_SIZE := $(shell echo "$(DIE_UM)" | awk '{ printf "%.3f BY %s", $$1 + 0.432, $$2 }')
 FLOW_BUILD ?= $(GRADE_BUILD)
@@ -82,7 +83,7 @@ $(B)/synth.v: $(B)/synth.digest
 	python3 scripts/count_cells.py $@ --max-slvt 0.28 --json $(B)/synth.counts.json
 
 $(B)/floorplan.digest: $(B)/synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.py flow/floorplan.tcl \
-		flow/common.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/checks.tcl $(SDC) FORCE
+		flow/common.tcl flow/pdn.tcl flow/scan_lib.tcl flow/scan_swap.tcl flow/spares.tcl flow/checks.tcl $(SDC) FORCE
 	$(digest)
 
 $(B)/floorplan.odb: $(B)/floorplan.digest

@@ -232,6 +232,19 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 puts "scan order: $chain chains, hops between leaves $hops_before before, $hops_after after"
 detailed_placement
 
+# spare flip-flops held
+# The spare flip-flops are sinks of the tree like every flip-flop and links of
+# the chains that are ordered by the tree above, so they are held only now: a
+# held sink stops the tree builder. From here on no repair, Vt or ECO stage
+# resizes, swaps or removes a spare_* cell.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "spare flip-flops held after the tree: $spare_flops"
+
 # timing against the built tree
 estimate_parasitics -placement
 read_constraints

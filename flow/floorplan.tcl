@@ -45,6 +45,8 @@ foreach pin $plan_pins {
 }
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
+global_connect
 check_macros
 
 save_stage floorplan

@@ -132,7 +132,7 @@ puts "port cells [dict size $port_cells]"
 # Logic cells of LVT or SLVT with an RVT twin of the same size. Flip-flops,
 # clock gates, latches, every cell on a clock net and the cells that the
 # layout holds against change (port buffers moved to their pins) keep their
-# flavour.
+# flavour, and so do the spare cells, by name.
 set db [ord::get_db]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -140,6 +140,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} continue
   if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)} $base]} continue
   if {[$master isBlock] || [on_clock_net $inst] || [$inst isDoNotTouch]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set twin [$db findMaster ${base}_ASAP7_75t_R]
   if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} continue
   dict set candidates [$inst getName] [list $inst $master $twin]

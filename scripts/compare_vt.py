@@ -28,10 +28,10 @@ def main():
 
     failures = []
     census = {"before": count(args.before_netlist), "after": count(args.after_netlist)}
-    print(f"{'census':<8} {'cells':>7} {'lvt':>7} {'rvt':>7} {'slvt':>7} {'rvt %':>7} {'slvt %':>7}")
+    print(f"{'census':<8} {'cells':>7} {'lvt':>7} {'rvt':>7} {'slvt':>7} {'rvt %':>7} {'slvt %':>7} {'spares':>7}")
     for side, row in census.items():
         print(f"{side:<8} {row['cells']:>7} {row['lvt']:>7} {row['rvt']:>7} {row['slvt']:>7} "
-              f"{100 * row['rvt_share']:>7.1f} {100 * row['slvt_share']:>7.1f}")
+              f"{100 * row['rvt_share']:>7.1f} {100 * row['slvt_share']:>7.1f} {row['spares']:>7}")
         if not row["cells"]:
             failures.append(f"{side}: no cells in the netlist")
         # the SLVT bound holds throughout, so before as well as after
@@ -41,6 +41,9 @@ def main():
         failures.append(f"after: RVT share {census['after']['rvt_share']:.1%} is under {args.min_rvt:.0%}")
     if census["after"]["cells"] != census["before"]["cells"]:
         failures.append(f"the cell count changed from {census['before']['cells']} to {census['after']['cells']}")
+    for key in ("spares", "spare_lvt"):
+        if census["after"][key] != census["before"][key]:
+            failures.append(f"{key} changed from {census['before'][key]} to {census['after'][key]}")
 
     before, before_figures = slacks(args.before)
     after, after_figures = slacks(args.after)

@@ -15,8 +15,14 @@ PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 def count(path):
     text = open(path).read()
     masters = collections.Counter()
-    for master, _ in INSTANCE.findall(text):
+    spares = collections.Counter()
+    for master, name in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign", "endmodule"):
+            continue
+        # spare cells serve no function until a fix takes them, so they are
+        # counted apart from the design's cells
+        if name.lstrip("\\").startswith("spare_"):
+            spares[master] += 1
             continue
         masters[master] += 1
     flavours = collections.Counter()
@@ -48,6 +54,9 @@ def count(path):
         "fill_and_taps": physical,
         "flip_flops": kinds.get("flip-flops", 0),
         "clock_gates": kinds.get("clock gates", 0),
+        "spares": sum(spares.values()),
+        "spare_flip_flops": sum(number for master, number in spares.items() if master.startswith("SDF")),
+        "spare_lvt": sum(number for master, number in spares.items() if master.endswith("_ASAP7_75t_L")),
     }
 
 
