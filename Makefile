@@ -93,7 +93,7 @@ $(B)/floorplan.odb: $(B)/floorplan.digest
 	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/floorplan.log
 
 $(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
-		scripts/scan_order.py scripts/check_floorplan.py FORCE
+		scripts/scan_order.py FORCE
 	$(digest)
 
 $(B)/place.odb: $(B)/place.digest
