@@ -125,17 +125,28 @@ proc split_scan_enable {limit} {
 proc repair_setup {margin} {
   set held {}
   if {[sta::worst_slack -max] < $margin} {
-    set held [get_cells -quiet port_buffer*]
+    # those already held at their pins stay held
+    foreach cell [get_cells -quiet port_buffer*] {
+      if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} { lappend held $cell }
+    }
   }
+  set status {}
   if {[llength $held]} {
     set_dont_touch $held
-    foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus LOCKED }
+    foreach cell $held {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
   repair_timing -setup -setup_margin $margin -skip_pin_swap
   split_scan_enable 64
   if {[llength $held]} {
     unset_dont_touch $held
-    foreach cell $held { [sta::sta_to_db_inst $cell] setPlacementStatus PLACED }
+    foreach cell $held {
+      set inst [sta::sta_to_db_inst $cell]
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
   }
 }
 

@@ -53,13 +53,68 @@ foreach port [get_ports *] {
 # With PORT_BUFFER_REACH set, a port's buffer that placement left farther than
 # that from its pin goes to the pin and is kept from repair, so that the wire
 # between stands inside the block, behind the buffer. In front of it, the
-# parent's driver would see that wire as the model's lumped pin load.
+# parent's driver would see that wire as the model's lumped pin load. The
+# buffer takes the free site nearest its pin and is locked there: left to the
+# legalizer, buffers of a dense edge were pushed up to 20 um away again.
 if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) ne ""} {
+  # the buffers inserted above stand on their pins unlegalized, and the
+  # legalizer moved some of them up to 19 um: legalize first, then move
+  detailed_placement
+  set reach [expr {round($::env(PORT_BUFFER_REACH) * $dbu)}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+
+  # the free site nearest a point, within reach
+  proc nearest_free_site {x y width reach} {
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach row $::rows {
+      lassign $row row_y row_x0 row_x1 orient site
+      set dy [expr {abs($row_y - $y)}]
+      if {$dy >= $best_distance || $row_x1 - $row_x0 < $width} continue
+      set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+      set start [expr {max($row_x0, min($start, $row_x1 - $width))}]
+      for {set step 0} {$dy + $step * $site < $best_distance} {incr step} {
+        set found ""
+        foreach at [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+          if {$at < $row_x0 || $at + $width > $row_x1} continue
+          set free 1
+          if {[dict exists $::taken $row_y]} {
+            foreach span [dict get $::taken $row_y] {
+              if {$at < [lindex $span 1] && [lindex $span 0] < $at + $width} { set free 0; break }
+            }
+          }
+          if {$free} { set found $at; break }
+        }
+        if {$found ne ""} {
+          set distance [expr {$dy + abs($found - $x)}]
+          if {$distance < $best_distance} {
+            set best [list $found $row_y $orient]
+            set best_distance $distance
+          }
+          break
+        }
+      }
+    }
+    return $best
+  }
+
   set moved 0
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[llength [get_clocks -quiet $name]] || $name in {test_mode scan_en}} continue
     set bterm [$block findBTerm $name]
+    # supply ports have no buffer, though a buffer's supply pin is on their net
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     set cell ""
     foreach iterm [[$bterm getNet] getITerms] {
       if {[get_property $port direction] eq "input" ? [$iterm isInputSignal] : ![$iterm isInputSignal]} {
@@ -68,12 +123,29 @@ if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) ne ""} {
     }
     if {$cell eq "" || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} continue
     set box [$bterm getBBox]
-    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+    set width [[$cell getMaster] getWidth]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
     lassign [$cell getLocation] cell_x cell_y
-    if {(abs($cell_x - $x) + abs($cell_y - $y)) / double($dbu) <= $::env(PORT_BUFFER_REACH)} continue
-    $cell setLocation $x $y
+    if {(abs($cell_x - $x) + abs($cell_y - $y)) <= $reach} continue
+    if {[$cell getPlacementStatus] eq "LOCKED"} {
+      puts "port buffer [$cell getName] of $name also serves a port moved before"
+      continue
+    }
+    set site [nearest_free_site $x $y $width $reach]
+    if {$site eq ""} {
+      error "port buffer [$cell getName] of $name: no free site within reach of its pin"
+    }
+    lassign $site site_x site_y orient
+    $cell setPlacementStatus PLACED
+    $cell setOrient $orient
+    $cell setLocation $site_x $site_y
+    $cell setPlacementStatus LOCKED
     $cell setDoNotTouch 1
+    dict lappend taken $site_y [list $site_x [expr {$site_x + $width}]]
+    puts [format "port buffer %s of %s moved %.1f um, to (%.3f %.3f)" [$cell getName] $name \
+      [expr {(abs($cell_x - $site_x) + abs($cell_y - $site_y)) / double($dbu)}] \
+      [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
     incr moved
   }
   puts "port buffers moved to their pins: $moved"
