@@ -59,7 +59,7 @@ PIN := taskset -c $(CPUS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-flow run-selftest ci lanes clean FORCE test-model test-units function own-checks signoff release
+.PHONY: all synth floorplan place picture congestion equiv early check-floorplan check-port-buffers spare-study check-flow run-selftest ci lanes clean FORCE test-model test-units function own-checks signoff release
 all: place picture
 
 # a stage reruns only when the content of its inputs changes, since the
@@ -157,11 +157,34 @@ early: $(B)/place.odb
 	/usr/bin/time -f '%e s, %M kB' -o $(B)/early.time signoff run signoff/$(CONFIG).toml --early $(B)/place.def
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) --plan $(B)/plan.json \
-	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
+	--def $(B)/place.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS) --spares $(B)/floorplan.def
+# spares and port buffers alone, on a layout after the clock tree stage
+CHECK_SPARES = python3 scripts/check_floorplan.py --spares $(B)/floorplan.def --spares-only \
+	--port-buffer-reach $(PORT_BUFFER_REACH) --def
 
 check-floorplan: $(B)/place.odb
+	python3 scripts/check_floorplan.py --def $(B)/floorplan.def --spares $(B)/floorplan.def --spares-only --self-test
 	$(CHECK_FLOORPLAN)
 	$(CHECK_FLOORPLAN) --self-test
+
+# what a fix through one spare costs at SS, and each unit's setup slack at SS
+# on a routed layout (SPARE_LAYOUT, the grade's final layout by default)
+SPARE_LAYOUT ?= $(B)
+SPARE_STUDY := build/spare_study$(if $(GRADE),_$(GRADE))
+spare-study:
+	mkdir -p $(SPARE_STUDY)/cost $(SPARE_STUDY)/units
+	SPARE_PART=cost SPARE_OUT=$(abspath $(SPARE_STUDY))/cost CORNERS=slow \
+		$(call run_stage,flow/spare_cost.tcl,$(SPARE_STUDY)/cost/cost.log)
+	SPARE_PART=units SPARE_DB=$(abspath $(SPARE_LAYOUT))/final.odb SPARE_SPEF=$(abspath $(SPARE_LAYOUT))/final.spef \
+		SPARE_OUT=$(abspath $(SPARE_STUDY))/units CORNERS=slow $(call run_stage,flow/spare_cost.tcl,$(SPARE_STUDY)/units/units.log)
+	python3 scripts/spare_cost.py --cost $(CONFIG)=$(SPARE_STUDY)/cost/cost_by_kind.txt \
+		--units $(CONFIG)=$(SPARE_STUDY)/units/units.txt --out $(SPARE_STUDY)/summary.txt
+	cat $(SPARE_STUDY)/summary.txt
+
+# port buffers are moved to their pins by the clock tree stage
+check-port-buffers: $(B)/cts.odb
+	$(CHECK_SPARES) $(B)/cts.def
+	$(CHECK_SPARES) $(B)/cts.def --self-test
 
 # the stage checks must stop the flow on a damaged design or constraint
 check-flow: $(B)/place.odb
@@ -208,7 +231,7 @@ function:
 # lock, design and bench, the flow through placement with its stage checks,
 # the equivalence check and the early sign-off run
 .PHONY: ci-grade
-ci: test-model test-units function place check-flow check-floorplan pin-table-check equiv early xcheck scan-check \
+ci: test-model test-units function place check-flow check-floorplan check-port-buffers pin-table-check equiv early xcheck scan-check \
 		sat-tests sat-ci
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 ci-grade \
@@ -226,7 +249,7 @@ CI_SECOND_CPUS := $(shell cores=$$(nproc); [ $$cores -gt 9 ] && echo 8-$$((cores
 
 ci-grade:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory place check-flow check-floorplan equiv early $(if $(DERIVATIVE),,sat-ci)
+	$(MAKE) --no-print-directory place check-flow check-floorplan check-port-buffers equiv early $(if $(DERIVATIVE),,sat-ci)
 
 # cell counts for each number of lanes, with the RTL's default kept
 LANE_COUNTS := $(foreach lanes,2 3 4,$(B)/lanes/$(lanes)/counts.json)
@@ -253,7 +276,8 @@ include tools/sim.mk
 # pins, unknown control outputs and scan shift on the final netlist. Each
 # check's failure on a bad input is part of its run.
 FINAL_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) --plan $(B)/plan.json \
-	--def $(B)/final.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS)
+	--def $(B)/final.def --chains $(B)/scan_chains.txt --signal-layers $(SIGNAL_LAYERS) \
+	--spares $(B)/floorplan.def --port-buffer-reach $(PORT_BUFFER_REACH) --spare-map $(B)/reports/spares.txt
 
 own-checks: $(B)/final.odb
 	python3 scripts/count_cells.py $(B)/final.v --max-slvt 0.28 --json $(B)/final.counts.json

@@ -191,12 +191,18 @@ $(SAT_HANDOFF)/vt_census.txt: $(SAT)/final.odb scripts/count_cells.py
 sat: $(SAT)/final.odb $(SAT)/reports/endpoints_after.txt $(SAT)/scan_order.txt
 sat-gds: $(SAT)/final.gds
 sat-views: $(addprefix $(SAT_VIEWS)/,rdr.gds rdr.lef rdr_slow.lib rdr_fast.lib rdr.v rdr.spef rdr_func.sdc rdr_shift.sdc)
-sat-handoff: $(addprefix $(SAT_HANDOFF)/,$(HANDOFF_FILES) scan_order.txt vt_census.txt)
+$(SAT_HANDOFF)/spare_map.txt: $(SAT)/final.odb $(B)/floorplan.def scripts/check_floorplan.py scripts/spare_plan.py
+	@mkdir -p $(SAT_HANDOFF)
+	$(CHECK_SPARES) $(SAT)/final.def --spare-map $@.new
+	mv $@.new $@
+
+sat-handoff: $(addprefix $(SAT_HANDOFF)/,$(HANDOFF_FILES) scan_order.txt vt_census.txt spare_map.txt)
 	ls -l $(SAT_HANDOFF)
 
 # census, slack against the start, and the scan shift and four-state
 # simulations of the ECO's netlist through its chains
 sat-check: sat $(SAT)/reports/endpoints_before.txt $(SAT_HANDOFF)/rdr.lef
+	$(CHECK_SPARES) $(SAT)/final.def
 	tail -n +2 $(SAT_HANDOFF)/rdr.lef > $(SAT)/reports/lef_body.txt
 	tail -n +2 views/rdr.lef | cmp - $(SAT)/reports/lef_body.txt
 	sed 's/SIZE 138.24 /SIZE 138.672 /' $(SAT)/reports/lef_body.txt > $(SAT)/reports/lef_body_bad.txt

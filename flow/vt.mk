@@ -123,7 +123,13 @@ $(HANDOFF)/vt_census.txt: $(VT)/final.odb scripts/compare_vt.py
 		--min-rvt 0.35 --max-slvt 0.28 > $@.new
 	mv $@.new $@
 
-handoff-grade: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/vt_census.txt
+# the spares of the layout, checked against their plan as the map is written
+$(HANDOFF)/spare_map.txt: $(VT)/final.odb $(B)/floorplan.def scripts/check_floorplan.py scripts/spare_plan.py
+	@mkdir -p $(HANDOFF)
+	$(CHECK_SPARES) $(VT)/final.def --spare-map $@.new
+	mv $@.new $@
+
+handoff-grade: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/vt_census.txt $(HANDOFF)/spare_map.txt
 	ls -l $(HANDOFF)
 
 # without a grade, the hand-off of every grade
@@ -142,6 +148,7 @@ update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 VT_BEFORE ?= $(VT)/reports/slack_before.json
 VT_AFTER ?= $(VT)/reports/slack_after.json
 vt-check: $(VT)/final.odb
+	$(CHECK_SPARES) $(VT)/final.def
 	python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.35 --max-slvt 0.28
 	! python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \

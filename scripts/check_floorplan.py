@@ -7,6 +7,10 @@ import os
 import re
 import sys
 
+import numpy
+
+import spare_plan
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EDGE_RULES = [
     ("north", r"^(desc|patch)_"),
@@ -51,7 +55,7 @@ def read_def(path):
                 "master": master, "status": status, "x": int(x) / units, "y": int(y) / units, "orient": orient}
         else:
             components[name.replace("\\", "")] = {"master": master, "status": "UNPLACED"}
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    section = section_pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     pins = {}
     for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.S | re.M):
         name, net, rest = match.groups()
@@ -78,7 +82,16 @@ def read_def(path):
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = (int(v) for v in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units))
-    return {"die": die, "components": components, "pins": pins, "rows": rows, "nets": nets}
+    # rows in database units, for the spare plan (their tops come from the site)
+    row_segments = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        site, x, y, orient, count, step = match.groups()
+        row_segments.append({"site": site, "x0": int(x), "x1": int(x) + int(count) * int(step), "y0": int(y),
+                             "orient": orient, "step": int(step)})
+    directions = {name.replace("\\", ""): direction for name, direction in
+                  re.findall(r"^\s*- (\S+) \+ NET \S+.*?\+ DIRECTION (\w+)", section_pins, re.M)}
+    return {"die": die, "components": components, "pins": pins, "rows": rows, "nets": nets,
+            "units": int(units), "row_segments": row_segments, "pin_directions": directions}
 
 
 def read_chains(path):
@@ -219,7 +232,14 @@ def check(design, plan, settings, chains, sizes, signal_layers):
     placed = (cell_area + macro_area) / core_area
     if placed > settings["utilization"] + PLACED_GROWTH:
         fault(f"placed utilization {placed:.3f} has grown over {settings['utilization'] + PLACED_GROWTH:.2f}")
-    print(f"utilization: starting {plan['utilization']:.3f}, now {placed:.3f} (cells without fill and taps, and macros)")
+    # the plan's start is the synthesized netlist's; the spares come on top
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+                     for name, c in cells.items() if name.startswith("spare_"))
+    with_spares = plan["utilization"] + spare_area / core_area
+    if abs(with_spares - settings["utilization"]) > 0.01:
+        fault(f"starting utilization with spares {with_spares:.3f} is not {settings['utilization']}")
+    print(f"utilization: starting {plan['utilization']:.3f}, with {spare_area:.1f} um2 of spares {with_spares:.3f}, "
+          f"now {placed:.3f} (cells without fill and taps, and macros)")
 
     # macros: slots, orientation, pairs facing their channels
     if len(macros) != 10:
@@ -415,48 +435,194 @@ def damage(design, plan, chains):
     yield "taps missing", d, plan, chains
 
 
+def damage_spares(design, spares_plan, context):
+    """Yields (what, design) with one fault each in the spares: every set
+    removed in turn, a gate input untied, a gate output connected, a set
+    moved by a site, a spare left unfixed. The copies share all they leave
+    alone with the real layout."""
+    found, _ = spare_plan.spare_sets(design)
+    for s in spare_plan_sets(spares_plan):
+        d = dict(design)
+        d["components"] = dict(design["components"])
+        for name in found.get(s, {}).values():
+            del d["components"][name]
+        yield f"spare set {s} removed", d
+    first = spares_plan["sets"][0]["name"]
+    cells = found[first]
+    pin_net, _, _ = context.spare_pins(design)
+    d = dict(design)
+    d["nets"] = dict(design["nets"])
+    net = pin_net[(cells["nand0"], "B")]
+    d["nets"][net] = [m for m in design["nets"][net] if m != (cells["nand0"], "B")]
+    yield "spare gate input untied", d
+    d = dict(design)
+    d["nets"] = dict(design["nets"])
+    net = next(n for n, members in design["nets"].items() if len(members) > 1 and
+               not any(m[0].startswith("spare_") or m[0] == "PIN" for m in members))
+    d["nets"][net] = design["nets"][net] + [(cells["xor0"], "Y")]
+    yield "spare gate output connected", d
+    d = dict(design)
+    d["components"] = dict(design["components"])
+    step = design["row_segments"][0]["step"] / design["units"]
+    for name in found[spares_plan["sets"][-1]["name"]].values():
+        d["components"][name] = dict(design["components"][name], x=round(design["components"][name]["x"] + step, 3))
+    yield "spare set moved by a site", d
+    d = dict(design)
+    d["components"] = dict(design["components"])
+    d["components"][cells["hb0"]] = dict(design["components"][cells["hb0"]], status="PLACED")
+    yield "spare cell unfixed", d
+
+
+def spare_plan_sets(spares_plan):
+    return [s["name"] for s in spares_plan["sets"]]
+
+
+def damage_port_buffers(design, distances):
+    """Yields (what, design) with a port's buffer moved 15 um from its pin,
+    into the core."""
+    port = min(distances, key=lambda p: distances[p][0])
+    buffer = distances[port][1]
+    box, die = design["pins"][port]["box"], design["die"]
+    gaps = {(1, 0): box[0] - die[0], (-1, 0): die[2] - box[2], (0, 1): box[1] - die[1], (0, -1): die[3] - box[3]}
+    dx, dy = min(gaps, key=gaps.get)
+    d = dict(design)
+    d["components"] = dict(design["components"])
+    c = design["components"][buffer]
+    d["components"][buffer] = dict(c, x=round(c["x"] + 15.0 * dx, 3), y=round(c["y"] + 15.0 * dy, 3))
+    yield f"port buffer of {port} moved 15 um", d
+
+
+def report_spares(spares_plan, figures):
+    sets = spares_plan["sets"]
+    by_area = sum(1 for s in sets if s["how"] == "area")
+    print(f"spares: {len(sets)} sets planned ({by_area} by row area, {len(sets) - by_area} for reach) in "
+          f"{spares_plan['columns']} x {spares_plan['tile_rows']} tiles of {spare_plan.SPARE_TILE_UM} um")
+    print(f"spares: bound {figures['bound']:.3f} um = farthest row sample {figures['sample_reach']:.3f} um from a set "
+          f"centre + the larger of half a set's width {figures['set_width'] / 2:.3f} um and the farthest spare from "
+          f"its set's centre {figures['spread']:.3f} um + one sample step {figures['step']:.3f} um")
+    if figures["kinds"]:
+        print("spares: farthest placed cell from a spare, by kind (um): " +
+              ", ".join(f"{kind} {value:.3f}" for kind, value in figures["kinds"].items()))
+    else:
+        print("spares: no standard cell is placed yet; no reach by kind")
+    if figures.get("unstitched"):
+        print("spares: the layout's flip-flops are not stitched yet; the spare flip-flops' SI and QN are not checked")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--plan")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains")
     parser.add_argument("--signal-layers", default="M2-M7")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--spares", metavar="FLOORPLAN_DEF",
+                        help="hold the spare cells to their plan and to their place in the floorplan stage's DEF")
+    parser.add_argument("--port-buffer-reach", type=float, metavar="UM",
+                        help="hold each data port's first or last buffer within UM of its pin (after the clock tree)")
+    parser.add_argument("--spare-map", metavar="FILE", help="write the layout's spare cells to FILE")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="leave out the floorplan and scan checks (for a DEF before placement)")
     parser.add_argument("--self-test", action="store_true",
                         help="damage the inputs one way at a time and fail unless each is caught")
     args = parser.parse_args()
+    if not args.spares_only:
+        for option in ("settings", "plan", "chains"):
+            if getattr(args, option) is None:
+                parser.error(f"the following arguments are required: --{option}")
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = args.lef or [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")] + \
         [os.path.join(platform, "fakeram_256x64.lef")]
-    for path in [args.settings, args.plan, args.def_file, args.chains] + lefs:
+    inputs = [args.def_file] + lefs + ([] if args.spares_only else [args.settings, args.plan, args.chains]) + \
+        ([args.spares] if args.spares else [])
+    for path in inputs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
-    settings = json.load(open(args.settings))
-    plan = json.load(open(args.plan))
     design = read_def(args.def_file)
-    chains = read_chains(args.chains)
     sizes = lef_sizes(lefs)
     layers = args.signal_layers.split("-")
     if not design["components"] or not design["pins"]:
         sys.exit("check_floorplan: the DEF holds no components or pins")
-
-    faults = check(design, plan, settings, chains, sizes, layers)
+    if not args.spares_only:
+        settings = json.load(open(args.settings))
+        plan = json.load(open(args.plan))
+        chains = read_chains(args.chains)
+        faults = check(design, plan, settings, chains, sizes, layers)
+    else:
+        faults = []
     for text in faults:
         print(f"FAIL {text}")
+
+    extra = args.spares or args.port_buffer_reach is not None or args.spare_map
+    if extra:
+        sites, pins = spare_plan.lef_details(lefs)
+        spare_plan.add_row_heights(design, sites)
+        context = spare_plan.Context(design, sizes, pins)
+    if args.spares:
+        if os.path.realpath(args.spares) == os.path.realpath(args.def_file):
+            reference = design
+        else:
+            reference = read_def(args.spares)
+            spare_plan.add_row_heights(reference, sites)
+        spares_plan = spare_plan.plan(reference, sizes)
+        spare_faults, figures = spare_plan.check_spares(design, reference, spares_plan, sizes, context)
+        report_spares(spares_plan, figures)
+        for text in spare_faults:
+            print(f"FAIL {text}")
+        faults += spare_faults
+    if args.port_buffer_reach is not None:
+        port_faults, distances = spare_plan.check_port_buffers(design, sizes, args.port_buffer_reach, context)
+        if distances:
+            port = max(distances, key=lambda p: distances[p][0])
+            print(f"port buffers: {len(distances)} data ports on buffers, the farthest {port} "
+                  f"{distances[port][0]:.3f} um from {distances[port][1]} (reach {args.port_buffer_reach} um, "
+                  f"from the pin's centre held in the core to the buffer's origin)")
+        for text in port_faults:
+            print(f"FAIL {text}")
+        faults += port_faults
+    if args.spare_map:
+        spare_plan.write_map(args.spare_map, design, args.def_file)
+        print(f"spare map: {args.spare_map}")
     if not args.self_test:
         cells = sum(1 for c in design["components"].values() if not c["master"].startswith("TAPCELL"))
-        print(f"check_floorplan: {cells} cells and macros, {len(design['pins'])} pins, {len(chains)} chains, "
-              f"{len(faults)} faults")
+        print(f"check_floorplan: {cells} cells and macros, {len(design['pins'])} pins, "
+              f"{'-' if args.spares_only else len(chains)} chains, {len(faults)} faults")
         sys.exit(1 if faults else 0)
 
     missed = []
-    for what, d, p, c in damage(design, plan, chains):
-        found = check(d, p, settings, c, sizes, layers)
+
+    def tell(what, found, known=()):
+        # a fault of the real inputs does not count as caught
+        found = [text for text in found if text not in known]
         print(f"self-test {what}: {'caught' if found else 'MISSED'}{': ' + found[0] if found else ''}")
         if not found:
             missed.append(what)
+
+    if not args.spares_only:
+        for what, d, p, c in damage(design, plan, chains):
+            tell(what, check(d, p, settings, c, sizes, layers))
+    if args.spares:
+        for what, d in damage_spares(design, spares_plan, context):
+            tell(what, spare_plan.check_spares(d, reference, spares_plan, sizes, context)[0], spare_faults)
+    if args.port_buffer_reach is not None and distances:
+        for what, d in damage_port_buffers(design, distances):
+            tell(what, spare_plan.check_port_buffers(d, sizes, args.port_buffer_reach, context)[0], port_faults)
+    if extra:
+        # the nearest-spare search against every pair, on the placed cells or the row samples
+        points = context.cells if len(context.cells[0]) or not args.spares else spares_plan["samples"]
+        found, _ = spare_plan.spare_sets(design)
+        boxes = [spare_plan.cell_box(design["components"][n], sizes, design["units"]) for cells in found.values()
+                 for n in cells.values() if design["components"][n].get("status") not in (None, "UNPLACED")]
+        cx = numpy.array([(b[0] + b[2]) / 2.0 for b in boxes])
+        cy = numpy.array([(b[1] + b[3]) / 2.0 for b in boxes])
+        fast, slow = spare_plan.nearest(*points, cx, cy), spare_plan.nearest_brute(*points, cx, cy)
+        if numpy.array_equal(fast, slow):
+            print(f"self-test nearest spare search: agrees with every pair on {len(fast)} points")
+        else:
+            print(f"self-test nearest spare search: DIFFERS by up to {numpy.abs(fast - slow).max()} from every pair")
+            missed.append("nearest spare search")
     if faults or missed:
         sys.exit(f"check_floorplan self-test: {len(faults)} faults on the real inputs, missed {missed}")
     print("check_floorplan self-test: every fault was caught")
