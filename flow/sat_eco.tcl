@@ -32,6 +32,29 @@ foreach net [$block getNets] {
 }
 puts "start: [dict size $start_places] cells, [dict size $start_nets] signal nets"
 
+# spare cells
+# The spare sets must stay as placed and wired for a later metal fix. Their
+# gate outputs are open and the database refuses to rewire a held cell, so
+# the dead-cell sweep and the scan stitching below pass them by.
+proc is_spare {inst} {
+  regexp {^spare_x\d+y\d+_[a-z]+\d+$} [$inst getName]
+}
+
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+  }
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [lsort -stride 2 $pins]
+}
+
+set start_spares {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} { dict set start_spares [$inst getName] [cell_state $inst] }
+}
+puts "spare cells: [dict size $start_spares]"
+
 # setup slack of the start's nets, on its own parasitics in func mode at the
 # slow corner, to find the standing nets on which a new load costs slack
 stage_parasitics
@@ -195,7 +218,7 @@ foreach net [$block getNets] {
 }
 set standing {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_places [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_places [$inst getName]] && ![is_spare $inst]} {
     lappend standing [list $inst [centre $inst]]
   }
 }
@@ -221,7 +244,8 @@ close $sink_report
 
 # scan
 # Each new flip-flop goes into the chain of the nearest standing flip-flop,
-# right after it, and takes that flip-flop's scan enable net.
+# right after it, and takes that flip-flop's scan enable net. A joint beside
+# a spare flip-flop is not taken.
 proc chain_next {inst} {
   set qn [[$inst findITerm QN] getNet]
   set visited {}
@@ -256,7 +280,7 @@ foreach flop $new_flops {
     set gap [distance $here $place]
     if {$best ne "" && $gap >= [lindex $best 1]} continue
     set next [chain_next $inst]
-    if {$next eq ""} continue
+    if {$next eq "" || [is_spare [$next getInst]]} continue
     set best [list $inst $gap $next]
   }
   lassign $best previous gap next_si
@@ -309,7 +333,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [is_spare $inst]} continue
     set outputs 0
     set used 0
     foreach iterm [$inst getITerms] {
@@ -347,6 +371,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {$moved} { error "$moved start cells moved" }
+
+# spare sets as they stood
+set spoiled {}
+dict for {name state} $start_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [cell_state $inst] ne $state} { lappend spoiled $name }
+}
+if {[llength $spoiled]} { error "[llength $spoiled] spare cells changed: [lrange $spoiled 0 4]" }
 
 # displaced nets
 # A new cell in a free site can lie under a standing wire. Scan flip-flops
