@@ -324,6 +324,466 @@ of the sign-off command measured a drop of 1.02% on the four-lane layout
 with the earlier grid, in which via stacks joined the M5 straps straight to
 the M8 mesh.
 
+Spare cells
+===========
+
+Every layout of the three lines carries sets of spare cells, so that a
+later fix can be made in metal and vias only. The sets are placed in the
+floorplan stage (``flow/spares.tcl``), after the memories, the taps, the
+power grid and the pins and before global placement. Placement, the clock
+tree, repair, routing and fill then work around them.
+
+The set
+-------
+
+A set holds 19 cells of the LVT flavour that the layout stages use for
+logic, flip-flops and tie cells. They stay LVT after the Vt recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Width (um)
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0.216
+     - Polarity fixes, or a logic one for another spare while its input
+       stays tied low
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 0.270
+     - Restoring a slow edge on a long fix wire, splitting a load
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - Gating a signal with an enable, any function with the others
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - As the NAND2, for the other polarity
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - An AND-OR term in one stage
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - An OR-AND term in one stage
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+     - Inverting under control, comparing two bits
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+     - As the XOR2, for the other polarity
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.486
+     - A 2:1 select, with an inverter for the select
+   * - ``HB1xp67_ASAP7_75t_L``
+     - 1
+     - 0.216
+     - Hold fix on a new path
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 1.350
+     - A new register or pipeline stage
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 0.162
+     - Ties the inputs of the set low
+
+A set takes 7.344 um of row, or 7.344 um x 0.27 um = 1.983 um2. The
+masters with an ``xp`` or ``x1p`` drive (such as ``NAND2xp5`` or
+``INVxp33``) are left out because synthesis and every layout stage bar
+them, so no released path has been timed through one. The delay cell
+``HB1xp67`` is the one exception. It is kept because a hold fix on a new
+path needs a delay cell, and the saturation-status ECO used the same
+master for the hold of its new scan joints.
+
+The set stands as two runs near the centroid of the row area of its tile:
+the inverters, buffers, NAND2, NOR2, AOI22 and OAI22 (3.348 um), then
+XOR2, XNOR2, AO22, HB1, the flip-flop and the tie cells (3.996 um). Each
+run takes the free sites nearest the centroid in the nearest row that has
+room, centred on the centroid as far as the taps and the tile allow, so the
+two runs share one row in most tiles (66 of 82 sets in the release grade,
+43 of 70 in the derivative). The cells are named
+``spare_x<col>y<row>_<kind><n>``, for example ``spare_x3y0_nand1`` or
+``spare_x3y0_ff0``.
+
+Tiles and count
+---------------
+
+The core is cut into squares of 17.28 um from its lower left corner, which
+is 40 x 0.432 um across and 8 x 2.16 um up, so tile edges fall on the
+grids of the outline. A tile gets a set when at least a quarter of its
+area within the core lies in standard-cell rows. The rows already stop at
+the memories' keep-outs, so tiles covered by a memory fall short. A tile
+that falls short but holds row area farther than 17.28 um (Manhattan) from
+every set gets a set as well.
+
+The added area is given in points of the core's free area, which is the
+core area less the ten memories (10 x 16.72 um x 42.0 um = 7,022.4 um2).
+The starting utilization is that of the floorplan arithmetic, the cells of
+the scan netlist and the memories over the core area. That figure is taken from the
+synthesized netlist and does not count the spares. The last column adds
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Core (um)
+     - Tiles
+     - Sets
+     - Spare area
+     - Free area
+     - Starting utilization
+   * - ``rdr``, ``rdr_1250``
+     - 133.92 x 200.88
+     - 8 x 12
+     - 82, all by row area
+     - 162.6 um2
+     - 19,879.5 um2, +0.82 points
+     - 52.8% and 53.3%, with spares 53.4% and 53.9%
+   * - ``rdr_compact``
+     - 116.64 x 174.96
+     - 7 x 11
+     - 70 (66 by row area, 4 for reach)
+     - 138.8 um2
+     - 13,384.9 um2, +1.04 points
+     - 69.8%, with spares 70.4%
+
+The derivative's starting utilization stays within the 69% to 71% that the
+floorplan check holds it to, with or without the spares. Its four sets for
+reach stand in tiles mostly covered by memories: two east of R1 (``x4y0``,
+``x4y1``) and two in the echo field (``x2y6``, ``x5y6``). The counts come
+from the first floorplan runs of each line, which write the plan to
+``spares.txt`` in the build folder.
+
+On the first release-grade layout with spares, the floorplan check found
+every placed cell within 17.1 um to 17.7 um of a spare of each kind of the
+first run and within 20.4 um to 20.8 um for the kinds of the second,
+against a bound of 23.058 um. The bound is the farthest row point from a
+set centre (19.061 um), plus the larger of half a set's width and the
+farthest spare from its own set's centre (3.781 um), plus the check's
+sample step of 0.216 um. The derivative's bound is 27.017 um, since one of
+its sets for reach has its runs 7.3 um apart.
+
+Wiring
+------
+
+Gates and tie cells are held (dont touch). Every gate input and the
+flip-flop's D are tied low, at most 8 inputs to a tie cell. A set has 30
+such inputs, so its four tie cells take 8, 8, 8 and 6. Gate outputs are
+left open.
+
+``TIELOx1`` has no ``max_capacitance`` or ``max_fanout`` in its Liberty,
+so the library sets no limit. The limit of 8 is the project's. It keeps a
+tie net inside its own set, a few microns long, and small enough that
+cutting one of its pins in a fix leaves a short net with few loads.
+
+The spare flip-flop is clocked from ``clk``, its scan enable is on
+``scan_en``, and it is stitched into the 16 scan chains by placement like
+every flip-flop, so it is tested by scan. In functional mode it holds a
+constant 0. It is not held in the floorplan, because the clock tree builder
+stops on a held sink. It is held from the clock tree stage's repair on.
+Every repair, the Vt recovery and the ECOs leave ``spare_*`` cells alone by
+name. There is no spare flip-flop on ``cfg_clk``.
+
+The floorplan check recomputes the planned sets from the tile rule and
+finds each present, complete, fixed and unchanged, with its inputs tied and
+its outputs open. It holds the farthest distance from a placed standard
+cell to the nearest spare of each kind to the bound above. Its self-test
+removes each set in turn, and on the first layouts with spares it caught
+all 82 (70 in the derivative). ``make handoff`` writes a map of the
+spares.
+
+A metal-only fix
+----------------
+
+A fix takes a spare as follows:
+
+- The tie connection of the inputs it needs is cut. The tie net keeps its
+  other loads.
+- The net to be changed is cut at its load, and wires run from the driver
+  to the spare and from the spare back to the load, in metal and vias only.
+- For the spare flip-flop, D is freed from the tie and takes the new data.
+  The flip-flop stays on its chain, clocked from ``clk``.
+
+Inputs left tied low do not block a NOR2, an XOR2 or an XNOR2, an unused
+AND term of the AOI22 or AO22, or one input of each OR term of the OAI22.
+A NAND2 needs a signal on both inputs, or the two joined. An INVx2 of the
+set gives a logic one where a fix needs it.
+
+The fix adds a wire from the driver to the spare and another back to the
+load. With the set up to 17.28 um from each end, the detour is up to 34.56
+um, not 17.28 um. Where the nearest set is as far as the check's bound,
+the detour is up to 46.1 um (54.0 um in the derivative).
+
+Cost of a spare
+---------------
+
+The cost of one spare was measured with the router's static timing at SS by
+``flow/spare_cost.tcl`` (part ``cost``). It builds a small netlist in
+which a ``DFFHQNx1`` launches into a ``NAND2x1`` driver, whose net feeds a
+capture ``DFFHQNx1`` and one more ``NAND2x1`` input. One copy is wired
+straight, with the loads next to the driver. In every other copy the net
+runs through a spare placed half the detour away. The wires are estimated
+from the placement with the flow's wire parasitics (the platform's RC
+settings and ``stage_parasitics``), and the late derate of 5% on cells and
+nets is that of the constraints. The clock is ideal. The cost is the setup
+slack lost against the straight copy, on the slowest input of the spare
+and the worse edge.
+
+The driver is an x1 gate because 69% to 72% of the stages on the 200
+worst paths of the release 1.4 layouts are x1. Their median input slew is
+31 ps to 34 ps in the three lines. At the spare's input the slew is 38 ps
+to 55 ps with the set halfway and 58 ps to 75 ps at a detour of 34.56 um.
+
+.. list-table:: Slack lost through one spare at SS (ps), by detour
+   :header-rows: 1
+
+   * - Spare
+     - 0 um
+     - 17.28 um
+     - 34.56 um
+     - 45.47 um
+     - 48.67 um
+   * - INVx2
+     - -3.6
+     - 15.7
+     - 36.6
+     - 49.1
+     - 52.5
+   * - BUFx2
+     - 14.6
+     - 35.4
+     - 55.4
+     - 67.8
+     - 71.0
+   * - NAND2x1
+     - 11.3
+     - 33.9
+     - 54.3
+     - 68.6
+     - 72.8
+   * - NOR2x1
+     - 8.2
+     - 33.5
+     - 56.6
+     - 71.9
+     - 76.2
+   * - AOI22x1
+     - 15.8
+     - 35.7
+     - 55.8
+     - 69.8
+     - 73.8
+   * - OAI22x1
+     - 15.7
+     - 35.8
+     - 55.9
+     - 70.0
+     - 74.0
+   * - XOR2x1
+     - 33.8
+     - 54.6
+     - 74.2
+     - 86.7
+     - 90.5
+   * - XNOR2x1
+     - 33.6
+     - 51.7
+     - 68.9
+     - 80.0
+     - 83.3
+   * - AO22x1
+     - 27.7
+     - 54.0
+     - 75.2
+     - 88.8
+     - 93.0
+   * - HB1xp67
+     - 27.1
+     - 54.2
+     - 79.5
+     - 96.5
+     - 101.5
+
+The table holds for both grades. The runs with the release grade's clock
+(0.889 ns) and the speed grade's (0.800 ns) gave the same figures, since
+library, corner, derate and wires are the same. Each micron of detour
+adds 1.1 ps to 1.5 ps, because the driver and the spare each drive half of
+the extra wire at x1 strength. The wire's resistance adds little. At 0 um
+the set stands beside the path, and an INVx2 there gains 3.6 ps because it
+takes the load off the x1 driver. An INVx1 driver raises the NAND2 figures
+to 40.6 ps and 60.9 ps at 17.28 um and 34.56 um, and a BUFx4 driver gives
+42.3 ps and 55.4 ps. AO22 at 34.56 um lies between 64.4 ps and 75.2 ps over
+these drivers, HB1 between 70.7 ps and 80.0 ps.
+
+A metal-only fix through one spare therefore needs 76 ps of setup slack at
+SS on the path it changes, with the set up to 17.28 um from each end and
+any logic gate of the set, and 80 ps with the delay cell. A NAND2 or NOR2
+with the set halfway needs 34 ps. The last two columns were measured for
+detours of twice an earlier form of the check's bound. At the present
+bound (a detour of 46.1 um, 54.0 um in the derivative) the slowest logic
+gate needs about 90 ps (about 100 ps in the derivative), from the rise of
+1.1 ps to 1.5 ps per micron.
+
+Slack of the units
+------------------
+
+The table gives the worst setup slack at SS of each unit, over the
+endpoints captured by its registers (or memories) on each clock. It was
+taken by ``flow/spare_cost.tcl`` (part ``units``) on the release 1.4
+layouts: the saturation-status ECO layouts of both grades and the
+derivative's Vt-recovered layout, with the router's extraction and the
+functional constraints. These layouts carry no spare sets yet. The router's
+extraction puts their worst slack at 8.3 ps, 8.9 ps and 19.5 ps, about 9
+ps below the release's sign-off figures (+17.8 ps, +18.0 ps and +28.1 ps).
+
+A fix in a unit marked "any" fits through any gate of the set within the
+reach of a tile (80 ps). "Near" takes a set close to the path or a simple
+gate: a NAND2 halfway needs 34 ps, an inverter 16 ps. "No" is below 34 ps,
+where a fix through a spare will not close on the unit's worst path.
+Other paths of the same unit can have more slack, so a fix is always timed
+on its own path.
+
+.. list-table:: Worst setup slack at SS (ps) of the release 1.4 layouts
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - ``rdr``
+     - ``rdr_1250``
+     - ``rdr_compact``
+   * - Zoom lane 0 (``u_core.u_zoom.g_lane[0]``)
+     - ``clk``
+     - 10.6 no
+     - 12.4 no
+     - 26.5 no
+   * - Zoom lane 1
+     - ``clk``
+     - 12.8 no
+     - 12.0 no
+     - 21.1 no
+   * - Zoom lane 2
+     - ``clk``
+     - 13.0 no
+     - 14.6 no
+     - 19.5 no
+   * - Zoom engine outside the lanes (``u_core.u_zoom``)
+     - ``clk``
+     - 53.9 near
+     - 31.4 no
+     - 60.7 near
+   * - CLEAN (``u_core.u_clean``)
+     - ``clk``
+     - 8.3 no
+     - 8.9 no
+     - 24.4 no
+   * - CFAR (``u_core.u_cfar``)
+     - ``clk``
+     - 12.0 no
+     - 12.3 no
+     - 23.8 no
+   * - Sequencer (``u_core.u_seq``)
+     - ``clk``
+     - 176.0 any
+     - 87.6 any
+     - 216.8 any
+   * - Core read registers (``u_core``)
+     - ``clk``
+     - 49.7 near
+     - 89.2 any
+     - 133.1 any
+   * - Intake (``u_intake``)
+     - ``clk``
+     - 21.9 no
+     - 57.5 near
+     - 47.2 near
+   * - Output queue (``u_outq``)
+     - ``clk``
+     - 100.3 any
+     - 110.5 any
+     - 95.4 any
+   * - Pass-through (``u_passthru``)
+     - ``clk``
+     - 139.8 any
+     - 134.3 any
+     - 111.8 any
+   * - Registers (``u_regs``)
+     - ``clk``
+     - 41.8 near
+     - 42.8 near
+     - 49.8 near
+   * - Register port (``u_cfg_port``)
+     - ``clk``
+     - 198.7 any
+     - 157.3 any
+     - 160.9 any
+   * - Register port
+     - ``cfg_clk``
+     - 674.7 any
+     - 630.5 any
+     - 698.1 any
+   * - Echo wrappers (``u_echo0`` to ``u_echo7``)
+     - ``clk``
+     - 254.2 any
+     - 152.9 any
+     - 354.2 any
+   * - Echo memories (inputs)
+     - ``clk``
+     - 564.3 any
+     - 447.7 any
+     - 553.5 any
+   * - Residual wrappers (``u_res0``, ``u_res1``)
+     - ``clk``
+     - 309.4 any
+     - 229.4 any
+     - 180.1 any
+   * - Residual memories (inputs)
+     - ``clk``
+     - 544.4 any
+     - 436.3 any
+     - 573.6 any
+   * - Top-level registers (``rd_bank_d*``)
+     - ``clk``
+     - 637.8 any
+     - 524.5 any
+     - 633.8 any
+   * - Reset synchronizers
+     - ``clk``, ``cfg_clk``
+     - 770.8, 4,883.9 any
+     - 659.2, 4,883.8 any
+     - 771.5, 4,885.1 any
+   * - Output ports
+     - ``clk``
+     - 108.1 any
+     - 96.3 any
+     - 151.9 any
+   * - Output ports
+     - ``cfg_clk``
+     - 2,539.3 any
+     - 2,543.6 any
+     - 2,500.0 any
+
+The zoom lanes, CLEAN and CFAR hold the critical paths of every line and
+about two thirds of the block's registers. A metal-only fix on their worst
+paths cannot close through a spare in any line, and one elsewhere in them
+needs its own path's slack to cover the cost table. The derivative's extra
+6 ps to 16 ps in these units still falls short of a NAND2 halfway. The
+registers in every line, the intake in the speed grade and the derivative,
+the zoom engine's own logic in the release grade and the derivative, and
+the core read registers in the release grade take a simple gate at a near
+set. The sequencer, the output queue, the pass-through, the register port,
+the wrappers, the memory inputs and the output ports leave room for any
+gate of the set in every line.
+
 Scan chains
 ===========
 

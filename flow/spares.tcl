@@ -9,9 +9,9 @@
 # halos. A tile that falls short of that, but holds row area farther than
 # SPARE_REACH_UM (Manhattan) from every set, gets a set of its own as well.
 # A set is placed as a cluster on the free sites nearest the centroid of the
-# tile's row area: its first half in the row nearest that centroid, its second
-# half in the next nearest row, each run centred on the centroid as far as the
-# taps and the tile allow.
+# tile's row area, in two runs: each run takes the nearest row with room,
+# centred on the centroid as far as the taps and the tile allow, so both runs
+# often share a row.
 #
 # Gates and tie cells are held (dont touch) and their inputs tied low, their
 # outputs left open. The spare flip-flop is clocked from clk, its data tied
