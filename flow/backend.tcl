@@ -118,35 +118,49 @@ proc split_scan_enable {limit} {
 # Setup repair may remove buffers on the way to better slack, the port buffers
 # too, and sign-off wants a buffer between every port and the logic. It also
 # moves cells, and a port buffer moved away from its pin leaves a wire in
-# front of the block that the parent's driver sees. Where setup misses, the
-# port buffers are held in place and kept while it runs, and free again for
-# hold repair; where it meets, the repair runs as before, so that a layout
-# that meets setup is built exactly as it was.
-proc repair_setup {margin} {
-  set held {}
-  if {[sta::worst_slack -max] < $margin} {
-    # those already held at their pins stay held
-    foreach cell [get_cells -quiet port_buffer*] {
-      if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} { lappend held $cell }
+# front of the block that the parent's driver sees. Every port's buffer is
+# therefore held in place and kept while it runs, and free again for hold
+# repair. A port's buffer is the only load of an input port or the driver of
+# an output, by whatever stage it was made. Held only where setup missed its
+# margin, the reset ports of two lines lost their buffers to a repair that
+# met it: the repair still rebuilds paths against wires taken a little worse.
+proc port_buffer_cells {} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm } elseif {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $loads] != 1} continue
+      set cell [[lindex $loads 0] getInst]
+    } else {
+      if {$driver eq ""} continue
+      set cell [$driver getInst]
+    }
+    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && ![$cell isDoNotTouch] && $cell ni $cells} {
+      lappend cells $cell
     }
   }
+  return $cells
+}
+
+proc repair_setup {margin} {
+  set held [port_buffer_cells]
   set status {}
-  if {[llength $held]} {
-    set_dont_touch $held
-    foreach cell $held {
-      set inst [sta::sta_to_db_inst $cell]
-      dict set status [$inst getName] [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
+  foreach inst $held {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
   }
   repair_timing -setup -setup_margin $margin -skip_pin_swap
   split_scan_enable 64
-  if {[llength $held]} {
-    unset_dont_touch $held
-    foreach cell $held {
-      set inst [sta::sta_to_db_inst $cell]
-      $inst setPlacementStatus [dict get $status [$inst getName]]
-    }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus [dict get $status [$inst getName]]
   }
 }
 
