@@ -161,6 +161,10 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SET
 # spares and port buffers alone, on a layout after the clock tree stage
 CHECK_SPARES = python3 scripts/check_floorplan.py --spares $(B)/floorplan.def --spares-only \
 	--port-buffer-reach $(PORT_BUFFER_REACH) --def
+# the whole check of a routed layout $(1) with chains $(2)
+check_routed = python3 scripts/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) --plan $(B)/plan.json \
+	--signal-layers $(SIGNAL_LAYERS) --spares $(B)/floorplan.def --port-buffer-reach $(PORT_BUFFER_REACH) \
+	--def $(1) --chains $(2)
 
 check-floorplan: $(B)/place.odb
 	python3 scripts/check_floorplan.py --def $(B)/floorplan.def --spares $(B)/floorplan.def --spares-only --self-test

@@ -202,7 +202,7 @@ sat-handoff: $(addprefix $(SAT_HANDOFF)/,$(HANDOFF_FILES) scan_order.txt vt_cens
 # census, slack against the start, and the scan shift and four-state
 # simulations of the ECO's netlist through its chains
 sat-check: sat $(SAT)/reports/endpoints_before.txt $(SAT_HANDOFF)/rdr.lef
-	$(CHECK_SPARES) $(SAT)/final.def
+	$(call check_routed,$(SAT)/final.def,$(SAT)/scan_chains.txt) --chain-spread 8
 	tail -n +2 $(SAT_HANDOFF)/rdr.lef > $(SAT)/reports/lef_body.txt
 	tail -n +2 views/rdr.lef | cmp - $(SAT)/reports/lef_body.txt
 	sed 's/SIZE 138.24 /SIZE 138.672 /' $(SAT)/reports/lef_body.txt > $(SAT)/reports/lef_body_bad.txt

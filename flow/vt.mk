@@ -148,7 +148,7 @@ update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 VT_BEFORE ?= $(VT)/reports/slack_before.json
 VT_AFTER ?= $(VT)/reports/slack_after.json
 vt-check: $(VT)/final.odb
-	$(CHECK_SPARES) $(VT)/final.def
+	$(call check_routed,$(VT)/final.def,$(B)/scan_chains.txt)
 	python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.35 --max-slvt 0.28
 	! python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \

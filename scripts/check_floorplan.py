@@ -21,6 +21,9 @@ EDGE_RULES = [
 TAP_REACH_UM = 30.0
 PLACED_GROWTH = 0.06
 MAX_SCAN_EN_FANOUT = 64
+# an ECO joins its new flip-flops to the nearest chain, so its layouts are
+# allowed the spread that it adds
+chain_spread = 1
 
 
 class Fault(Exception):
@@ -352,7 +355,7 @@ def check(design, plan, settings, chains, sizes, signal_layers):
         if chains[-1]["domain"] != "cfg_clk" or any(c["domain"] != "clk" for c in chains[:-1]):
             fault("chain 15 is not the cfg_clk domain alone, or chains 0 to 14 are not clk")
         lengths = [c["length"] for c in chains[:-1]]
-        if max(lengths) - min(lengths) > 1:
+        if max(lengths) - min(lengths) > chain_spread:
             fault(f"chains 0 to 14 are not balanced: {min(lengths)} to {max(lengths)}")
         if sum(c["length"] for c in chains) != len(scan):
             fault(f"chains hold {sum(c['length'] for c in chains)} flops, the layout {len(scan)} scan flops")
@@ -522,11 +525,14 @@ def main():
     parser.add_argument("--port-buffer-reach", type=float, metavar="UM",
                         help="hold each data port's first or last buffer within UM of its pin (after the clock tree)")
     parser.add_argument("--spare-map", metavar="FILE", help="write the layout's spare cells to FILE")
+    parser.add_argument("--chain-spread", type=int, default=1, help="largest difference of the clk chains' lengths")
     parser.add_argument("--spares-only", action="store_true",
                         help="leave out the floorplan and scan checks (for a DEF before placement)")
     parser.add_argument("--self-test", action="store_true",
                         help="damage the inputs one way at a time and fail unless each is caught")
     args = parser.parse_args()
+    global chain_spread
+    chain_spread = args.chain_spread
     if not args.spares_only:
         for option in ("settings", "plan", "chains"):
             if getattr(args, option) is None:

@@ -108,7 +108,11 @@ def main():
 
     groups = collections.Counter()
     rows = []
-    hold_cells = [name for name, (master, _) in instances.items() if HOLD_CELL.match(master)]
+    # the spare delay cells have their input tied low and their output open
+    spares = [name for name, (master, _) in instances.items()
+              if HOLD_CELL.match(master) and name.lstrip("\\").startswith("spare_")]
+    hold_cells = [name for name, (master, _) in instances.items() if HOLD_CELL.match(master) and name not in spares]
+    print(f"{len(spares)} spare delay cells (spare_*) are not hold cells and are left out")
     if not hold_cells:
         sys.exit(f"{args.netlist}: no hold cells found")
     for name in sorted(hold_cells):
