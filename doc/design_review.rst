@@ -369,3 +369,80 @@ Rows C1 to C7.
      - minor
      - Corrected to 36%.
      - None needed.
+
+Tape-out spin
+=============
+
+The plan of release 1.5, which lays out all three lines again with spare
+cells and with every port buffer at its pin, was reviewed the same way
+before its first layout. Rows T1 to T5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - On a database with 82 spare sets, the saturation-status ECO stops at
+       its target netlist (82 flip-flops of the layout that the new
+       synthesis lacks). Taught about spares, its netlist update removes
+       the cells that its target lacks, and its dead-cell sweep destroys
+       every spare gate, whose outputs are open: 1,230 cells removed
+       against a goal of 0. With the gates held, the sweep stops on the
+       first one. Two of the eight configurations could not be built.
+     - serious
+     - The ECO's target netlist takes the layout's spare cells unchanged,
+       the sweep and the scan joints skip them, and the stage stops if a
+       spare differs from the start. The ECO was run on the first spin
+       database of the release grade before the rest was built on it.
+     - The ECO configurations' ``[frozen]`` checks on the spin databases
+       (0 moved, 0 removed, added and rerouted within 120/310 and
+       130/330); the floorplan check's spare part on both ECO layouts.
+   * - T2
+     - A spare flip-flop with its clock tied low and held stops the scan
+       stitch (no clock domain), fails the place stage's constraint check
+       (an unclocked register pin for each of 82), fails the floorplan and
+       scan checks, and stops the tree builder on a held sink.
+     - serious
+     - The spare flip-flop is clocked from ``clk``, its data tied low, not
+       held until the tree is built, and stitched into the chains by
+       placement like every flip-flop, so scan tests it. Later stages leave
+       ``spare_*`` cells alone by name.
+     - The place stage's constraint check; the floorplan and scan checks;
+       the scan shift simulation through every chain on every layout.
+   * - T3
+     - A fix through a spare adds a wire to the spare and one back, up to
+       about 35 um, not 17. The plan's set held masters that synthesis and
+       every layout stage bar, so no released path was timed through one,
+       and it had no delay cell, which a new scan joint needs for hold.
+     - serious
+     - The set takes x1 masters that the stages place and an ``HB1xp67``.
+       The floorplan chapter gives the cost of one spare at SS by detour
+       (76 ps of setup slack for any logic gate of the set up to 17.28 um
+       from each end) and each unit's setup slack at SS against it.
+     - Floorplan chapter, Spare cells (``make spare-study``); the
+       floorplan check's reach figures on every layout.
+   * - T4
+     - With sets at tile centres, the farthest row site lies 17.8 um from
+       a set in the release and 22.2 um in the derivative (between the echo
+       rows), so a fixed reach rule of 17 um fails both layouts, and a rule
+       loose enough to pass catches only 33 of 59 single-set removals.
+     - moderate
+     - Tiles whose rows lie out of reach get a set of their own (4 in the
+       derivative). The bound is derived from the real set positions, and
+       the check also finds every planned set present.
+     - The floorplan check on every placed and routed layout, and its
+       self-test, which removes every set in turn.
+   * - T5
+     - Figures of the plan: about 82 and 59 to 66 sets, not 90 and 70; the
+       read-back miss is 1.6 ps above flat timing, 0.6 ps over the bound;
+       moving 76 port buffers cost the derivative 9.7 ps of setup at SS,
+       not a few picoseconds.
+     - minor
+     - Corrected in the plan. Each line's first spin layout was judged at
+       placement and global route and against its released margins.
+     - Run record Tape-out spin.

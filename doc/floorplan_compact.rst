@@ -318,8 +318,19 @@ repair can leave that buffer far from its pin, and in the first layout of
 the derivative 74 ports had it over 20 um away, up to 91 um. A parent times
 the wire between as the timing model's lumped pin load, which read the
 fronthaul inputs up to 2.2 ps optimistic. The clock tree stage therefore
-moves a port's buffer that lies over 10 um from its pin to the pin and holds
-it there (``PORT_BUFFER_REACH``), as it does the clock roots.
+moves a port's buffer that lies over 10 um from its pin to the nearest free
+site within 10 um of the pin and holds it there (``PORT_BUFFER_REACH``), as it
+does the clock roots. Since release 1.5 every line does the same.
+
+Spare cells
+-----------
+
+The derivative carries 70 spare sets of the release's kind (rdr: floorplan,
+Spare cells): 66 in tiles with a quarter of their area in rows, and four for
+reach, in tiles mostly covered by memories (``x4y0`` and ``x4y1`` east of
+R1, ``x2y6`` and ``x5y6`` over the gap between the echo rows). They add
+138.8 um2, so the start rises from 69.8% to 70.4%, inside the derivative's
+window of 69% to 71%.
 
 Fronthaul tracks
 ================
