@@ -267,7 +267,10 @@ proc chain_next {inst} {
 
 # The flip-flop after a new one can sit on a later leaf, a gated one too,
 # and would read the new flip-flop's output at once, so each new joint gets a
-# delay cell for hold.
+# delay cell for hold. So does the joint in front of a new flip-flop: the
+# hold cells of the chain were sized for the flip-flop that it replaces, and
+# on the first spin layout a new flip-flop on a later leaf missed hold at FF
+# by 4.4 ps there.
 set chain_report [open $out_dir/reports/scan_insertions.txt w]
 set scan_delays {}
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
@@ -286,7 +289,13 @@ foreach flop $new_flops {
   lassign $best previous gap next_si
   set joint [$next_si getNet]
   $next_si disconnect
-  [$flop findITerm SI] connect $joint
+  set in_net [odb::dbNet_create $block "sat_scan_in_[llength $scan_delays]"]
+  set in_delay [odb::dbInst_create $block $delay_master "sat_scan_delay_in_[llength $scan_delays]"]
+  [$in_delay findITerm A] connect $joint
+  [$in_delay findITerm Y] connect $in_net
+  [$flop findITerm SI] connect $in_net
+  place_at $in_delay {*}$here
+  lappend scan_delays $in_delay
   set out [[$flop findITerm QN] getNet]
   if {$out eq "NULL"} {
     set out [odb::dbNet_create $block "scan_net_sat_[$flop getId]"]

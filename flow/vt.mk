@@ -6,10 +6,10 @@ VT_PASSES ?= 300 240 200 170 140 120 100 90 80 70 60 55 50
 VT_SETUP_GUARD ?= 30
 VT_HOLD_GUARD ?= 10
 # slack in ps that an endpoint under its floor may lose before swaps near it
-# are undone: none in the speed grade, whose worst setup path lost 0.001 ps
-# at 0.01; the release keeps the 0.01 ps with which it was built, and its
-# sign-off figures before and after the stage are equal
-VT_LOSS_PS ?= $(if $(GRADE),0,0.01)
+# are undone: none, since a loss of 0.01 ps left the speed grade's worst
+# setup path 0.001 ps worse, and the release spin's worst TT path worse by
+# under 0.05 ps
+VT_LOSS_PS ?= 0
 VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
 	VT_LOSS_PS=$(VT_LOSS_PS)
 VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
