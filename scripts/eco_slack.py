@@ -48,7 +48,15 @@ def main():
     lost = []
     for key, (value, start) in after.items():
         if key in before and value < before[key][0] - args.tolerance_ps:
-            kind = "joined" if key[2] in joined else "beside" if key[2] in beside else "other"
+            # a check is timed against the capture clock at the cell's CLK
+            # pin, so a change that reaches that pin reaches the check
+            clock_pin = key[2].rsplit("/", 1)[0] + "/CLK"
+            if key[2] in joined or clock_pin in joined:
+                kind = "joined"
+            elif key[2] in beside or clock_pin in beside:
+                kind = "beside"
+            else:
+                kind = "other"
             lost.append((kind, key, before[key][0], value, start))
     negative = [(key, value) for key, (value, _) in after.items() if value < 0]
 
