@@ -328,12 +328,30 @@ release-grade:
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views || status=1;) \
 	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
-# without a grade, every grade in turn: the release, the speed grade and the
-# compact derivative; each runs whatever the one before gave
+# Without a grade, every grade: the release and then the compact derivative
+# on the first cores, the speed grade beside them on the others, each stream
+# with its own log. The patched copy is built first and not remade, so that
+# neither stream rebuilds it under the other. Three streams at once ran out
+# of the machine's 48 GB.
+RELEASE_FIRST_CPUS := $(shell cores=$$(nproc); [ $$cores -gt 9 ] && echo 0-7 || echo $(CPUS))
+ifeq ($(GRADE),)
 signoff release:
-	status=0; $(MAKE) --no-print-directory $@-grade || status=1; \
-	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1250 $@-grade || status=1;) \
-	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=compact $@-grade || status=1;) exit $$status
+	$(MAKE) --no-print-directory sat-tree
+	mkdir -p build
+	status=0; \
+	{ first=0; \
+	  $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest \
+		CPUS=$(RELEASE_FIRST_CPUS) SIM_CPUS=$(RELEASE_FIRST_CPUS) $@-grade || first=1; \
+	  $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact \
+		CPUS=$(RELEASE_FIRST_CPUS) SIM_CPUS=$(RELEASE_FIRST_CPUS) $@-grade || first=1; \
+	  exit $$first; } > build/$@_first.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 \
+		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) $@-grade > build/$@_1250.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/$@_first.log build/$@_1250.log; exit $$status
+else
+signoff release: %: %-grade
+endif
 
 # clock tree, routing and hand-off stages, where present
 -include flow/backend.mk

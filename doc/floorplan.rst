@@ -800,7 +800,7 @@ global placement.
      - Order
    * - 0 to 14
      - ``clk``
-     - 608 or 609 each
+     - 614 or 615 each, the 82 spare flip-flops among them
      - One vertical strip of the die each, west to east; up the west half
        of the strip and down the east half, so both ends are at the south
        edge
