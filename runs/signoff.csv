@@ -1,71 +1,71 @@
 name,figure,value
 rdr,bench_cycles_per_detection,17690
-rdr,cell_area_um2,7583.9
+rdr,cell_area_um2,7774.45
 rdr,core_area_um2,26901.8
 rdr,die_area_um2,28366.8
 rdr,excepted_endpoints,3434
 rdr,exceptions,12
-rdr,hold_slack_ns,0.005798
+rdr,hold_slack_ns,0.002974
 rdr,max_delays_ns,15.889
 rdr,period_ns,0.889
-rdr,power_mw,65.6946
-rdr,setup_slack_ns,0.018727
+rdr,power_mw,66.563
+rdr,setup_slack_ns,0.021573
 rdr,synth_cells,44439
-rdr,timed_endpoints,39064
-rdr,wire_length_um,335600
+rdr,timed_endpoints,39228
+rdr,wire_length_um,353611
 rdr-sat,bench_cycles_per_detection,17690
-rdr-sat,cell_area_um2,7594.56
+rdr-sat,cell_area_um2,7784.55
 rdr-sat,core_area_um2,26901.8
 rdr-sat,die_area_um2,28366.8
 rdr-sat,excepted_endpoints,3450
 rdr-sat,exceptions,12
-rdr-sat,hold_slack_ns,0.005881
+rdr-sat,hold_slack_ns,0.004941
 rdr-sat,max_delays_ns,15.889
 rdr-sat,period_ns,0.889
-rdr-sat,power_mw,65.6348
-rdr-sat,setup_slack_ns,0.017772
+rdr-sat,power_mw,66.502
+rdr-sat,setup_slack_ns,0.02136
 rdr-sat,synth_cells,44794
-rdr-sat,timed_endpoints,39096
-rdr-sat,wire_length_um,337002
+rdr-sat,timed_endpoints,39260
+rdr-sat,wire_length_um,354817
 rdr_1250,bench_cycles_per_detection,17690
-rdr_1250,cell_area_um2,7701.11
+rdr_1250,cell_area_um2,7916.58
 rdr_1250,core_area_um2,26901.8
 rdr_1250,die_area_um2,28366.8
 rdr_1250,excepted_endpoints,3430
 rdr_1250,exceptions,12
-rdr_1250,hold_slack_ns,0.003869
+rdr_1250,hold_slack_ns,0.003845
 rdr_1250,max_delays_ns,15.8
 rdr_1250,period_ns,0.8
-rdr_1250,power_mw,73.1083
-rdr_1250,setup_slack_ns,0.018575
+rdr_1250,power_mw,73.652
+rdr_1250,setup_slack_ns,0.022777
 rdr_1250,synth_cells,45892
-rdr_1250,timed_endpoints,39062
-rdr_1250,wire_length_um,341942
+rdr_1250,timed_endpoints,39226
+rdr_1250,wire_length_um,353447
 rdr_1250-sat,bench_cycles_per_detection,17690
-rdr_1250-sat,cell_area_um2,7712.3
+rdr_1250-sat,cell_area_um2,7926.97
 rdr_1250-sat,core_area_um2,26901.8
 rdr_1250-sat,die_area_um2,28366.8
 rdr_1250-sat,excepted_endpoints,3446
 rdr_1250-sat,exceptions,12
-rdr_1250-sat,hold_slack_ns,0.003826
+rdr_1250-sat,hold_slack_ns,0.003083
 rdr_1250-sat,max_delays_ns,15.8
 rdr_1250-sat,period_ns,0.8
-rdr_1250-sat,power_mw,73.0865
-rdr_1250-sat,setup_slack_ns,0.017992
+rdr_1250-sat,power_mw,73.6032
+rdr_1250-sat,setup_slack_ns,0.022775
 rdr_1250-sat,synth_cells,45921
-rdr_1250-sat,timed_endpoints,39094
-rdr_1250-sat,wire_length_um,343547
+rdr_1250-sat,timed_endpoints,39258
+rdr_1250-sat,wire_length_um,354936
 rdr_compact,bench_cycles_per_detection,17690
-rdr_compact,cell_area_um2,7671.91
+rdr_compact,cell_area_um2,7806.02
 rdr_compact,core_area_um2,20407.3
 rdr_compact,die_area_um2,21685.7
 rdr_compact,excepted_endpoints,3450
 rdr_compact,exceptions,12
-rdr_compact,hold_slack_ns,0.00525
+rdr_compact,hold_slack_ns,0.005919
 rdr_compact,max_delays_ns,15.889
 rdr_compact,period_ns,0.889
-rdr_compact,power_mw,66.7148
-rdr_compact,setup_slack_ns,0.036233
+rdr_compact,power_mw,66.8332
+rdr_compact,setup_slack_ns,0.02503
 rdr_compact,synth_cells,44794
-rdr_compact,timed_endpoints,39096
-rdr_compact,wire_length_um,352222
+rdr_compact,timed_endpoints,39236
+rdr_compact,wire_length_um,353214
