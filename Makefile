@@ -303,7 +303,7 @@ endif
 # the rest
 .PHONY: signoff-grade release-grade
 signoff-grade: gds views
-	status=0; signoff run signoff/$(CONFIG).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; \
 	$(if $(DERIVATIVE),$(MAKE) --no-print-directory vt-sims || status=1;) \
@@ -328,27 +328,27 @@ release-grade:
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views || status=1;) \
 	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
-# Without a grade, every grade: the release and then the compact derivative
-# on the first cores, the speed grade beside them on the others, each stream
-# with its own log. The patched copy is built first and not remade, so that
-# neither stream rebuilds it under the other. Three streams at once ran out
-# of the machine's 48 GB.
-RELEASE_FIRST_CPUS := $(shell cores=$$(nproc); [ $$cores -gt 9 ] && echo 0-7 || echo $(CPUS))
+# Without a grade, every grade: the release, the speed grade and the compact
+# derivative side by side, each on cores of its own with a log of its own and
+# sign-off at 5 jobs, so that the three fit the machine's 48 GB (three at 8
+# jobs, beside layout builds, ran out of it). The patched copy is built first
+# and not remade, so that no stream rebuilds it under another.
+SIGNOFF_JOBS ?= 8
+RELEASE_CPUS = $(shell cores=$$(nproc); third=$$((cores / 3)); \
+	[ $$third -ge 2 ] && echo $$(($(1) * third))-$$(($(1) * third + third - 1)) || echo 0-$$((cores - 1)))
+release_stream = $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=$(2) \
+	CPUS=$(call RELEASE_CPUS,$(1)) SIM_CPUS=$(call RELEASE_CPUS,$(1)) SIGNOFF_JOBS=5 $(3)-grade \
+	> build/$(3)$(if $(2),_$(2)).log 2>&1
 ifeq ($(GRADE),)
 signoff release:
 	$(MAKE) --no-print-directory sat-tree
 	mkdir -p build
 	status=0; \
-	{ first=0; \
-	  $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest \
-		CPUS=$(RELEASE_FIRST_CPUS) SIM_CPUS=$(RELEASE_FIRST_CPUS) $@-grade || first=1; \
-	  $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact \
-		CPUS=$(RELEASE_FIRST_CPUS) SIM_CPUS=$(RELEASE_FIRST_CPUS) $@-grade || first=1; \
-	  exit $$first; } > build/$@_first.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 \
-		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) $@-grade > build/$@_1250.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat build/$@_first.log build/$@_1250.log; exit $$status
+	$(call release_stream,0,,$@) & first=$$!; \
+	$(call release_stream,1,1250,$@) & second=$$!; \
+	$(call release_stream,2,compact,$@) & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	cat build/$@.log build/$@_1250.log build/$@_compact.log; exit $$status
 else
 signoff release: %: %-grade
 endif

@@ -227,7 +227,7 @@ sat-check: sat $(SAT)/reports/endpoints_before.txt $(SAT_HANDOFF)/rdr.lef
 		SIM_BUILD=build/verif$(if $(GRADE),_$(GRADE))_sat
 
 sat-signoff: sat sat-gds sat-views sat-handoff
-	signoff run signoff/$(CONFIG)_sat.toml -j 8 --out $(SAT_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG)_sat.toml -j $(SIGNOFF_JOBS) --out $(SAT_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # read-back of the ECO layout's hand-off views, as for the Vt-recovered
 # layout's (flow/vt.mk), against this layout's flat timing and its sign-off

@@ -155,7 +155,7 @@ vt-check: $(VT)/final.odb
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.99 > /dev/null 2>&1
 
 vt-signoff: vt-gds vt-views handoff-grade
-	status=0; signoff run signoff/$(CONFIG)_vt.toml -j 8 --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/$(CONFIG)_vt.toml -j $(SIGNOFF_JOBS) --out $(VT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory vt-check VT_BEFORE=build/signoff/$(CONFIG)/report.json \
 		VT_AFTER=$(VT_SIGNOFF_OUT)/report.json || status=1; exit $$status
 
