@@ -43,6 +43,7 @@ STYLES = {
     "cell SL": dict(fill=0xdea3ad),
     "cell other": dict(fill=0xc8c8c8),
     "memory fill": dict(fill=0xf0f0f0),
+    "spare cells": dict(fill=0x000000),
     "M8 strap": dict(fill=0x4f8a5f),
     "M9 strap": dict(fill=0x62579a),
     "core": dict(frame=0x505050, width=2, line_style=2),
@@ -347,6 +348,9 @@ def build(design, sizes, classes):
             regions["memory fill"].insert(box)
             memories += 1
             continue
+        # spare cells are drawn as themselves, a row and a half tall to be seen
+        if name.startswith("spare_"):
+            regions["spare cells"].insert(db.Box(x, y - height // 2, x + width, y + height + height // 2))
         flavour = FLAVOUR.search(master)
         key = ((x + width // 2) // tile, (y + height // 2) // tile)
         areas = tiles.setdefault(key, {})
@@ -389,6 +393,7 @@ def build(design, sizes, classes):
 
     # legend
     items = ["die", "core", "memory", "cell L", "cell R", "cell SL", "M8 strap", "M9 strap"]
+    items += ["spare cells"] if not regions["spare cells"].is_empty() else []
     items += [group for group, _ in PIN_GROUPS] + (["pin other"] if "pin other" in counts else [])
     labels = {"cell L": "LVT cells", "cell R": "RVT cells", "cell SL": "SLVT cells", "clocks/resets": "clk/rst"}
     generator = db.TextGenerator.default_generator()
