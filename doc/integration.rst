@@ -36,7 +36,11 @@ copies equal to the rebuilt ones.
      - The block's constraints in ``func`` and ``shift`` mode, resolved
    * - ``vt_census.txt``
      - Vt census before and after the ECO, with the stage's slack and
-       leakage
+       leakage, the spare cells counted apart
+   * - ``spare_map.txt``
+     - The spare cells of the layout (instance, cell, position,
+       orientation), written by the floorplan check as it holds them to
+       their plan
 
 The two SDC files are ``constraints/rdr.sdc`` as the timer wrote it for each
 mode on the released layout. Every value is a number (times in ps, loads in
@@ -1389,6 +1393,60 @@ The derivative's setup slack at SS is +28.1 ps and its hold slack at FF
 extraction its smallest hold margin on the fronthaul inputs is +11.1 ps at
 FF (``fh_in_data[126]``) on the closed layout.
 
+Release 1.5: tape-out spin
+==========================
+
+Release 1.5 lays out the three lines again for tape-out, with spare cells
+and with every port buffer at its pin, and no other change. Function,
+register map, ports, pins, outlines, clocks, modes, budgets, drivers and
+loads are release 1.4's. Each line's LEF equals release 1.4's (``make
+update-views`` left ``views/rdr.lef``, ``views/rdr_1250.lef`` and
+``views/rdr_compact.lef`` unchanged), so the pin tables above hold. The
+released macros are still the ECO layouts of both grades and the
+derivative's Vt-recovered layout.
+
+What changed for a parent
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Spare cells
+     - none
+     - 82 sets of 19 cells in each grade (1,558 cells, 162.6 um2), 70 sets
+       in the derivative (1,330 cells, 138.8 um2); ``spare_map.txt``
+   * - Port buffers
+     - the derivative's within 10 um of the pin, the grades' where
+       placement left them (about 70 over 20 um)
+     - every data port's buffer within 10 um of its pin in every line
+       (farthest 9.5 um)
+   * - Timing models
+     - ``views/*.lib`` of release 1.4
+     - rebuilt for the new layouts; same cell, pins and arcs, new values
+   * - Setup / hold slack, 1.125 GHz ECO layout
+     - +17.8 / +5.9 ps
+     - +21.4 / +4.9 ps
+   * - Setup / hold slack, 1.25 GHz ECO layout
+     - +18.0 / +3.8 ps
+     - +22.8 / +3.1 ps
+   * - Setup / hold slack, derivative
+     - +28.1 / +8.0 ps
+     - +25.0 / +5.9 ps
+   * - Power on the workload, TT (1.125 GHz ECO layout / 1.25 GHz / derivative)
+     - 65.63 / 73.09 / 66.59 mW
+     - 66.50 / 73.60 / 66.83 mW
+
+Setup is at SS and hold at FF, in ``func`` mode, from sign-off's own
+extraction. The slack and power figures come from the spin record runs
+(run record Tape-out spin) and are those that ``runs/signoff.csv`` holds;
+the release run repeats them (release record, Release 1.5). The spare cells
+are LVT and switch only at the spare flip-flops' clock pins; their leakage
+is part of the power figures. A parent that tiles two derivatives or places a
+grade needs no change of its floorplan, grid or pin plan.
+
 What was not checked
 ====================
 
@@ -1439,15 +1497,17 @@ What was not checked
   only (Timing models).
 - The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.
+- No metal-only fix through a spare has been made. The cost of one spare at
+  SS and each unit's slack against it are estimates from the router's
+  static timing on estimated wires (floorplan chapter, Spare cells).
 - The ECO layouts were judged the same way. Their bench, coverage and
   mutant runs take the patched copy of the checkout (``build/sat_tree``),
   in which the locked bench carries the ECO's additions; the checkout's own
   bench and cases are release 1.2's.
 - The compact derivative was judged the same way, with the same limits of
   the checks above (DRC on 47 of 234 windows). Its bench, coverage and
-  mutant runs take the ECO's patched copy, as the ECO layouts' do. Its
-  port buffers stand within 10 um of their pins, which the release's and
-  the speed grade's layouts do not guarantee.
+  mutant runs take the ECO's patched copy, as the ECO layouts' do. Since
+  release 1.5 every line's port buffers stand within 10 um of their pins.
 - The speed grade was judged the same way, with the same limits of the
   checks above: DRC on a sample of windows, no antenna or LVS deck, the
   memories' typical-only view (1.67 mW each), static IR drop, one set of RC

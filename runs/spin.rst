@@ -105,3 +105,83 @@ nets, and left all 82 sets unchanged: 1,558 cells, their places,
 orientations and status, and all 3,116 pin connections compared equal
 between the start and the ECO layout. The same ECO on release 1.4's layout
 gave byte-equal outputs to release 1.4's.
+
+Sign-off of the spin layouts
+============================
+
+The first whole sign-off runs, three at a time at 8 jobs, found two faults
+and ran out of memory once:
+
+- The 1.125 GHz ECO layout missed hold at FF by 4.4 ps (and at TT by
+  1.4 ps) on one scan joint::
+
+     fail hold/func/FF: -0.004438 ns (at least 0), u_core.u_clean.ii_lo[33]$_DFF_P_/QN to u_core.u_zoom.sat_chirp$_DFF_P_/SI
+
+  A new flip-flop of the ECO takes the scan input of the flip-flop it is
+  joined before, with the chain's hold cells sized for that flip-flop. The
+  new one sits on a later leaf, so the hold cells fell short. The ECO now
+  puts a delay cell in front of each new flip-flop's scan input as well as
+  behind its output: 89 cells added and 265 nets rerouted in the release
+  grade (goals 120 and 310), 96 and 261 in the speed grade (130 and 330).
+- The ECO's own slack check failed on one endpoint that lost 0.65 ps of
+  165 ps with no part of the change on it: a clock gate's enable
+  (``u_passthru.u_mid_gate.u_icg/ENA``), whose capture clock pin lies
+  beside the new wires. The check now counts an endpoint whose cell's clock
+  pin the change reaches.
+- The Vt recovery of the release grade lost under 0.05 ps at TT, which its
+  loss tolerance of 0.01 ps per endpoint allowed and the census check (no
+  slack lost) did not. Every line now undoes swaps on any loss.
+- A sign-off run was killed by the kernel with three whole runs and two
+  layout builds side by side (48 GB). ``make release`` now runs the three
+  lines side by side at 5 jobs each.
+
+With these changes the record figures were renewed by sign-off itself
+(``--record``, on size, placement, routing, slack, power, exceptions,
+constrained and sdc) on the five layouts that have rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Power, TT (mW)
+     - Cells
+     - Release 1.4 setup / hold (ps)
+   * - ``rdr`` closed
+     - +21.6
+     - +3.0
+     - 66.56
+     - 51,205
+     - +18.7 / +5.8
+   * - ``rdr-sat``
+     - +21.4
+     - +4.9
+     - 66.50
+     - 51,294
+     - +17.8 / +5.9
+   * - ``rdr_1250`` closed
+     - +22.8
+     - +3.8
+     - 73.65
+     - 52,126
+     - +18.6 / +3.9
+   * - ``rdr_1250-sat``
+     - +22.8
+     - +3.1
+     - 73.60
+     - 52,222
+     - +18.0 / +3.8
+   * - ``rdr_compact`` closed
+     - +25.0
+     - +5.9
+     - 66.83
+     - 51,257
+     - +26.5 / +8.0
+
+Setup gained 3 to 5 ps in both grades and the derivative lost 1.5 ps; the
+paths were not compared one by one with release 1.4's. Hold at FF in the
+release grade's closed layout fell from +5.8 ps to +3.0 ps, on the input
+``scan_in[15]`` to the head of the ``cfg_clk`` chain
+(``u_cfg_port.acc_addr[2]``); the released ECO layout keeps +4.9 ps. These runs are partial;
+the whole runs are those of the release record (Release 1.5).
