@@ -346,6 +346,33 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 21,686
      - 7,657
+   * - `Tape-out spin <spin.rst>`_, placement and global route of the three lines
+     - placement; judged before the clock tree
+     - +56.3, +53.5, +53.5
+     - 0
+     - +2.0, -6.4, -7.4 (before the tree)
+     - 2, 1, 10
+     - n/a
+     - 28,367; 28,367; 21,686
+     - 7,547; 7,674; 7,588
+   * - `Tape-out spin <spin.rst>`_, first sign-off runs
+     - electrical failed on the reset ports' buffers (speed grade, derivative); the ECO layout missed hold by 4.4 ps; one run killed for memory
+     - n/a
+     - n/a
+     - -4.4 (ECO layout)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - `Tape-out spin <spin.rst>`_, record runs of the released layouts
+     - slack, power, placement, routing and size passed on all five; rows renewed
+     - +21.6, +21.4, +22.8, +22.8, +25.0
+     - 0
+     - +3.0, +4.9, +3.8, +3.1, +5.9
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,774 to 7,927
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
