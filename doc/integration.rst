@@ -1432,17 +1432,25 @@ What changed for a parent
    * - Setup / hold slack, 1.25 GHz ECO layout
      - +18.0 / +3.8 ps
      - +22.8 / +3.1 ps
-   * - Setup / hold slack, derivative
+   * - Setup / hold slack, derivative (Vt-recovered)
      - +28.1 / +8.0 ps
-     - +25.0 / +5.9 ps
+     - +25.3 / +7.4 ps
    * - Power on the workload, TT (1.125 GHz ECO layout / 1.25 GHz / derivative)
      - 65.63 / 73.09 / 66.59 mW
-     - 66.50 / 73.60 / 66.83 mW
+     - 66.50 / 73.60 / 66.76 mW
+   * - Static IR drop in the block, worst rail (same order)
+     - 1.011% / 1.289% / 1.056%
+     - 0.890% / 1.230% / 1.049%
+   * - Mean ``clk`` arrival at the port registers, SS / FF (same order)
+     - 233.3 / 139.8 ps, grade 8.1 ps later at SS, 243.7 / 145.5 ps
+     - 241.3 / 144.1 ps, 239.7 / 143.4 ps, 249.4 / 148.1 ps
 
-Setup is at SS and hold at FF, in ``func`` mode, from sign-off's own
-extraction. The slack and power figures come from the spin record runs
-(run record Tape-out spin) and are those that ``runs/signoff.csv`` holds;
-the release run repeats them (release record, Release 1.5). The spare cells
+Setup is at SS and hold at FF, from sign-off's own extraction. The figures
+come from the release 1.5 run (release record, Release 1.5). A parent
+balanced to release 1.4's insertion delay must move by the change of the
+mean arrival, 8.0 ps later at SS for the 1.125 GHz ECO layout. The IR share
+left to the parent's grid grows by the drop that the block no longer
+takes. The spare cells
 are LVT and switch only at the spare flip-flops' clock pins; their leakage
 is part of the power figures. A parent that tiles two derivatives or places a
 grade needs no change of its floorplan, grid or pin plan.
