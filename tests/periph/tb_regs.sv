@@ -454,6 +454,81 @@ module tb_regs;
     zstep_last <= zstep_d;
   end
 
+  // start hold-off test
+  // interface specification, Register port, Held writes: reads of any
+  // register, and writes of CTRL and SAT, "hold off the start of a detection
+  // only for the two clk cycles in which the register block decodes them".
+  // Cycle 0 is the first cycle the access is presented to the register block
+  // (acc_valid high). A descriptor that is waiting then (job_avail, seen by
+  // the core stand-in from the edge that ends cycle 0) is held off in cycles
+  // 0 and 1, so the stand-in must not start at the edges that end them, and
+  // starts are allowed again from cycle 2 for as long as the access lasts, so
+  // it must start at the edge that ends cycle 2. HOLD is 0 throughout.
+  int holdoff_checked = 0;
+
+  task automatic holdoff_check(bit write, logic [11:0] addr, logic [31:0] wdata);
+    string what;
+    int    cycle_n;
+    int    starts_before;
+    int    waited;
+    what = $sformatf("%0s of %0s", write ? "write" : "read", addr == A_CTRL ? "CTRL" : addr == A_STATUS ? "STATUS" : $sformatf("%h", addr));
+    job_avail = 1'b0;
+    wait_idle();
+    @(negedge clk);
+    if (start_allowed !== 1'b1 || acc_valid !== 1'b0) begin
+      $fatal(1, "start hold-off test: %0s: start_allowed %b and acc_valid %b before the access, expected 1 and 0", what, start_allowed, acc_valid);
+    end
+    issue(write, addr, wdata);
+    // find cycle 0: acc_valid was low at the previous falling edge
+    waited = 0;
+    @(negedge clk);
+    while (acc_valid !== 1'b1) begin
+      if (start_allowed !== 1'b1) begin
+        $fatal(1, "start hold-off test: %0s: start_allowed is %b before the access reached the register block", what, start_allowed);
+      end
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        $fatal(1, "start hold-off test: %0s never reached the register block", what);
+      end
+    end
+    // a descriptor arrives in cycle 0 and waits
+    job_avail = 1'b1;
+    starts_before = starts;
+    cycle_n = 0;
+    forever begin
+      // sampled at the falling edge in cycle cycle_n
+      if (cycle_n <= 1 && start_allowed !== 1'b0) begin
+        $fatal(1, "start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 0 (held off in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+      end
+      if (cycle_n >= 2 && start_allowed !== 1'b1) begin
+        $fatal(1, "start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 1 (held off only in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+      end
+      if (cycle_n <= 2 && (idle !== 1'b1 || starts != starts_before)) begin
+        $fatal(1, "start hold-off test: %0s: the waiting descriptor had started by clk cycle %0d of the access, expected its start at the edge ending cycle 2", what, cycle_n);
+      end
+      if (cycle_n == 3) begin
+        if (idle !== 1'b0 || starts != starts_before + 1) begin
+          $fatal(1, "start hold-off test: %0s: the waiting descriptor did not start at the edge ending clk cycle 2 of the access, the first after the two decode cycles", what);
+        end
+        job_avail = 1'b0;
+      end
+      if (cycle_n >= 3 && !cmd_go && !cmd_busy && acc_valid === 1'b0) begin
+        break;
+      end
+      if (cycle_n > 400) begin
+        $fatal(1, "start hold-off test: %0s not finished", what);
+      end
+      @(negedge clk);
+      cycle_n++;
+    end
+    if (write && addr == A_CTRL && u_regs.hold !== wdata[0]) begin
+      $fatal(1, "start hold-off test: %0s: HOLD is %b", what, u_regs.hold);
+    end
+    holdoff_checked++;
+    wait_idle();
+  endtask
+
   logic [11:0] all_addrs [15] = '{A_CTRL, A_STATUS, A_COUNT, A_ZSTEP_D, A_ZSTEP_R, A_SHIFT, A_GAIN, A_FLOOR, A_ITER, A_CFAR_SCALE, 12'h040, 12'h07f, 12'h003, 12'h017, 12'hfff};
 
   initial begin
@@ -497,6 +572,15 @@ module tb_regs;
       end
     end
     write_reg(A_CTRL, 32'h0);
+
+    // start hold-off test: a read of STATUS and a write of CTRL (HOLD kept
+    // at 0), each met by a waiting descriptor
+    det_len = 10;
+    repeat (4) begin
+      holdoff_check(1'b0, A_STATUS, 32'h0);
+      holdoff_check(1'b1, A_CTRL, 32'h0);
+    end
+    $display("tb_regs: start hold-off test passed on %0d accesses", holdoff_checked);
 
     // status and counters
     job_avail = 1'b1;
