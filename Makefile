@@ -362,6 +362,9 @@ endif
 # saturation-status ECO on the Vt-recovered layout
 -include flow/sat.mk
 
+# metal-only ECO of release 1.6 on the released layout
+-include flow/stop.mk
+
 # the compact derivative's RTL is the ECO's patched copy
 ifeq ($(GRADE),compact)
 $(RTL): $(SAT_TREE)/tree.done ;
