@@ -14,9 +14,9 @@ outq_SRC := $(RTL)/reset_sync.sv $(RTL)/clock_gate.sv $(RTL)/rdr_outq.sv
 regs_SRC := $(RTL)/reset_sync.sv $(RTL)/sync_2ff.sv $(RTL)/rdr_cfg_port.sv $(RTL)/rdr_regs.sv
 passthru_SRC := $(RTL)/clock_gate.sv $(RTL)/rdr_passthru.sv
 
-.PHONY: all $(BENCHES) mutant-det-count mutant-cross-ack mutant-clear
+.PHONY: all $(BENCHES) mutant-det-count mutant-cross-ack
 
-all: $(BENCHES) mutant-det-count mutant-cross-ack mutant-clear
+all: $(BENCHES) mutant-det-count mutant-cross-ack
 
 $(BENCHES): tb_%:
 	mkdir -p $(BUILD)/$@
@@ -45,6 +45,34 @@ mutant-det-count:
 	grep "counter test: COUNT .* bits 00000080 differ" $(MUT).log
 	@echo "mutant-det-count: killed"
 
+# clear stuck at 0, planted in a copy of rdr_regs.sv (rtl/ is left alone):
+# starts are then held off until the access is acknowledged instead of only
+# in its two decode cycles (interface specification, Held writes); passes
+# only if tb_regs fails on it at its start hold-off test
+.PHONY: mutant-clear-holdoff
+all: mutant-clear-holdoff
+
+HOLDOFF_MUT := $(BUILD)/mutant-clear-holdoff
+HOLDOFF_FROM := clear <= !held_write;
+HOLDOFF_TO := clear <= 1'b0; \/\/ mutant: clear stuck at 0
+
+mutant-clear-holdoff:
+	rm -rf $(HOLDOFF_MUT)
+	mkdir -p $(HOLDOFF_MUT)
+	sha256sum $(RTL)/rdr_regs.sv > $(HOLDOFF_MUT)/rtl.sha256
+	cp $(RTL)/rdr_regs.sv $(HOLDOFF_MUT)/rdr_regs.sv
+	sed -i "s/$(HOLDOFF_FROM)/$(HOLDOFF_TO)/" $(HOLDOFF_MUT)/rdr_regs.sv
+	@if cmp -s $(RTL)/rdr_regs.sv $(HOLDOFF_MUT)/rdr_regs.sv; then echo "mutant-clear-holdoff: the edit matched nothing"; exit 1; fi
+	grep -c "mutant: clear stuck at 0" $(HOLDOFF_MUT)/rdr_regs.sv | grep -qx 1
+	@if grep -q "clear <= !held_write" $(HOLDOFF_MUT)/rdr_regs.sv; then echo "mutant-clear-holdoff: clear is still driven"; exit 1; fi
+	sha256sum -c --quiet $(HOLDOFF_MUT)/rtl.sha256
+	diff $(RTL)/rdr_regs.sv $(HOLDOFF_MUT)/rdr_regs.sv || true
+	$(VERILATOR) $(VFLAGS) --top-module tb_regs --Mdir $(HOLDOFF_MUT) -o tb_regs $(filter-out %/rdr_regs.sv,$(regs_SRC)) $(HOLDOFF_MUT)/rdr_regs.sv $(MODELS) tb_regs.sv
+	@if $(HOLDOFF_MUT)/tb_regs +verilator+seed+$(SEED) > $(HOLDOFF_MUT).log 2>&1; then echo "mutant-clear-holdoff: tb_regs passed on the mutant"; exit 1; fi
+	@if grep -qx "BENCH PASS" $(HOLDOFF_MUT).log; then echo "mutant-clear-holdoff: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
+	grep "start hold-off test: .* expected 1 (held off only in the two decode cycles" $(HOLDOFF_MUT).log
+	@echo "mutant-clear-holdoff: killed"
+
 # cross_ack stuck at 0 in acc_valid, planted in a copy of rdr_cfg_port.sv:
 # passes only if tb_regs fails on it at its one-access check
 ACK_MUT := $(BUILD)/mutant-cross-ack
@@ -64,28 +92,3 @@ mutant-cross-ack:
 	@if grep -qx "BENCH PASS" $(ACK_MUT).log; then echo "mutant-cross-ack: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
 	grep "one-access check: second compute-side access" $(ACK_MUT).log
 	@echo "mutant-cross-ack: killed"
-
-# clear stuck at 0, planted in a copy of rdr_regs.sv (rtl/ is left alone):
-# starts are then held off until the access is acknowledged instead of only
-# in its two decode cycles (interface specification, Held writes); passes
-# only if tb_regs fails on it at its start hold-off test
-CLR_MUT := $(BUILD)/mutant-clear
-CLR_FROM := clear <= !held_write;
-CLR_TO := clear <= 1'b0; \/\/ mutant: clear stuck at 0
-
-mutant-clear:
-	rm -rf $(CLR_MUT)
-	mkdir -p $(CLR_MUT)
-	sha256sum $(RTL)/rdr_regs.sv > $(CLR_MUT)/rtl.sha256
-	cp $(RTL)/rdr_regs.sv $(CLR_MUT)/rdr_regs.sv
-	sed -i "s/$(CLR_FROM)/$(CLR_TO)/" $(CLR_MUT)/rdr_regs.sv
-	@if cmp -s $(RTL)/rdr_regs.sv $(CLR_MUT)/rdr_regs.sv; then echo "mutant-clear: the edit matched nothing"; exit 1; fi
-	grep -c "mutant: clear stuck at 0" $(CLR_MUT)/rdr_regs.sv | grep -qx 1
-	@if grep -q "clear <= !held_write" $(CLR_MUT)/rdr_regs.sv; then echo "mutant-clear: clear is still driven"; exit 1; fi
-	sha256sum -c --quiet $(CLR_MUT)/rtl.sha256
-	diff $(RTL)/rdr_regs.sv $(CLR_MUT)/rdr_regs.sv || true
-	$(VERILATOR) $(VFLAGS) --top-module tb_regs --Mdir $(CLR_MUT) -o tb_regs $(filter-out %/rdr_regs.sv,$(regs_SRC)) $(CLR_MUT)/rdr_regs.sv $(MODELS) tb_regs.sv
-	@if $(CLR_MUT)/tb_regs +verilator+seed+$(SEED) > $(CLR_MUT).log 2>&1; then echo "mutant-clear: tb_regs passed on the mutant"; exit 1; fi
-	@if grep -qx "BENCH PASS" $(CLR_MUT).log; then echo "mutant-clear: tb_regs printed BENCH PASS on the mutant"; exit 1; fi
-	grep "start hold-off test: .* expected 1 (held off only in the two decode cycles" $(CLR_MUT).log
-	@echo "mutant-clear: killed"

@@ -464,7 +464,10 @@ module tb_regs;
   // 0 and 1, so the stand-in must not start at the edges that end them, and
   // starts are allowed again from cycle 2 for as long as the access lasts, so
   // it must start at the edge that ends cycle 2. HOLD is 0 throughout.
+  // a miss is counted and the bench goes on, and fails before its end, so
+  // that later checks still run on a design that breaks this one
   int holdoff_checked = 0;
+  int holdoff_failed = 0;
 
   task automatic holdoff_check(bit write, logic [11:0] addr, logic [31:0] wdata);
     string what;
@@ -499,17 +502,21 @@ module tb_regs;
     forever begin
       // sampled at the falling edge in cycle cycle_n
       if (cycle_n <= 1 && start_allowed !== 1'b0) begin
-        $fatal(1, "start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 0 (held off in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+        $display("start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 0 (held off in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+        holdoff_failed++;
       end
       if (cycle_n >= 2 && start_allowed !== 1'b1) begin
-        $fatal(1, "start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 1 (held off only in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+        $display("start hold-off test: %0s: start_allowed is %b in clk cycle %0d of the access, expected 1 (held off only in the two decode cycles 0 and 1)", what, start_allowed, cycle_n);
+        holdoff_failed++;
       end
       if (cycle_n <= 2 && (idle !== 1'b1 || starts != starts_before)) begin
-        $fatal(1, "start hold-off test: %0s: the waiting descriptor had started by clk cycle %0d of the access, expected its start at the edge ending cycle 2", what, cycle_n);
+        $display("start hold-off test: %0s: the waiting descriptor had started by clk cycle %0d of the access, expected its start at the edge ending cycle 2", what, cycle_n);
+        holdoff_failed++;
       end
       if (cycle_n == 3) begin
         if (idle !== 1'b0 || starts != starts_before + 1) begin
-          $fatal(1, "start hold-off test: %0s: the waiting descriptor did not start at the edge ending clk cycle 2 of the access, the first after the two decode cycles", what);
+          $display("start hold-off test: %0s: the waiting descriptor did not start at the edge ending clk cycle 2 of the access, the first after the two decode cycles", what);
+          holdoff_failed++;
         end
         job_avail = 1'b0;
       end
@@ -523,7 +530,8 @@ module tb_regs;
       cycle_n++;
     end
     if (write && addr == A_CTRL && u_regs.hold !== wdata[0]) begin
-      $fatal(1, "start hold-off test: %0s: HOLD is %b", what, u_regs.hold);
+      $display("start hold-off test: %0s: HOLD is %b", what, u_regs.hold);
+      holdoff_failed++;
     end
     holdoff_checked++;
     wait_idle();
@@ -580,7 +588,7 @@ module tb_regs;
       holdoff_check(1'b0, A_STATUS, 32'h0);
       holdoff_check(1'b1, A_CTRL, 32'h0);
     end
-    $display("tb_regs: start hold-off test passed on %0d accesses", holdoff_checked);
+    $display("tb_regs: start hold-off test ran %0d accesses, %0d misses", holdoff_checked, holdoff_failed);
 
     // status and counters
     job_avail = 1'b1;
@@ -838,6 +846,9 @@ module tb_regs;
       $fatal(1, "one-access check: no transfer checked");
     end
     $display("tb_regs: one-access check passed on %0d transfers", checked);
+    if (holdoff_failed != 0) begin
+      $fatal(1, "start hold-off test: %0d misses", holdoff_failed);
+    end
     $display("BENCH PASS");
     $finish;
   end
