@@ -168,7 +168,10 @@ The register port runs on ``cfg_clk``. A transfer is a four-phase handshake:
 
 ``reg_addr`` is a word address. A read or write of an unused address is
 acknowledged with no effect, and reads 0. Unused bits read 0 and ignore
-writes. Reads have no side effects.
+writes. Software must write 0 to them, because a later release can give
+them a meaning. Bit 1 of ``CTRL``, unused in the releases before 1.6,
+arms the stop on saturation from release 1.6 on. Reads have no side
+effects.
 
 The latency of an access is a few cycles of each clock through the
 crossing, except for a held write (below).
@@ -190,14 +193,16 @@ Registers
      - RW
      - 0
      - bit 0 ``HOLD``: when 1, no new detection starts; one that is
-       running finishes
+       running finishes. Bit 1 ``SAT_STOP``, release 1.6: when 1, a
+       saturation sets ``HOLD`` (Stop on saturation, below)
    * - 0x001
      - ``STATUS``
      - RO
      - 0x1
      - bit 0 ``IDLE`` (no detection running), bits 2:1 slot 1 and slot 0
        full, bits 4:3 descriptors held (0 to 2), bits 8:5 entries in the
-       output queue (0 to 8)
+       output queue (0 to 8). Bit 9 ``SAT``, release 1.6: 1 while any bit
+       of the register ``SAT`` is 1
    * - 0x002
      - ``COUNT``
      - RO
@@ -276,6 +281,34 @@ between two detections, software sets ``CTRL.HOLD``, reads ``STATUS`` until
 detection can start between two writes of the group and run with part old
 and part new values.
 
+Stop on saturation
+------------------
+
+Release 1.6 adds ``CTRL.SAT_STOP`` and ``STATUS.SAT`` to the ECO layouts of
+the three lines (the 1.125 GHz block, the speed grade and the compact
+derivative). In earlier releases both bits are unused and read 0. Their
+use is described in the specification (Saturation status).
+
+At every rising edge of ``clk``, ``HOLD`` is loaded with 1 if ``SAT_STOP``
+reads 1 after the edge and any bit of ``SAT`` reads 1 before it. This takes
+priority over a write of ``CTRL`` performed at the same edge, so a write of
+``HOLD`` = 0 while the condition holds leaves ``HOLD`` at 1. Otherwise
+``HOLD`` takes bit 0 of a write of ``CTRL`` and keeps its value between
+writes.
+
+The condition takes ``SAT_STOP`` as it will read after the edge, which is
+the written bit 1 when a write of ``CTRL`` is performed at that edge. Taken
+from the value before the edge, it would act one cycle late. In that cycle
+``HOLD`` would already read 0 and the access would be past its decode, so a
+waiting descriptor would start a detection.
+
+The condition takes ``SAT`` as the register holds it, not a saturation on
+its way to it, so ``HOLD`` is set one cycle after a saturation sets its
+``SAT`` bit. That cycle always lies within the detection that saturated,
+because the CLEAN loop's last decision and CFAR confirm follow every result
+that can clip. With the stop armed, a detection can therefore start while a
+bit of ``SAT`` is 1 only in the cycle of the write that arms it (below).
+
 Requests on one resource
 ------------------------
 
@@ -303,6 +336,35 @@ Requests on one resource
    * - A write of 1 to a ``SAT`` bit during a detection
      - The bit is cleared at once. Saturations of the same detection after
        the clear set it again.
+   * - A write of ``CTRL`` = 0x2 (``SAT_STOP`` = 1, ``HOLD`` = 0) while a
+       ``SAT`` bit is 1 and a descriptor waits, with ``HOLD`` at 1 before
+     - ``HOLD`` stays 1 and ``SAT_STOP`` reads 1 from the cycle after the
+       write. No detection starts.
+   * - The same write with ``HOLD`` at 0 before
+     - ``HOLD`` and ``SAT_STOP`` read 1 from the cycle after the write. A
+       detection that could start in the cycle in which the write is
+       performed may start in it, as with any write that sets ``HOLD``,
+       and its saturations add to ``SAT``. A running detection finishes,
+       and the descriptor after it waits.
+   * - A write of ``CTRL`` with bit 1 set and bit 0 clear while
+       ``SAT_STOP`` and a ``SAT`` bit are 1
+     - ``HOLD`` stays 1. No detection starts.
+   * - A write of ``CTRL`` = 0 while ``SAT_STOP`` and a ``SAT`` bit are 1
+     - ``SAT_STOP`` and ``HOLD`` read 0 from the cycle after the write, and
+       ``SAT`` keeps its bits. A waiting descriptor can start a detection
+       from that cycle on.
+   * - A write of 1 to the last ``SAT`` bit that is set, in the cycle in
+       which a saturation sets another, while ``SAT_STOP`` is 1
+     - ``SAT`` goes from the old bit to the new one with no cycle at 0, and
+       ``HOLD`` stays 1.
+   * - A saturation in the last CLEAN iteration of a detection while
+       ``SAT_STOP`` is 1 and the next descriptor's slot is full
+     - ``HOLD`` reads 1 before the detection ends. The detection finishes
+       and sends its targets, and the next one waits for ``HOLD`` to
+       clear.
+   * - A compute reset while ``HOLD`` is held by the stop
+     - ``SAT``, ``SAT_STOP`` and ``HOLD`` return to 0, and the descriptors
+       are discarded. Detections after the reset start as usual.
 
 Resets
 ======

@@ -267,6 +267,35 @@ detection's saturations. Read during a detection, it may or may not show
 them yet. The register's access, clear and reset rules are in the interface
 specification (Registers, Requests on one resource, Resets).
 
+Release 1.6 adds a stop on saturation to the ECO layouts of the three lines.
+While ``CTRL.SAT_STOP`` is 1 and any bit of ``SAT`` is 1, ``CTRL.HOLD`` is
+set in every cycle. The detection that saturated runs to its end and sends
+its targets, and no other detection starts until software has cleared
+``SAT`` and then ``HOLD``. ``STATUS.SAT`` shows whether any bit of ``SAT``
+is 1, so that the poll of ``STATUS`` that waits for ``IDLE`` also shows the
+saturation.
+
+Software arms the stop with ``SAT_STOP`` = 1 and ``HOLD`` = 0, after it has
+cleared ``SAT``. When a poll finds ``STATUS.SAT`` and ``STATUS.IDLE`` both
+at 1, the detection that saturated has ended and no other has started.
+Software then reads ``SAT`` and the parameters, and writes new values of
+``GAIN``, ``SHIFT`` or the windows as needed. These held writes are
+performed at once, because no detection runs. To resume, it clears ``SAT``
+by writing back the value read, and then writes ``CTRL`` with ``HOLD`` = 0,
+and ``SAT_STOP`` = 1 to keep the stop armed. A write of ``HOLD`` = 0 while a
+bit of ``SAT`` is still 1 leaves ``HOLD`` at 1. A write of 0 to ``CTRL``
+disarms the stop and resumes at once, with ``SAT`` left as it is.
+
+The stop keeps the saturating detection's ``SAT`` bits apart from those of
+later detections, and lets software change the parameters that it ran with
+before another detection uses them. It does not keep the map. The residual
+banks and the output queue cannot be read from the register port, and the
+next detection overwrites the banks. While the stop holds, descriptors and
+patches fill the intake as they do under any ``HOLD``, and then
+``desc_ready`` and ``patch_ready`` stay low. The exact rules of the stop are
+in the interface specification (Stop on saturation, Requests on one
+resource).
+
 Memories
 ========
 
