@@ -134,6 +134,21 @@ key-paths: $(KEY_BUILD)/final.odb flow/key_paths.tcl
 		$(call run_stage,flow/key_paths.tcl,$(KEY_BUILD)/reports/key_paths.log)
 	cat $(KEY_BUILD)/reports/key_paths.txt
 
+# setup slack at SS of the endpoints listed in ENDPOINTS_IN (one pin a line)
+# on the layout in ENDPOINTS_BUILD, by the router's extraction and by
+# sign-off's (ENDPOINTS_SPEF, the closed layout's by default, whose wires a
+# Vt-recovered layout keeps)
+ENDPOINTS_BUILD ?= $(B)
+ENDPOINTS_SPEF ?= $(B)/views/rcx.spef
+ENDPOINTS_OUT ?= $(ENDPOINTS_BUILD)/reports/endpoint_slack.txt
+.PHONY: endpoint-slack
+endpoint-slack: flow/endpoint_slack.tcl $(ENDPOINTS_SPEF)
+	mkdir -p $(dir $(ENDPOINTS_OUT))
+	$(STAGE_ENV) FLOW_BUILD=$(abspath $(ENDPOINTS_BUILD)) CORNERS=slow ENDPOINTS_IN=$(abspath $(ENDPOINTS_IN)) \
+		ENDPOINTS_SPEF=$(abspath $(ENDPOINTS_SPEF)) ENDPOINTS_OUT=$(abspath $(ENDPOINTS_OUT)) \
+		$(PIN) $(ROUTER) -exit flow/endpoint_slack.tcl > $(ENDPOINTS_OUT:.txt=.log) 2>&1 || { tail -20 $(ENDPOINTS_OUT:.txt=.log); exit 1; }
+	cat $(ENDPOINTS_OUT)
+
 # worst setup and hold slack of each port group and of each unit at both
 # corners, with the worst path of each port group, on a stage's database
 PORT_STAGE ?= final

@@ -10,7 +10,7 @@ VT_HOLD_GUARD ?= 10
 # setup path 0.001 ps worse, and the release spin's worst TT path worse by
 # under 0.05 ps
 VT_LOSS_PS ?= 0
-VT_ENV := VT_BUILD=$(abspath $(VT)) VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
+VT_ENV := VT_BUILD=$(abspath $(VT)) VT_SIGNOFF_SPEF=$(abspath $(VIEWS))/rcx.spef VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
 	VT_LOSS_PS=$(VT_LOSS_PS)
 VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
 
@@ -28,11 +28,12 @@ $(VT_START)/final.odb $(VT_START)/final.spef:
 endif
 
 # the stage reruns when the content of its start, its script or its settings
-# changes, not their dates
-$(VT)/vt.digest: $(VT_START)/final.odb $(VT_START)/final.spef flow/vt_recovery.tcl FORCE
+# changes, not their dates (sign-off's extraction less its date line)
+$(VT)/vt.digest: $(VT_START)/final.odb $(VT_START)/final.spef $(VIEWS)/rcx.spef flow/vt_recovery.tcl FORCE
 	@mkdir -p $(VT)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@echo '$(VT_ENV)' | sed 's|VT_BUILD=[^ ]*||' >> $@.new
+	@cat $(filter-out FORCE $(VIEWS)/rcx.spef,$^) | sha256sum > $@.new
+	@sed '/^\*DATE/d' $(VIEWS)/rcx.spef | sha256sum >> $@.new
+	@echo '$(VT_ENV)' | sed 's|VT_BUILD=[^ ]*||; s|VT_SIGNOFF_SPEF=[^ ]*||' >> $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -151,6 +152,9 @@ vt-check: $(VT)/final.odb
 	$(call check_routed,$(VT)/final.def,$(B)/scan_chains.txt)
 	python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.35 --max-slvt 0.28
+	$(if $(filter $(VT)/reports/slack_before.json,$(VT_BEFORE)),python3 scripts/compare_vt.py \
+		--before-netlist $(B)/final.v --after-netlist $(VT)/final.v --min-rvt 0.35 --max-slvt 0.28 \
+		--before $(VT)/reports/slack_before_signoff.json --after $(VT)/reports/slack_after_signoff.json)
 	! python3 scripts/compare_vt.py --before-netlist $(B)/final.v --after-netlist $(VT)/final.v \
 		--before $(VT_BEFORE) --after $(VT_AFTER) --min-rvt 0.99 > /dev/null 2>&1
 

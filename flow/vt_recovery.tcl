@@ -32,22 +32,30 @@ foreach {corner tag} {slow SS fast FF typ TT} {
   }
 }
 
-# routed parasitics
+# Routed parasitics by two extractions: the router's own and sign-off's
+# (OpenRCX with the kit's via resistances, written by the views stage). They
+# order the near-critical endpoints differently, and a swap judged on the
+# router's alone once cost 0.21 ps at SS by sign-off's.
 read_db $build_dir/final.odb
 read_spef -name routed $build_dir/final.spef
+read_spef -name signoff $::env(VT_SIGNOFF_SPEF)
 set ::clock_tree_built 1
 
 set modes {func shift}
 set corners {slow fast typ}
 set signoff_corner {slow SS fast FF typ TT}
 set scenes {}
+set extractions {routed signoff}
 foreach mode $modes {
   set_mode $mode
 }
-foreach mode $modes {
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef routed
-    lappend scenes ${mode}_$corner
+foreach extraction $extractions {
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner[expr {$extraction eq "routed" ? "" : "_$extraction"}]
+      define_scene $scene -mode $mode -liberty [dict get $libraries $corner] -spef $extraction
+      lappend scenes $scene
+    }
   }
 }
 # the constraints take their mode from the environment, as in sign-off
@@ -56,12 +64,14 @@ foreach mode $modes {
   read_sdc -mode $mode $::env(SDC_FILE)
 }
 
-proc write_slack {file leakage} {
+# slack of each mode and corner by one extraction, in sign-off's keys
+proc write_slack {file leakage extraction} {
   set out [open $file w]
   puts $out "\{\"figures\": \{"
   set lines [list [format "  \"leakage_power_mw\": %.6f" [dict get $leakage total]]]
   foreach scene $::scenes {
-    lassign [split $scene _] mode corner
+    lassign [split $scene _] mode corner from
+    if {($from eq "" ? "routed" : $from) ne $extraction} continue
     set tag [dict get $::signoff_corner $corner]
     foreach {side key} {max setup min hold} {
       set ns [expr {[sta::worst_slack -$side -scene $scene] / 1000.0}]
@@ -109,7 +119,8 @@ proc on_clock_net {inst} {
 
 # start figures
 set leakage_before [leakage_mw $out_dir/reports/power_before.txt]
-write_slack $out_dir/reports/slack_before.json $leakage_before
+write_slack $out_dir/reports/slack_before.json $leakage_before routed
+write_slack $out_dir/reports/slack_before_signoff.json $leakage_before signoff
 puts "census before [census]"
 
 # port cells
@@ -151,9 +162,8 @@ puts "candidates [dict size $candidates], of them port cells $port_candidates"
 
 # floors
 # No endpoint may fall below its scene's worst slack plus a guard, nor lose
-# any slack where it already lies below. Each mode and corner has floors of
-# its own. The guard covers the gap between
-# this extraction and sign-off's.
+# any slack where it already lies below. Each mode, corner and extraction has
+# floors of its own.
 set setup_guard $::env(VT_SETUP_GUARD)
 set hold_guard $::env(VT_HOLD_GUARD)
 set floors {}
@@ -198,7 +208,7 @@ proc failing_paths {} {
         if {$slack < $before - $::env(VT_LOSS_PS)} {
           lappend failing [list $path $side]
           dict incr ::lost_by $scene,$side
-          lappend ::lost [format "%-11s %s %-40s before_ps %9.2f after_ps %9.2f" $scene $side $end \
+          lappend ::lost [format "%-19s %s %-40s before_ps %9.2f after_ps %9.2f" $scene $side $end \
             [expr {min($before, 9999.0)}] $slack]
         }
       }
@@ -302,7 +312,8 @@ set census_after [census]
 puts "census after $census_after"
 puts "swapped [dict size $swapped] undone $undone"
 set leakage_after [leakage_mw $out_dir/reports/power_after.txt]
-write_slack $out_dir/reports/slack_after.json $leakage_after
+write_slack $out_dir/reports/slack_after.json $leakage_after routed
+write_slack $out_dir/reports/slack_after_signoff.json $leakage_after signoff
 set summary [open $out_dir/reports/vt_recovery.txt w]
 puts $summary "candidates [dict size $candidates]"
 puts $summary "swapped [dict size $swapped]"
@@ -317,7 +328,7 @@ foreach key {total macro} {
 }
 foreach scene $scenes {
   foreach side {max min} {
-    puts $summary [format "%-11s %s floor_ps %.1f wns_ps %.1f" $scene $side \
+    puts $summary [format "%-19s %s floor_ps %.1f wns_ps %.1f" $scene $side \
       [dict get $floors $scene,$side] [sta::worst_slack -$side -scene $scene]]
   }
 }
