@@ -146,14 +146,127 @@ vt-check`` on both sign-off reports passed::
 The cells' own leakage in the stage's timer, the memories' 1.289 mW aside,
 fell from 52.1 to 47.9 uW (8%).
 
+Fourth layout: floors on both extractions
+=========================================
+
+Release 1.5's recovery of the 1.125 GHz grade lost 0.21 ps of setup slack
+at SS by sign-off's own extraction (closed layout +21.573 ps, recovered
++21.360 ps), so ``make vt-check`` failed on the two sign-off reports and
+``make release`` ended with exit 2. The stage judged every swap on the
+router's extraction, on which it lost nothing. The two extractions order
+the near-critical endpoints differently: the worst endpoint by sign-off's,
+``xi_sn_lo[23]`` of lane 2, lay 15.4 ps above the router's worst and, on
+sign-off's, 21.5 ps, under sign-off's floor but never timed against one.
+
+The stage now reads the OpenRCX extraction that the views stage writes
+(``build/flow/views/rcx.spef``, equal to sign-off's ``parasitics/SS.spef``
+but for its date line) as a second scene for each mode and corner, with
+floors, baselines and the undo of swaps on both, and the final check on
+all twelve scenes. Judged on the 1.125 GHz line alone first: ``make vt``
+kept 3,747 swaps (release 1.5: 3,937) and undid 30,168, in 93 s at 8
+threads. ``signoff run signoff/rdr_vt.toml --only timing`` (``SIGNOFF
+PARTIAL``, 8 checks passed) then gave setup +22.277 ps and hold +4.993 ps,
+and the census check against the closed layout's release 1.5 sign-off
+report passed at zero tolerance::
+
+    slack (ps)                      before     after    change
+    hold_slack_func_FF_ns              3.0       5.0      +2.0
+    setup_slack_func_SS_ns            21.6      22.3      +0.7
+    setup_slack_func_TT_ns           195.9     195.9      +0.0
+    setup_slack_shift_SS_ns         7558.3    7558.3      +0.0
+
+Setup slack at SS (ps) of the endpoints under 30 ps by either extraction,
+from ``make endpoint-slack`` on the closed layout, release 1.5's recovered
+layout and the new one (the recovered layouts keep the closed layout's
+wires, so sign-off's extraction of the closed layout serves all three):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (``D`` pin)
+     - Closed, router / sign-off
+     - Release 1.5 recovery
+     - New recovery
+   * - lane 2 ``xi_sn_lo[23]``
+     - 15.40 / 21.52
+     - 15.42 / 21.24
+     - 16.10 / 22.23
+   * - lane 0 ``xq_sn_lo[18]``
+     - 16.04 / 23.13
+     - 17.02 / 24.11
+     - 17.02 / 24.11
+   * - lane 0 ``xq_sn_lo[19]``
+     - 17.89 / 24.91
+     - 18.87 / 25.90
+     - 18.87 / 25.90
+   * - lane 2 ``xi_sn_lo[19]``
+     - 19.81 / 25.87
+     - 19.83 / 25.59
+     - 20.51 / 26.58
+   * - lane 2 ``xi_sn_lo[22]``
+     - 20.22 / 26.85
+     - 20.24 / 26.56
+     - 20.92 / 27.55
+   * - CFAR ``ring_part[1][0][25]``
+     - 18.75 / 26.37
+     - 18.99 / 26.62
+     - 18.98 / 26.61
+   * - CLEAN ``qq_lo[28]``
+     - 18.14 / 28.67
+     - 18.24 / 28.76
+     - 18.14 / 28.66
+   * - CLEAN ``qq_lo[27]``
+     - 19.10 / 29.76
+     - 19.20 / 29.85
+     - 19.10 / 29.75
+
+Release 1.5's recovery gained on every one of them by the router's
+extraction and lost 0.28 to 0.29 ps on three lane-2 endpoints by sign-off's.
+The new one loses nothing on the lanes or CFAR. The two CLEAN endpoints lose
+0.01 ps by sign-off's extraction and none by the router's. They are among
+the endpoints that the stage's ``lost_slack.txt`` lists as below their floor
+with no swapped cell within two nets of their paths (34 in the 1.125 GHz
+grade, 40 in the speed grade, 19 in the derivative), and none is a worst
+path of its mode and corner.
+
+The rule is the same in all three lines. By the stage's own timing on
+sign-off's extraction, no mode's or corner's worst setup or hold slack fell
+in any line. The RVT counts against release 1.5's recovery:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Swaps kept, release 1.5 / new
+     - RVT cells, release 1.5 / new
+     - RVT share of cells, new
+   * - 1.125 GHz
+     - 3,937 / 3,747
+     - 30,574 / 30,384
+     - 61.2%
+   * - 1.25 GHz
+     - 2,946 / 3,010
+     - 30,090 / 30,154
+     - 59.6%
+   * - Derivative
+     - 3,458 / 3,493
+     - 31,970 / 32,005
+     - 64.1%
+
+The 1.125 GHz grade gives up 190 RVT cells (0.4 points of share) to the new
+floors, and the other two gain a few, since their passes undo other swaps.
+
 What was not checked
 ====================
 
 - The first two layouts were timed in ``func`` mode only; the third is
   timed in both modes at every corner.
-- The stage's floors rest on the flow's extraction. Its start slack at SS
-  was +12.2 ps where sign-off's was +20.9 ps; the 30 ps guard covers that
-  gap on the paths seen, not by proof.
+- Up to the third layout the stage's floors rested on the flow's extraction
+  alone (start slack at SS +12.2 ps where sign-off's was +20.9 ps). From the
+  fourth they rest on sign-off's extraction as well. Sign-off's own timer
+  still reads the worst setup slack at SS 0.05 ps above the stage's on the
+  same extraction in the 1.125 GHz grade, so the stage's figures are not
+  sign-off's to the last hundredth.
 - In the third layout 13 endpoints under the SS floor lost 0.01 to 0.07 ps
   in the stage's timing with no swapped cell within two nets of their paths
   (the stage's ``lost_slack.txt`` report); none is a worst path.
