@@ -22,8 +22,8 @@ rdr-sat,exceptions,12
 rdr-sat,hold_slack_ns,0.004941
 rdr-sat,max_delays_ns,15.889
 rdr-sat,period_ns,0.889
-rdr-sat,power_mw,66.502
-rdr-sat,setup_slack_ns,0.02136
+rdr-sat,power_mw,66.5032
+rdr-sat,setup_slack_ns,0.022277
 rdr-sat,synth_cells,44794
 rdr-sat,timed_endpoints,39260
 rdr-sat,wire_length_um,354817
@@ -50,7 +50,7 @@ rdr_1250-sat,exceptions,12
 rdr_1250-sat,hold_slack_ns,0.003083
 rdr_1250-sat,max_delays_ns,15.8
 rdr_1250-sat,period_ns,0.8
-rdr_1250-sat,power_mw,73.6032
+rdr_1250-sat,power_mw,73.6077
 rdr_1250-sat,setup_slack_ns,0.022775
 rdr_1250-sat,synth_cells,45921
 rdr_1250-sat,timed_endpoints,39258
