@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 set out_file $::env(TIMING_OUT)
+set side $::env(TIMING_SIDE)
 file mkdir [file dirname $out_file]
 
 read_db $::env(TIMING_DB)
@@ -23,6 +24,11 @@ set hold [only_cell {u_regs.hold$*}]
 set endpoints [list hold $hold/D]
 foreach bit {1 9} {
   lappend endpoints read_hold\[$bit\] [only_cell "u_cfg_port.read_hold\\\[$bit\\\]\$*"]/D
+}
+
+# on the ECO's layout, the spare that became SAT_STOP
+if {[info exists ::env(TIMING_FLOP)] && $::env(TIMING_FLOP) ne ""} {
+  lappend endpoints sat_stop $::env(TIMING_FLOP)/D
 }
 
 # write-select sources, by the registers that launch them
@@ -65,9 +71,10 @@ foreach inst [$block getInsts] {
   lappend spares [list [$inst getName] [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]]
 }
 set spares [lrange [lsort -real -index 1 $spares] 0 [expr {$::env(TIMING_SPARES) - 1}]]
+if {[info exists ::env(TIMING_FLOP)] && $::env(TIMING_FLOP) ne ""} { set spares {} }
 
 proc worst_slack {from to} {
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -from $from -to $to -path_delay $::side -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { return "" }
   get_property [lindex $paths 0] slack
 }
@@ -79,8 +86,8 @@ proc endpoint_row {label pin_name} {
     set slack [worst_slack $pins $pin]
     lappend row "$group [expr {$slack eq "" ? "-" : [format %.1f $slack]}]"
   }
-  format "%-32s %9.1f %9.1f %9.1f %s" $label [get_property $pin slack_max] \
-    [get_property $pin arrival_max] [get_property $pin required_max] [join $row ", "]
+  format "%-32s %9.1f %9.1f %9.1f %s" $label [get_property $pin slack_$::side] \
+    [get_property $pin arrival_$::side] [get_property $pin required_$::side] [join $row ", "]
 }
 
 set out [open $out_file w]
@@ -112,15 +119,18 @@ foreach spare $spares {
   puts $out [endpoint_row [format "%s (%.1f um)" $name [expr {$gap / 1000.0}]] $name/D]
 }
 
-# latest output of each source, for those that reach no endpoint yet
+# latest output of each source at SS, earliest at FF, for those that
+# reach no endpoint yet
 foreach {group pins} $source_pins {
-  set latest 0
+  set arrivals {}
   foreach pin $pins {
     set cell [get_full_name [$pin instance]]
     foreach output [get_pins -quiet $cell/QN] {
-      set latest [expr {max($latest, [get_property $output arrival_max])}]
+      lappend arrivals [get_property $output arrival_$side]
     }
   }
-  puts $out [format "source %-9s latest output %.1f ps" $group $latest]
+  set arrivals [lsort -real $arrivals]
+  puts $out [format "source %-9s %s output %.1f ps" $group [expr {$side eq "max" ? "latest" : "earliest"}] \
+    [lindex $arrivals [expr {$side eq "max" ? "end" : 0}]]]
 }
 close $out

@@ -525,6 +525,8 @@ def main():
     parser.add_argument("--port-buffer-reach", type=float, metavar="UM",
                         help="hold each data port's first or last buffer within UM of its pin (after the clock tree)")
     parser.add_argument("--spare-map", metavar="FILE", help="write the layout's spare cells to FILE")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal-only fix has taken, one name at the head of each line")
     parser.add_argument("--chain-spread", type=int, default=1, help="largest difference of the clk chains' lengths")
     parser.add_argument("--spares-only", action="store_true",
                         help="leave out the floorplan and scan checks (for a DEF before placement)")
@@ -562,6 +564,7 @@ def main():
         print(f"FAIL {text}")
 
     extra = args.spares or args.port_buffer_reach is not None or args.spare_map
+    used = {line.split()[0] for line in open(args.used_spares) if line.strip()} if args.used_spares else set()
     if extra:
         sites, pins = spare_plan.lef_details(lefs)
         spare_plan.add_row_heights(design, sites)
@@ -573,7 +576,7 @@ def main():
             reference = read_def(args.spares)
             spare_plan.add_row_heights(reference, sites)
         spares_plan = spare_plan.plan(reference, sizes)
-        spare_faults, figures = spare_plan.check_spares(design, reference, spares_plan, sizes, context)
+        spare_faults, figures = spare_plan.check_spares(design, reference, spares_plan, sizes, context, used)
         report_spares(spares_plan, figures)
         for text in spare_faults:
             print(f"FAIL {text}")
@@ -589,7 +592,7 @@ def main():
             print(f"FAIL {text}")
         faults += port_faults
     if args.spare_map:
-        spare_plan.write_map(args.spare_map, design, args.def_file)
+        spare_plan.write_map(args.spare_map, design, args.def_file, used)
         print(f"spare map: {args.spare_map}")
     if not args.self_test:
         cells = sum(1 for c in design["components"].values() if not c["master"].startswith("TAPCELL"))

@@ -329,10 +329,11 @@ class Context:
         return nets
 
 
-def check_spares(design, reference, spare_plan, sizes, context):
+def check_spares(design, reference, spare_plan, sizes, context, used=()):
     """Holds a layout's spare cells to the plan and to the floorplan stage's
     layout (reference). Returns the faults and the figures: the bound, and
-    each kind's reach."""
+    each kind's reach. Spares that a metal-only fix has taken (used) are held
+    to their places alone, not to their ties and open outputs."""
     faults = []
     units = design["units"]
     components = design["components"]
@@ -399,7 +400,7 @@ def check_spares(design, reference, spare_plan, sizes, context):
 
         for cid, master in CELLS:
             name = cells.get(cid)
-            if name is None or cid.startswith("tie"):
+            if name is None or cid.startswith("tie") or name in used:
                 continue
             directions = context.pins.get(components[name]["master"], {})
             for pin, direction in sorted(directions.items()) if not cid.startswith("ff") else []:
@@ -498,13 +499,15 @@ def check_port_buffers(design, sizes, reach_um, context):
     return faults, distances
 
 
-def write_map(path, design, source):
+def write_map(path, design, source, used=()):
     found, strays = spare_sets(design)
     with open(path, "w") as out:
-        out.write(f"# spare cells of {source}: instance cell x_um y_um orientation\n")
+        out.write(f"# spare cells of {source}: instance cell x_um y_um orientation"
+                  f"{' use' if used else ''}\n")
         for name in sorted([n for cells in found.values() for n in cells.values()] + strays):
             c = design["components"][name]
+            mark = (" used" if name in used else " free") if used else ""
             if c.get("status") in (None, "UNPLACED"):
-                out.write(f"{name} {c['master']} - - -\n")
+                out.write(f"{name} {c['master']} - - -{mark}\n")
             else:
-                out.write(f"{name} {c['master']} {c['x']:.3f} {c['y']:.3f} {c['orient']}\n")
+                out.write(f"{name} {c['master']} {c['x']:.3f} {c['y']:.3f} {c['orient']}{mark}\n")
