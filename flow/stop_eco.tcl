@@ -110,10 +110,22 @@ foreach line [split [string trim [read $handle]] \n] {
 close $handle
 puts "plan: [expr {[dict size $gates] - 1}] gates, a flip-flop and [llength $targets] moved pins"
 
+# Of the nets that carry a term, the one whose driver has the most setup
+# slack on the start: a new load on a net of a capture's worst path slowed
+# the speed grade's read of bit 1 by 165 ps.
+set chosen {}
 proc layout_net {target} {
-  set name [string range $target 4 end]
-  if {![dict exists $::plain_nets $name]} { error "stop eco: no net $name" }
-  dict get $::plain_nets $name
+  if {[dict exists $::chosen $target]} { return [dict get $::chosen $target] }
+  set best ""
+  foreach name [split [string range $target 4 end] |] {
+    if {![dict exists $::plain_nets $name]} { error "stop eco: no net $name" }
+    set net [dict get $::plain_nets $name]
+    set driver [net_driver $net]
+    set slack [expr {$driver eq "" ? 1e30 : [get_property [sta::db_to_sta_pin $driver] slack_max]}]
+    if {$best eq "" || $slack > [lindex $best 1] + 1.0} { set best [list $net $slack] }
+  }
+  dict set ::chosen $target [lindex $best 0]
+  return [lindex $best 0]
 }
 
 # places
@@ -124,10 +136,20 @@ proc layout_net {target} {
 # spare of its master, the gate with the most pins in place first.
 set place {}
 set taken {}
+# A gate in front of a moved D pin sits between the old D net's driver and
+# the flip-flop alone, since those carry the capture's worst path.
 proc points {name} {
   set points {}
+  set last 0
+  foreach entry $::targets {
+    if {[dict exists $::gates $name pins Y] && [lindex $entry 2] eq [dict get $::gates $name pins Y]} { set last 1 }
+  }
+  set seen {}
   dict for {pin target} [dict get $::gates $name pins] {
     set output [expr {$pin in {Y QN}}]
+    if {$last && !$output && ![string match net:* $target]} continue
+    if {$target in $seen} continue
+    lappend seen $target
     if {[string match net:* $target]} {
       set net [layout_net $target]
       set driver [net_driver $net]

@@ -313,7 +313,7 @@ def logic(args):
     for bit in range(4):
         terms[f"field{bit}"] = layout.q(f"u_regs.field[{bit}]")
 
-    # the least loaded net of each polarity, past no delay cell of the chains
+    # every net of each polarity, those past a delay cell of the chains last
     table = layout.signatures()
     found = {}
 
@@ -324,8 +324,7 @@ def logic(args):
     for term, signature in terms.items():
         for positive, value in ((True, signature), (False, ~signature & mask)):
             if value in table:
-                nets = sorted(table[value], key=rank)
-                found.setdefault(term, {})[positive] = nets[0]
+                found.setdefault(term, {})[positive] = sorted(table[value], key=rank)
 
     # SAT_STOP is a spare flip-flop, which has only QN. Its next value is
     # one AOI22 from the hold-or-write select (keep), and HOLD's next value
@@ -368,7 +367,10 @@ def logic(args):
     # the plan of the ECO stage: each gate's pins on layout nets (net:),
     # new nets (new:) or the new flip-flop's output (flop:QN), the new
     # flip-flop's D, and the D pins that move to a new net
-    bound = {**{port: f"net:{net}" for port, net in {**gates.ports, **old}.items()}, "stop_n": "flop:QN"}
+    # a term carried by several nets lists them all, and the stage takes the
+    # one with the most setup slack
+    ports = {port: "|".join(nets) for port, nets in gates.ports.items()}
+    bound = {**{port: f"net:{net}" for port, net in {**ports, **old}.items()}, "stop_n": "flop:QN"}
     with open(args.out_plan, "w") as handle:
         for index, (master, pins) in enumerate(gates.gates):
             words = [f"{pin}={bound.get(net, 'new:stop_' + net)}" for pin, net in sorted(pins.items())]
@@ -379,7 +381,7 @@ def logic(args):
             handle.write(f"pin {layout.register(name)} D=new:stop_{port}\n")
     for term in sorted(terms):
         nets = found.get(term, {})
-        print(f"{term:13s} {nets.get(True, '-'):14s} inverted {nets.get(False, '-')}")
+        print(f"{term:13s} {' '.join(nets.get(True, ['-'])):30s} inverted {' '.join(nets.get(False, ['-']))}")
     print(f"stop nets: {len(gates.gates)} gates: " + ", ".join(sorted(master for master, pins in gates.gates)))
 
 
