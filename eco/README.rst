@@ -225,3 +225,252 @@ Running
      - the models against flat timing with and without the outputs'
        common-path credit, and a copy with the credit folded in (a study,
        not part of the release)
+
+=====================================
+Metal-only ECO: stop on saturation
+=====================================
+
+Release 1.6 adds ``CTRL.SAT_STOP`` (bit 1) and ``STATUS.SAT`` (bit 9) to
+the register block of all three released macros by a metal-only ECO. Each
+line's released layout is its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Start
+     - ECO's build folder
+   * - 1.125 GHz
+     - saturation-status ECO layout, ``build/flow/sat``
+     - ``build/flow/stop``
+   * - 1.25 GHz
+     - saturation-status ECO layout, ``build/flow_1250/sat``
+     - ``build/flow_1250/stop``
+   * - compact derivative
+     - Vt-recovered layout, ``build/flow_compact/vt``
+     - ``build/flow_compact/stop``
+
+Every cell keeps its master, Vt, place and orientation, fill included. The
+new logic runs on spare cells of the floorplan's sets (Floorplan, section
+Spare cells), and only metal and via layers change.
+
+The patches
+===========
+
+``eco/stop_rtl.patch`` is the RTL change and ``eco/stop_bench.patch`` the
+bench change. ``make stop-tree`` copies the checkout's tracked files to
+``build/stop_tree`` and applies both saturation-status patches and then
+both stop patches, as ``make sat-tree`` does. The design descriptions
+``designs/rdr_stop.json``, ``designs/rdr_1250_stop.json`` and
+``designs/rdr_compact_stop.json`` name the copy's RTL, bench and cases.
+
+The change
+==========
+
+SAT_STOP is written from ``op_wdata[1]`` when a write to ``F_CTRL`` is
+performed and cleared by the compute reset. HOLD is set in every cycle in
+which SAT_STOP's next value is 1 and a SAT bit is 1, ahead of a write of
+CTRL. Reads of ``F_CTRL`` return SAT_STOP in bit 1, and reads of
+``F_STATUS`` the OR of SAT in bit 9. Rule M1 (SAT_STOP's next value, not
+its register) was taken for all three lines from the endpoint timing of the
+run record Stop on saturation, endpoint timing.
+
+How it works
+============
+
+The stage runs from ``flow/stop.mk`` on the start named by ``STOP_START``
+(the line's released layout by default) into ``STOP_BUILD``:
+
+#. The patched copy is synthesized with the release's script, constraints
+   and grade settings (``synth.v``). This netlist is the reference of the
+   equivalence checks.
+#. The equivalence check of the start's netlist against it, registers
+   paired by name and the first spare flip-flop standing for SAT_STOP,
+   must list exactly the four compare points of the change: the D of
+   ``u_regs.hold``, of ``u_cfg_port.read_hold[1]`` and ``[9]`` (the capture
+   of ``acc_rdata``) and of the new register (``points.txt``).
+#. ``scripts/stop_nets.py`` simulates the start's netlist over every value
+   of the registers that the terms read (the reset synchronizer, ``field``,
+   ``op_write``, ``op_wdata[1]``, ``acc_done``, SAT and those behind the D
+   of ``acc_done``, whose next state is the perform decode outside reset)
+   and lists the nets that carry each term in each polarity. It writes the
+   new logic in spare masters over those nets (``logic.v``) and the plan of
+   gates and pins that the next step connects (``plan.txt``).
+#. ``flow/stop_eco.tcl`` places each gate at the mean of the pins that it
+   connects and takes the nearest free spare of its master, the spare
+   flip-flop first. A gate in front of a moved D pin sits between the old D
+   net's driver and the flip-flop alone. Of several nets that carry a term,
+   the one whose driver has the most setup slack is taken. The inputs that
+   a gate needs are cut from their tie nets, the gate is connected, and the
+   D pins of HOLD and the two captures move to the new nets. Setup at SS
+   and hold at FF of the four endpoints are estimated from the pins' places
+   (``reports/estimate.txt``). An endpoint under the hold margin (5 ps)
+   would take a free spare ``HB1xp67`` in front of it, never a design cell.
+   The stage stops if any instance was added, removed, moved, turned or
+   changed its master.
+#. The changed nets are the new nets and the nets whose pins changed: the
+   old D nets, the standing nets that gain a load, SAT_STOP's QN net and
+   the tie nets that lose one. Their wires go, and ``flow/sat_route.tcl``
+   routes them in a scratch session with every other wire held as special
+   wiring, as in the saturation-status ECO. ``scripts/def_splice.py`` puts
+   their wiring into the held DEF, and ``flow/sat_finish.tcl`` writes the
+   database, DEF, netlist and SPEF without placing fill, since no cell
+   moved.
+
+No design cell is left without a load: the old D nets still drive the new
+OR gates. A design cell that a later change leaves dead stays in place and
+is listed in the ECO's record.
+
+The new logic
+=============
+
+Synthesis of the new logic onto the spare masters alone gave 22 gates with
+four of them (an inverter, an OAI22 and two NAND2) on the write select's
+path into HOLD, against the two of rule M1. The logic is therefore written
+at gate level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Gates
+   * - SAT_STOP's D
+     - AOI22 of the hold-or-write select (keep), SAT_STOP's QN, its
+       complement and the complement of ``op_wdata[1]`` outside reset
+   * - OR of SAT
+     - NOR2 of SAT[0] and SAT[1], NAND2 with SAT[2]'s complement
+   * - HOLD's D
+     - AO22 of SAT_STOP's D and the OR of SAT, with the old D on both
+       inputs of the other term
+   * - Capture of bit 1
+     - AO22 of the ``F_CTRL`` decode (two NAND2 and a NOR2 over the field
+       bits) and ``acc_done`` AND SAT_STOP (NOR2 of their complements), with
+       the old D on both inputs of the other term
+   * - Capture of bit 9
+     - AO22 of ``acc_done`` AND the ``F_STATUS`` decode and the OR of SAT,
+       with the old D on both inputs of the other term
+
+A net that already carries a decode replaces its gates. The write select
+thus crosses the AOI22 and the AO22 on its way to HOLD, and each capture
+takes one AO22 in front of its D.
+
+The new register is a spare ``SDFHx1`` on ``clk``. It keeps its clock leaf,
+scan enable and place in its chain, and since it has only QN, the logic
+reads SAT_STOP inverted. In shift mode it shifts as any flip-flop of its
+chain.
+
+The counts
+==========
+
+The goals of the sign-off configurations come from the ECO's own plan and
+were set before the first sign-off run. The measured columns are from the
+development copies of the release 1.5 layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - 1.125 GHz
+     - 1.25 GHz
+     - compact
+   * - cells added, removed, moved, resized
+     - every gate is a spare where it stands
+     - 0
+     - 0
+     - 0
+   * - spares taken
+     - the plan's gates and the flip-flop
+     - 13
+     - 16
+     - 16
+   * - new nets
+     - one for each gate, at most 16 gates (both decodes built, no net
+       for the hold-or-write select's complement) and 2 delay cells
+     - 12
+     - 15
+     - 15
+   * - standing nets with a new load
+     - the nets of the plan's terms (at most 14), the three old D nets
+       and SAT_STOP's QN
+     - 16
+     - 17
+     - 17
+   * - tie nets with a load less
+     - at most the four of each set that gives a spare, four sets on every
+       copy
+     - 8
+     - 8
+     - 11
+   * - nets rerouted
+     - the sum (at most 18 + 18 + 16 = 52), and up to 8 standing nets that
+       a second or third route try releases beside a violation
+     - 36
+     - 40
+     - 43
+   * - goal for nets rerouted
+     -
+     - at most 60
+     - at most 60
+     - at most 60
+
+Running
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make stop-tree``
+     - the patched copy of the checkout
+   * - ``make stop-timing``
+     - setup at SS of the endpoints that the change reaches, on the start,
+       by both extractions
+   * - ``make stop-points``
+     - the compare points that the start's netlist lacks
+   * - ``make stop``
+     - the ECO's layout (about 2 minutes)
+   * - ``make stop-equiv``
+     - the equivalence check of the ECO's netlist against the patched
+       synthesis
+   * - ``make stop-check``
+     - the cell check against the start and its self-test, the LEF's size
+       and pins against the start's, the layer comparison and its
+       self-test, and the four endpoints' setup at SS and hold at FF before
+       and after, by both extractions
+   * - ``make stop-handoff``
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, census
+       and the spare map with the used spares marked, in
+       ``build/handoff_stop`` (``build/handoff_1250_stop``,
+       ``build/handoff_compact_stop``)
+
+``GRADE=1250`` and ``GRADE=compact`` run the other lines. A run on copies
+of the layouts names their line folder with ``FLOW_BUILD``, so that the
+start, the floorplan DEF and the ECO's folder all lie there, and its
+hand-off with ``STOP_HANDOFF``, for example
+``make stop-check FLOW_BUILD=build/stop_eco_dev/flow
+STOP_HANDOFF=build/stop_eco_dev/handoff_stop``.
+
+The layer comparison (``scripts/compare_gds_layers.py``) compares the
+ECO's GDS with the start's for every layer and datatype: the top cell by
+the XOR of its merged shapes and by its texts, every other cell by its
+shape set, and the top cell's instances, whose layers count as changed
+where one is added, removed or moved. It fails where a layer that is
+neither metal nor via differs, by the names of the kit's layer map, and
+must fail on a copy with one shape more on the gate layer.
+
+The hand-off's constraints are the start's, since the netlist's ports,
+clocks and tree are unchanged.
+
+Sign-off
+========
+
+``signoff/rdr_stop.toml``, ``signoff/rdr_1250_stop.toml`` and
+``signoff/rdr_compact_stop.toml`` include each line's locked limits and
+take the ECO's synthesis as ``files.synth``. Their ``[frozen]`` table
+starts from the released layout's DEF and keeps the base layers, ports,
+pins, pin order, outline and clock tree. The goals hold cells added,
+removed, moved and resized at 0 and the rerouted nets to the bound above.
+The line's build folder is the variable ``line``, so a run on copies takes
+``-D line=FOLDER``.

@@ -162,3 +162,14 @@ three lines, and no fallback is needed.
 These figures are from release 1.5's layouts. The ECO is run on the
 layouts of release 1.5.1, and the stage repeats the run on its start, so
 the decision is checked again there.
+
+After the ECO
+=============
+
+On the same copies the routed ECO kept 125.5 ps or more of setup at SS
+into HOLD and 200.2 ps or more into SAT_STOP's D, so rule M1 stands. The
+read captures lost 95 ps to 129 ps, more than the one gate counted above,
+because the new field decode loads the nets of their own worst paths. The
+least slack of a changed path is 39.4 ps by the router's extraction
+(54.8 ps by sign-off's), at the derivative's capture of bit 1 (ECO run
+record, Timing).
