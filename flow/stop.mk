@@ -8,8 +8,10 @@ STOP_PATCHES := eco/sat_rtl.patch $(wildcard eco/sat_bench.patch) eco/stop_rtl.p
 STOP_RTL = $(addprefix $(STOP_TREE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The start is the line's released layout by its absolute path, which no
-# rule makes, so that this stage never remakes it. Development runs point
-# STOP_START at copies and STOP_BUILD at a folder of their own.
+# rule makes, so that this stage never remakes it. A development run on
+# copies names their line folder with FLOW_BUILD, which moves the start, the
+# floorplan DEF and this build folder there, and its hand-off with
+# STOP_HANDOFF.
 STOP_START ?= $(abspath $(if $(DERIVATIVE),$(VT),$(SAT)))
 STOP_BUILD ?= $(B)/stop
 STOP := $(STOP_BUILD)
