@@ -131,13 +131,13 @@ proc layout_net {target} {
 # places
 # Each new cell's place is the mean of the pins that it connects: the
 # drivers of its input nets, the loads of its output, and the places of the
-# other new cells on new nets, repeated until chains of new cells settle.
-# The flip-flop takes its spare first, and each gate then the nearest free
+# other new cells on new nets, repeated until chains of new cells settle. A
+# gate in front of a moved D pin sits between the old D net's driver and
+# the flip-flop alone, since those carry the capture's worst path. The
+# flip-flop takes its spare first, and each gate then the nearest free
 # spare of its master, the gate with the most pins in place first.
 set place {}
 set taken {}
-# A gate in front of a moved D pin sits between the old D net's driver and
-# the flip-flop alone, since those carry the capture's worst path.
 proc points {name} {
   set points {}
   set last 0
