@@ -74,13 +74,47 @@ On the starts the same check ended with exit 1 and listed
 ``u_cfg_port.read_hold[1]``, ``u_cfg_port.read_hold[9]``, ``u_regs.hold``
 and ``u_regs.sat_stop`` (data), the points that the stage requires.
 
-Sign-off's own checks, run on the 1.125 GHz copy with ``-D
-line=build/stop_eco_dev/flow --only frozen,goals,equiv``, passed ``frozen``
-(base layers, ports, pins, pin order, outline, clock tree) and ``equiv``.
-Of the goals, cells added, removed, moved and resized measured 0 and nets
-rerouted 36 against the bound of 60. The run ended with ``SIGNOFF FAIL``
-only because the locked goals on the bench's cycles and the die area need
-checks that ``--only`` left out.
+Sign-off's own checks ran on each copy, one run at a time, with ``-D
+line=`` on the line's copy and ``--only frozen,goals,equiv,slack,routing``
+(``frozen,goals,equiv`` and then ``slack,routing`` on the 1.125 GHz copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.125 GHz
+     - 1.25 GHz
+     - compact
+   * - ``frozen`` (base layers, ports, pins, pin order, outline, clock
+       tree)
+     - pass
+     - pass
+     - pass
+   * - ``equiv`` (against the patched synthesis)
+     - pass
+     - pass
+     - pass
+   * - ``slack``, worst setup at SS and hold at FF of the whole block
+     - pass, +21.4 ps and +5.1 ps
+     - pass, +22.8 ps and +3.5 ps
+     - pass, +25.3 ps and +7.4 ps
+   * - ``routing``
+     - pass
+     - pass
+     - pass
+   * - ECO goals: cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - ECO goal: nets rerouted (at most 60)
+     - 36
+     - 40
+     - 43
+
+Each run ended with ``SIGNOFF FAIL`` (or ``PARTIAL``) only because the
+locked goals on the bench's cycles and the die area take figures from
+checks that ``--only`` left out. The block's worst paths are those of the
+starts, away from the change.
 
 Spares taken
 ============
@@ -484,8 +518,9 @@ the change and holds them again.
 Not checked
 ===========
 
-- The whole sign-off of any line, and sign-off's ``slack`` and
-  ``routing`` checks on the 1.25 GHz and derivative copies.
+- The whole sign-off of any line: of its checks only ``frozen``,
+  ``equiv``, ``slack``, ``routing`` and the goals ran, and not ``rtl``,
+  ``drc``, ``lvs``, ``antenna`` or the electrical and clock checks.
 - The bench patch ``eco/stop_bench.patch`` had not landed, so the design
   descriptions carry the saturation-status runs alone and no bench ran on
   the patched copy.
