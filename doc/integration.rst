@@ -1455,6 +1455,44 @@ are LVT and switch only at the spare flip-flops' clock pins; their leakage
 is part of the power figures. A parent that tiles two derivatives or places a
 grade needs no change of its floorplan, grid or pin plan.
 
+Release 1.5.1: Vt recovery
+==========================
+
+Release 1.5.1 changes the Vt recovery of all three lines and nothing else:
+the recovery now holds its floors on sign-off's extraction as well as the
+router's. Function, register map, ports, pins, outlines, clock trees,
+closed layouts, spares and the saturation-status ECO's cells are release
+1.5's, and every LEF equals release 1.5's. The Liberty models of both
+grades' Vt-recovered and ECO layouts were rebuilt (same cell, pins and
+arcs, new values); the derivative's came out unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.5.1
+   * - Setup / hold slack, 1.125 GHz ECO layout
+     - +21.4 / +4.9 ps
+     - +22.3 / +4.9 ps
+   * - Setup / hold slack, 1.25 GHz ECO layout
+     - +22.8 / +3.1 ps
+     - +22.8 / +3.1 ps
+   * - Setup / hold slack, derivative (Vt-recovered)
+     - +25.3 / +7.4 ps
+     - +25.3 / +7.4 ps
+   * - Power on the workload, TT (1.125 GHz ECO layout / 1.25 GHz / derivative)
+     - 66.50 / 73.60 / 66.76 mW
+     - 66.50 / 73.61 / 66.76 mW
+   * - RVT share of cells (same order)
+     - 61.6% / 59.5% / 64.0%
+     - 61.2% / 59.6% / 64.1%
+
+The figures come from the release 1.5.1 run (release record, Release
+1.5.1). Static IR drop, mean clock arrivals and port register skew are
+release 1.5's to the stated digits, so a parent closed against release
+1.5's models needs only the new models.
+
 What was not checked
 ====================
 

@@ -373,6 +373,24 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367; 21,686
      - 7,774 to 7,927
+   * - `Vt recovery <vt_recovery.rst>`_, fourth layout, floors on both extractions, timing checks of the 1.125 GHz and 1.25 GHz Vt-recovered layouts
+     - sign-off's timing checks passed on both; census check at zero tolerance passed against the closed layouts
+     - +22.3, +22.8
+     - 0
+     - +5.0, +3.8
+     - n/a
+     - 0
+     - 28,367
+     - n/a
+   * - `Release runs <release.rst>`_, release 1.5.1, clean clone of 228b54b, all eight configurations
+     - SIGNOFF PASS on all eight, make release exit 0, 5,582 s
+     - +21.6 to +25.3
+     - 0
+     - +3.0 to +7.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,774 to 7,927
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
