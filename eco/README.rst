@@ -437,8 +437,9 @@ Running
    * - ``make stop-check``
      - the cell check against the start and its self-test, the LEF's size
        and pins against the start's, the layer comparison and its
-       self-test, and the four endpoints' setup at SS and hold at FF before
-       and after, by both extractions
+       self-test, the four endpoints' setup at SS and hold at FF before
+       and after, by both extractions, and the four-state and scan shift
+       simulations of the ECO's netlist through the start's chains
    * - ``make stop-handoff``
      - GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, census
        and the spare map with the used spares marked, in

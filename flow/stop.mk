@@ -224,7 +224,10 @@ stop-layers: $(STOP)/reports/layers.txt
 	@echo "stop-layers self-test: a copy with one base layer shape more is caught"
 
 # cells against the start, the LEF's pins against the start's, the layers,
-# and the changed endpoints by both extractions at SS and FF
+# the changed endpoints by both extractions at SS and FF, and the four-state
+# and scan shift simulations of the ECO's netlist through the start's chains,
+# which the spare flip-flop keeps
+STOP_CHAINS ?= $(if $(DERIVATIVE),$(abspath $(B))/scan_chains.txt,$(STOP_START)/scan_chains.txt)
 STOP_REPORTS := $(foreach layout,start eco,$(foreach check,setup hold,$(foreach extraction,router signoff,\
 	$(STOP)/reports/$(layout)_$(check)_$(extraction).txt)))
 stop-check: $(STOP)/final.odb $(STOP_VIEWS)/rdr.lef $(STOP_REPORTS) stop-layers $(STOP_HANDOFF)/spare_map.txt
@@ -237,3 +240,5 @@ stop-check: $(STOP)/final.odb $(STOP_VIEWS)/rdr.lef $(STOP_REPORTS) stop-layers 
 	@echo "stop-check: the LEF's size and pins equal the start's, and a pin moved in a copy is told apart"
 	cat $(STOP)/reports/layers.txt
 	for report in $(STOP_REPORTS); do echo "== $$(basename $$report .txt)"; cat $$report; done
+	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(STOP)/final.v SIM_BUILD=$(STOP)/verif
+	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(STOP)/final.v SIM_CHAINS=$(STOP_CHAINS) SIM_BUILD=$(STOP)/verif

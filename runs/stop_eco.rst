@@ -62,6 +62,10 @@ Results
      - equal
      - equal
      - equal
+   * - four-state check and scan shift of the ECO's netlist
+     - pass, 9,301 flip-flops in 16 chains
+     - pass, 9,301 flip-flops in 16 chains
+     - pass, 9,289 flip-flops in 16 chains
 
 The equivalence check pairs every register by name and compares it from
 the first frame (mode strict), with ``scan_en`` held at 0. It took 7 s on
@@ -69,6 +73,11 @@ each line::
 
     candidate: 82 spare flip-flops, spare_x5y1_ff0 named u_regs.sat_stop$_DFF_P_
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+
+The simulations of the ECO netlists joined ``make stop-check`` after the
+first runs. On the 1.25 GHz and derivative copies they were run by the
+same make targets (``xcheck-netlist``, ``scan-check``) by hand, with the
+same netlist and chains.
 
 On the starts the same check ended with exit 1 and listed
 ``u_cfg_port.read_hold[1]``, ``u_cfg_port.read_hold[9]``, ``u_regs.hold``
@@ -524,8 +533,6 @@ Not checked
 - The bench patch ``eco/stop_bench.patch`` had not landed, so the design
   descriptions carry the saturation-status runs alone and no bench ran on
   the patched copy.
-- The four-state and scan shift simulations of the ECO netlists. The spare
-  flip-flop keeps its place in its chain, but the chains were not shifted.
 - The delay cell path of the stage, which no line needed.
 - The read-back of the ECO layouts' timing models.
 - The release 1.5.1 layouts, which the final ECO is to run on.
