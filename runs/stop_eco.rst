@@ -120,6 +120,11 @@ line=`` on the line's copy and ``--only frozen,goals,equiv,slack,routing``
      - 40
      - 43
 
+Once the bench patch was in, ``--only lock,design,bench`` on the
+1.125 GHz configuration passed all twelve runs of the top-level bench on
+the patched copy, the stop run among them (16 of 16 items, 17,690 cycles a
+detection).
+
 Each run ended with ``SIGNOFF FAIL`` (or ``PARTIAL``) only because the
 locked goals on the bench's cycles and the die area take figures from
 checks that ``--only`` left out. The block's worst paths are those of the
@@ -530,9 +535,6 @@ Not checked
 - The whole sign-off of any line: of its checks only ``frozen``,
   ``equiv``, ``slack``, ``routing`` and the goals ran, and not ``rtl``,
   ``drc``, ``lvs``, ``antenna`` or the electrical and clock checks.
-- The bench patch ``eco/stop_bench.patch`` had not landed, so the design
-  descriptions carry the saturation-status runs alone and no bench ran on
-  the patched copy.
 - The delay cell path of the stage, which no line needed.
 - The read-back of the ECO layouts' timing models.
 - The release 1.5.1 layouts, which the final ECO is to run on.
