@@ -335,8 +335,9 @@ at gate level:
    * - Output
      - Gates
    * - SAT_STOP's D
-     - AOI22 of the hold-or-write select (keep), SAT_STOP's QN, its
-       complement and the complement of ``op_wdata[1]`` outside reset
+     - AOI22 with the hold-or-write select (keep, 0 in reset or in a write
+       of CTRL) and SAT_STOP's QN in one term, and keep's complement and
+       the complement of ``op_wdata[1]`` outside reset in the other
    * - OR of SAT
      - NOR2 of SAT[0] and SAT[1], NAND2 with SAT[2]'s complement
    * - HOLD's D
