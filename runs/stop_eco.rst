@@ -123,7 +123,8 @@ line=`` on the line's copy and ``--only frozen,goals,equiv,slack,routing``
 Once the bench patch was in, ``--only lock,design,bench`` on the
 1.125 GHz configuration passed all twelve runs of the top-level bench on
 the patched copy, the stop run among them (16 of 16 items, 17,690 cycles a
-detection).
+detection). ``--only gatesim`` then ran the same twelve runs on the patched
+synthesis and on the 1.125 GHz ECO netlist, and all 24 passed in 509 s.
 
 Each run ended with ``SIGNOFF FAIL`` (or ``PARTIAL``) only because the
 locked goals on the bench's cycles and the die area take figures from
