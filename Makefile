@@ -314,8 +314,9 @@ endif
 # whole sign-off of one grade: the layout from a clean checkout, the sign-off
 # command and the project's own checks, then the Vt recovery ECO and, but in
 # the compact derivative, whose netlist has the change already, the
-# saturation-status ECO with their sign-off; a failing sign-off still runs
-# the rest
+# saturation-status ECO with their sign-off, and last the metal-only
+# stop-on-saturation ECO on the line's released layout; a failing sign-off
+# still runs the rest
 .PHONY: signoff-grade release-grade
 signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -323,7 +324,9 @@ signoff-grade: gds views
 	$(MAKE) --no-print-directory vt-signoff || status=1; \
 	$(if $(DERIVATIVE),$(MAKE) --no-print-directory vt-sims || status=1;) \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-signoff || status=1;) \
-	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) exit $$status
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) \
+	$(MAKE) --no-print-directory stop-signoff || status=1; \
+	$(MAKE) --no-print-directory stop-check || status=1; exit $$status
 
 # four-state and scan shift simulations of the Vt-recovered netlist, whose
 # chains are the closed layout's
@@ -341,22 +344,24 @@ release-grade:
 	$(MAKE) --no-print-directory read-views-closed || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views || status=1;) \
+	$(MAKE) --no-print-directory stop-read-views || status=1; \
 	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
 # Without a grade, every grade: the release, the speed grade and the compact
 # derivative side by side, each on cores of its own with a log of its own and
 # sign-off at 5 jobs, so that the three fit the machine's 48 GB (three at 8
-# jobs, beside layout builds, ran out of it). The patched copy is built first
-# and not remade, so that no stream rebuilds it under another.
+# jobs, beside layout builds, ran out of it). The patched copies are built
+# first and not remade, so that no stream rebuilds them under another.
 SIGNOFF_JOBS ?= 8
 RELEASE_CPUS = $(shell cores=$$(nproc); third=$$((cores / 3)); \
 	[ $$third -ge 2 ] && echo $$(($(1) * third))-$$(($(1) * third + third - 1)) || echo 0-$$((cores - 1)))
-release_stream = $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=$(2) \
+release_stream = $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest \
+	-o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest GRADE=$(2) \
 	CPUS=$(call RELEASE_CPUS,$(1)) SIM_CPUS=$(call RELEASE_CPUS,$(1)) SIGNOFF_JOBS=5 $(3)-grade \
 	> build/$(3)$(if $(2),_$(2)).log 2>&1
 ifeq ($(GRADE),)
 signoff release:
-	$(MAKE) --no-print-directory sat-tree
+	$(MAKE) --no-print-directory sat-tree stop-tree
 	mkdir -p build
 	status=0; \
 	$(call release_stream,0,,$@) & first=$$!; \

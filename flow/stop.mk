@@ -242,3 +242,23 @@ stop-check: $(STOP)/final.odb $(STOP_VIEWS)/rdr.lef $(STOP_REPORTS) stop-layers 
 	for report in $(STOP_REPORTS); do echo "== $$(basename $$report .txt)"; cat $$report; done
 	$(MAKE) --no-print-directory xcheck-netlist SIM_NETLIST=$(STOP)/final.v SIM_BUILD=$(STOP)/verif
 	$(MAKE) --no-print-directory scan-check SIM_NETLIST=$(STOP)/final.v SIM_CHAINS=$(STOP_CHAINS) SIM_BUILD=$(STOP)/verif
+
+# sign-off of the ECO's layout, and the read-back of its views against it
+STOP_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_stop
+STOP_READBACK := build/readback$(if $(GRADE),_$(GRADE))_stop
+
+.PHONY: stop-signoff stop-read-views update-stop-views
+stop-signoff: stop stop-gds stop-views stop-handoff
+	signoff run signoff/$(CONFIG)_stop.toml -j $(SIGNOFF_JOBS) --out $(STOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+stop-read-views: $(addprefix $(STOP_HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib) $(STOP)/final.odb scripts/view_wrapper.py \
+		scripts/compare_views.py scripts/path_terms.py scripts/fold_credit.py flow/read_views.tcl \
+		$(STOP_VIEWS)/raw/slow_router.lib $(STOP_VIEWS)/raw/fast_router.lib
+	$(call read_back,$(STOP),$(STOP_VIEWS),$(STOP_HANDOFF),$(STOP_SIGNOFF_OUT),$(STOP_READBACK),$(DIE_UM))
+
+# the ECO's models over the committed ones, after a change of its layout
+update-stop-views: $(addprefix $(STOP_HANDOFF)/,rdr_slow.lib rdr_fast.lib)
+	for corner in slow fast; do cp $(STOP_HANDOFF)/rdr_$$corner.lib views/$(CONFIG)_stop_$$corner.lib; done
+
+# the ECO's hand-off goes with the line's
+handoff-grade: stop-handoff

@@ -90,3 +90,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.320]
+
+[[rebuilt]]
+committed = "views/rdr_1250_stop_slow.lib"
+built = "build/handoff_1250_stop/rdr_slow.lib"
+
+[[rebuilt]]
+committed = "views/rdr_1250_stop_fast.lib"
+built = "build/handoff_1250_stop/rdr_fast.lib"

@@ -88,3 +88,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+
+[[rebuilt]]
+committed = "views/rdr_compact_stop_slow.lib"
+built = "build/handoff_compact_stop/rdr_slow.lib"
+
+[[rebuilt]]
+committed = "views/rdr_compact_stop_fast.lib"
+built = "build/handoff_compact_stop/rdr_fast.lib"
