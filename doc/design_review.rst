@@ -446,3 +446,72 @@ before its first layout. Rows T1 to T5.
      - Corrected in the plan. Each line's first spin layout was judged at
        placement and global route and against its released margins.
      - Run record Tape-out spin.
+
+Stop on saturation
+==================
+
+The plan of release 1.6, which adds ``CTRL.SAT_STOP`` and ``STATUS.SAT``
+to all three released layouts as a metal-only ECO on their spare cells, was
+traced cycle by cycle through the register block before its scripts were
+written. A saturation in the last CLEAN iteration was found to
+set ``HOLD`` at least 6 cycles before the sequencer can return to idle, the
+spare flip-flop to leave the 32-cycle compute reset through its D logic, and
+the sets' kinds, counts and tie limits to suffice. Rows M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``HOLD`` = 1, ``SAT`` = 001, ``SAT_STOP`` = 0, a descriptor waits, and
+       software writes ``CTRL`` = 0x2. With the condition taken from the
+       register's output, ``HOLD`` takes 0 and ``SAT_STOP`` 1 in the
+       perform cycle, and in the next cycle, past the access's decode,
+       ``HOLD`` reads 0, so the sequencer starts a detection in the cycle in
+       which the condition first sets ``HOLD``.
+     - serious
+     - The condition takes the value that ``SAT_STOP`` will have, written or
+       held. The fallback (the condition from the cycle after ``SAT_STOP``
+       reads 1, with the arming write 0x3 then 0x2) was to be chosen once for
+       all three lines if the ``D`` of ``HOLD`` could not carry the extra
+       spare gates; the endpoint timing of the released layouts showed it
+       could, so the rule stands.
+     - Bench cases of the arming write with ``HOLD`` set and clear, a
+       ``SAT`` bit set and a descriptor waiting; the interface
+       specification's row for it; run record Stop on saturation, endpoint
+       timing.
+   * - M2
+     - ``vt-slack-rdr`` was open at release 1.5 (0.21 ps of setup lost at
+       SS), and its cause lies in the cell masters of the Vt-recovered
+       layout, which are base layers of the ECO's start. A metal-only ECO
+       cannot undo a Vt swap.
+     - moderate
+     - The ECO starts from release 1.5.1's commit and layouts, whose Vt
+       recovery holds its floors on sign-off's extraction as well and loses
+       no slack at any mode and corner. The item is closed there, so release
+       1.6 carries no Vt miss.
+     - Release record, Release 1.5.1; run record Vt recovery, fourth layout.
+   * - M3
+     - The plan said that software could read the map's detections after a
+       stop. The register port maps only the control, status, count,
+       saturation, parameter and window registers; the residual banks and
+       the output queue have no read path.
+     - minor
+     - The stop keeps the saturating detection's ``SAT`` bits and parameters
+       for software to read and change before the next detection.
+     - The specification, section Saturation status.
+   * - M4
+     - A driver that sets ``HOLD`` with ``CTRL`` = 0xFFFFFFFF and clears it
+       with 0xFFFFFFFE, legal while unused bits ignore writes, leaves
+       ``SAT_STOP`` at 1 on the ECO layout, and at the first saturation
+       ``HOLD`` stays 1 against every later write of 0.
+     - minor
+     - The interface specification and the integration notes state that bit
+       1 has a meaning from release 1.6 and that software must write 0 to
+       unused bits.
+     - The interface specification's register table; the integration notes.
