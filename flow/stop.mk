@@ -223,6 +223,15 @@ stop-layers: $(STOP)/reports/layers.txt
 	rm -f $(STOP)/selftest_base.gds
 	@echo "stop-layers self-test: a copy with one base layer shape more is caught"
 
+# the spares that the ECO took, over its layout (runs/stop_eco.png)
+.PHONY: stop-picture
+$(STOP)/eco.png: $(STOP)/final.def $(STOP)/final.odb scripts/eco_picture.py scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/eco_picture.py --def $(STOP)/final.def --cells $(STOP)/used_spares.txt \
+		--legend "spare cells taken by the ECO" \
+		$(addprefix --lef ,$(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)) -o $@
+
+stop-picture: $(STOP)/eco.png
+
 # cells against the start, the LEF's pins against the start's, the layers,
 # the changed endpoints by both extractions at SS and FF, and the four-state
 # and scan shift simulations of the ECO's netlist through the start's chains,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws the cells that an ECO added over the picture of the released layout.
+"""Draws the cells that an ECO added or took over the picture of the released layout.
 
 The picture is the README's (scripts/layout_picture.py) of the ECO's DEF,
 with each added cell as a magenta square of 1.6 um, large enough to be seen at
@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--width", type=int, default=960)
+    parser.add_argument("--legend", default="cells added by the ECO",
+                        help="words after the count in the legend, e.g. spare cells taken by the ECO")
     args = parser.parse_args()
 
     names = {line.strip().replace("\\", "") for line in open(args.cells) if line.strip()}
@@ -44,7 +46,7 @@ def main():
     top = layout.top_cell()
     layer = layout.layer(list(picture.STYLES).index("added cell") + 1, 0)
     top.shapes(layer).insert(marks.merged())
-    text = db.TextGenerator.default_generator().text(f"{found} cells added by the ECO", layout.dbu,
+    text = db.TextGenerator.default_generator().text(f"{found} {args.legend}", layout.dbu,
                                                      round(3.4 * units) / round(0.7 * units))
     corner = frame.p1
     swatch = db.Box(corner.x + round(1 * units), corner.y - round(5 * units),
