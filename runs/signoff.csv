@@ -27,6 +27,20 @@ rdr-sat,setup_slack_ns,0.022277
 rdr-sat,synth_cells,44794
 rdr-sat,timed_endpoints,39260
 rdr-sat,wire_length_um,354817
+rdr-stop,bench_cycles_per_detection,17690
+rdr-stop,cell_area_um2,7784.55
+rdr-stop,core_area_um2,26901.8
+rdr-stop,die_area_um2,28366.8
+rdr-stop,excepted_endpoints,3452
+rdr-stop,exceptions,12
+rdr-stop,hold_slack_ns,0.005101
+rdr-stop,max_delays_ns,15.889
+rdr-stop,period_ns,0.889
+rdr-stop,power_mw,66.504
+rdr-stop,setup_slack_ns,0.022277
+rdr-stop,synth_cells,45156
+rdr-stop,timed_endpoints,39262
+rdr-stop,wire_length_um,355157
 rdr_1250,bench_cycles_per_detection,17690
 rdr_1250,cell_area_um2,7916.58
 rdr_1250,core_area_um2,26901.8
@@ -55,6 +69,20 @@ rdr_1250-sat,setup_slack_ns,0.022775
 rdr_1250-sat,synth_cells,45921
 rdr_1250-sat,timed_endpoints,39258
 rdr_1250-sat,wire_length_um,354936
+rdr_1250-stop,bench_cycles_per_detection,17690
+rdr_1250-stop,cell_area_um2,7926.97
+rdr_1250-stop,core_area_um2,26901.8
+rdr_1250-stop,die_area_um2,28366.8
+rdr_1250-stop,excepted_endpoints,3448
+rdr_1250-stop,exceptions,12
+rdr_1250-stop,hold_slack_ns,0.003497
+rdr_1250-stop,max_delays_ns,15.8
+rdr_1250-stop,period_ns,0.8
+rdr_1250-stop,power_mw,73.6085
+rdr_1250-stop,setup_slack_ns,0.022775
+rdr_1250-stop,synth_cells,46077
+rdr_1250-stop,timed_endpoints,39260
+rdr_1250-stop,wire_length_um,355312
 rdr_compact,bench_cycles_per_detection,17690
 rdr_compact,cell_area_um2,7806.02
 rdr_compact,core_area_um2,20407.3
@@ -69,3 +97,17 @@ rdr_compact,setup_slack_ns,0.02503
 rdr_compact,synth_cells,44794
 rdr_compact,timed_endpoints,39236
 rdr_compact,wire_length_um,353214
+rdr_compact-stop,bench_cycles_per_detection,17690
+rdr_compact-stop,cell_area_um2,7806.02
+rdr_compact-stop,core_area_um2,20407.3
+rdr_compact-stop,die_area_um2,21685.7
+rdr_compact-stop,excepted_endpoints,3452
+rdr_compact-stop,exceptions,12
+rdr_compact-stop,hold_slack_ns,0.007407
+rdr_compact-stop,max_delays_ns,15.889
+rdr_compact-stop,period_ns,0.889
+rdr_compact-stop,power_mw,66.7646
+rdr_compact-stop,setup_slack_ns,0.025332
+rdr_compact-stop,synth_cells,45156
+rdr_compact-stop,timed_endpoints,39238
+rdr_compact-stop,wire_length_um,353602
