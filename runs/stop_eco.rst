@@ -8,8 +8,9 @@ document, Metal-only ECO: stop on saturation). The stage was built and
 proved on development copies of the release 1.5 layouts in
 ``build/stop_eco_dev`` (the saturation-status ECO layouts of both grades and
 the derivative's Vt-recovered layout), since the release 1.5.1 layouts were
-being rebuilt at the time. Every figure below is from those copies. The
-final ECO runs on the release 1.5.1 layouts with the same commands.
+being rebuilt at the time. The final ECO then ran on the release 1.5.1
+layouts by make (section Release 1.5.1 layouts), and every figure of the
+tables below came out the same there.
 
 Each line's run was ``make stop-points stop stop-equiv stop-check
 stop-handoff`` with ``FLOW_BUILD`` on the line's copy, on three cores with
@@ -130,6 +131,67 @@ Each run ended with ``SIGNOFF FAIL`` (or ``PARTIAL``) only because the
 locked goals on the bench's cycles and the die area take figures from
 checks that ``--only`` left out. The block's worst paths are those of the
 starts, away from the change.
+
+Release 1.5.1 layouts
+=====================
+
+On a build folder emptied by a change of machine, the three lines were
+rebuilt from commit fd39adc's files, side by side on five cores each with
+8 threads: ``make gds views vt-gds vt-views sat sat-gds sat-views
+sat-handoff`` (the derivative without the ``sat`` targets), then ``make
+stop stop-gds stop-views stop-handoff``, from 18:13 to 18:25. The starts'
+DEFs equal release 1.5.1's by SHA-256 (``build/flow/sat/final.def``
+ff93af03..., ``build/flow_1250/sat/final.def`` 3c729e8e...,
+``build/flow_compact/vt/final.def`` 4c042dfd...). The ECO layouts' DEF
+digests are 8262fedd... (1.125 GHz), aa6793ed... (1.25 GHz) and
+59b9f173... (compact).
+
+``make stop-check`` then passed on each line. Its reports
+(``build/flow*/stop/reports``) give the same spares, counts and slacks,
+before and after, by both extractions, as every table in this record: 13,
+16 and 16 spares, 36, 40 and 43 nets rerouted, no delay cell, 11 layers
+changed in the 1.125 GHz layout (M1 to M6, V1 to V5) and 13 in the others
+(M1 to M7, V1 to V6), none of them a base layer, the scan shift through
+all 16 chains and the four-state check passing. Each ECO LEF equals the
+released LEF of its line but for the first line's stamp.
+
+Whole sign-off of each ECO layout, one configuration per clone of the
+checkout, all three side by side at 5 jobs, with ``--record`` (which
+sign-off refuses together with ``--release``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power, TT
+   * - ``signoff/rdr_stop.toml``
+     - SIGNOFF PASS, 30 passed
+     - +22.277 ps
+     - +5.101 ps
+     - 66.504 mW
+   * - ``signoff/rdr_1250_stop.toml``
+     - SIGNOFF PASS, 30 passed
+     - +22.775 ps
+     - +3.497 ps
+     - 73.609 mW
+   * - ``signoff/rdr_compact_stop.toml``
+     - SIGNOFF PASS, 30 passed
+     - +25.332 ps
+     - +7.407 ps
+     - 66.765 mW
+
+The ``record`` check had no row to judge in these runs, which wrote the
+rows (``runs/signoff.csv``); ``antenna``, ``levels`` and ``faults`` do not
+apply. Hold at FF came out above the starts' (+4.941 ps and +3.083 ps in
+release 1.5.1) on both grades, by 0.16 ps and 0.41 ps. The worst hold
+paths of the ECO layouts are scan joints, ``u_echo5.wdata_q[58]`` to the
+scan input of lane 1's ``xi[7]`` at 1.125 GHz and ``scan_in[10]`` to that
+of a CLEAN window register at 1.25 GHz, in ``func`` and ``shift`` alike
+(``build/signoff/rdr*_stop/report.json``). The whole release run is in the
+release record.
 
 Spares taken
 ============
@@ -533,9 +595,7 @@ the change and holds them again.
 Not checked
 ===========
 
-- The whole sign-off of any line: of its checks only ``frozen``,
-  ``equiv``, ``slack``, ``routing`` and the goals ran, and not ``rtl``,
-  ``drc``, ``lvs``, ``antenna`` or the electrical and clock checks.
+- On the development copies, the whole sign-off: only ``frozen``,
+  ``equiv``, ``slack``, ``routing`` and the goals ran there. The whole
+  sign-off ran on the release 1.5.1 layouts (above).
 - The delay cell path of the stage, which no line needed.
-- The read-back of the ECO layouts' timing models.
-- The release 1.5.1 layouts, which the final ECO is to run on.
