@@ -159,14 +159,16 @@ speed grade's ``read_hold[9]``, while the new read terms start from
 registers with about 600 ps to spare. Rule M1 is therefore taken for all
 three lines, and no fallback is needed.
 
-These figures are from release 1.5's layouts. The ECO is run on the
-layouts of release 1.5.1, and the stage repeats the run on its start, so
-the decision is checked again there.
+These figures are from release 1.5's layouts. ``make stop-check`` timed
+the same endpoints again on the release 1.5.1 layouts, the ECO's starts
+(``build/flow*/stop/reports/start_*.txt``), and gave every figure above
+unchanged to the 0.1 ps shown, so the decision stands for them.
 
 After the ECO
 =============
 
-On the same copies the routed ECO kept 125.5 ps or more of setup at SS
+On the same copies, and on the release 1.5.1 layouts with the same
+figures, the routed ECO kept 125.5 ps or more of setup at SS
 into HOLD and 200.2 ps or more into SAT_STOP's D, so rule M1 stands. The
 read captures lost 95 ps to 129 ps, more than the one gate counted above,
 because the new field decode loads the nets of their own worst paths. The
