@@ -1493,6 +1493,114 @@ The figures come from the release 1.5.1 run (release record, Release
 release 1.5's to the stated digits, so a parent closed against release
 1.5's models needs only the new models.
 
+Release 1.6: stop on saturation
+===============================
+
+Release 1.6 adds ``CTRL.SAT_STOP`` and ``STATUS.SAT`` (interface
+specification, Registers and Stop on saturation; specification, Saturation
+status) to all three lines by a metal-only ECO on the spare cells of their
+release 1.5.1 layouts. The released macros are now the ECO layouts
+``build/flow/stop/final.def``, ``build/flow_1250/stop/final.def`` and
+``build/flow_compact/stop/final.def``, made by ``make stop`` (with
+``GRADE=1250`` and ``GRADE=compact``) from the 1.125 GHz and 1.25 GHz
+saturation-status layouts and from the derivative's Vt-recovered layout.
+Their hand-off goes to ``build/handoff_stop``, ``build/handoff_1250_stop``
+and ``build/handoff_compact_stop`` (``make handoff`` builds it with the
+others), with the release's file names, ``vt_census.txt`` and
+``spare_map.txt``. The Liberty models are committed as
+``views/rdr_stop_slow.lib``, ``views/rdr_stop_fast.lib``,
+``views/rdr_1250_stop_slow.lib``, ``views/rdr_1250_stop_fast.lib``,
+``views/rdr_compact_stop_slow.lib`` and ``views/rdr_compact_stop_fast.lib``.
+
+What software sees
+------------------
+
+- ``CTRL`` bit 1, ``SAT_STOP``, read and write: when 1, a saturation that
+  sets a bit of ``SAT`` also sets ``HOLD``, so no further detection starts
+  until software clears the saturation or the stop. The condition takes
+  priority over a write of ``HOLD`` = 0 in the same cycle.
+- ``STATUS`` bit 9, ``SAT``, read only: 1 while any bit of ``SAT`` is 1.
+- The compute reset returns ``SAT_STOP`` to 0, as it does ``HOLD`` and
+  ``SAT``; the configuration reset alone leaves them.
+- Both bits read 0 in every earlier release, where they are unused. A
+  driver must write 0 to every unused bit: one that writes ``CTRL`` as
+  0xFFFFFFFF to set ``HOLD`` and 0xFFFFFFFE to clear it arms the stop on a
+  release 1.6 layout, and its first saturation then holds ``HOLD`` at 1
+  against every later write of 0 (design review, row M4).
+- Addresses, other bits, the register port's protocol and latency, and the
+  detection's cycle count (17,690 cycles per detection) are unchanged.
+
+What a parent sees
+------------------
+
+Nothing at the boundary changes. Each ECO layout's LEF equals its line's
+released LEF (``views/rdr.lef``, ``views/rdr_1250.lef``,
+``views/rdr_compact.lef``) but for the first line, which names the rule
+that made it, so no new LEF is committed and the pin tables above hold.
+Sign-off's frozen check found no change of base layers, ports, pins, pin
+order, outline or clock tree against the start, and its goals no cell
+added, removed, moved or resized. The census equals the start's, with the
+spares that the change took marked in ``spare_map.txt`` (13 at 1.125 GHz,
+16 in the others, of 1,558 in each grade and 1,330 in the derivative).
+
+The change is in these mask layers only; no base layer and no layer above
+those listed differs from release 1.5.1 (``make stop-check``, layer
+comparison of each ECO GDS with its start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Layers that differ
+     - Count
+   * - 1.125 GHz
+     - M1, M2, M3, M4, M5, M6; V1, V2, V3, V4, V5
+     - 11
+   * - 1.25 GHz
+     - M1 to M7; V1 to V6
+     - 13
+   * - compact
+     - M1 to M7; V1 to V6
+     - 13
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5.1
+     - Release 1.6
+   * - Setup / hold slack, 1.125 GHz
+     - +22.3 / +4.9 ps
+     - +22.3 / +5.1 ps
+   * - Setup / hold slack, 1.25 GHz
+     - +22.8 / +3.1 ps
+     - +22.8 / +3.5 ps
+   * - Setup / hold slack, derivative
+     - +25.3 / +7.4 ps
+     - +25.3 / +7.4 ps
+   * - Power on the workload, TT (1.125 GHz / 1.25 GHz / derivative)
+     - 66.50 / 73.61 / 66.76 mW
+     - 66.50 / 73.61 / 66.76 mW
+   * - Static IR drop in the block, worst rail (same order)
+     - 0.890% / 1.230% / 1.049%
+     - 0.890% / 1.230% / 1.049%
+   * - Mean ``clk`` arrival at the port registers, SS / FF (same order)
+     - 241.3 / 144.1 ps, 239.7 / 143.4 ps, 249.4 / 148.1 ps
+     - 241.3 / 144.1 ps, 239.8 / 143.4 ps, 249.6 / 148.2 ps
+
+Setup is at SS and hold at FF, from sign-off's own extraction, in both
+modes. The release 1.6 figures come from the whole sign-off runs of
+``signoff/rdr_stop.toml``, ``signoff/rdr_1250_stop.toml`` and
+``signoff/rdr_compact_stop.toml`` on the ECO layouts (run record Metal-only
+ECO, section Release 1.5.1 layouts), the release 1.5.1 figures from its
+release run; the arrivals of release 1.5.1 are release 1.5's, as stated
+above. The worst paths of the block stay away from the change: its least
+setup slack on a changed path is 39.4 ps at SS (the derivative's capture of
+``CTRL`` bit 1, router's extraction), and its least hold slack 36.0 ps at
+FF (the 1.25 GHz ``SAT_STOP``, sign-off's extraction). A parent closed
+against release 1.5.1's models takes the new models, netlist, GDS and SPEF,
+and needs no change of its floorplan, grid, pin plan or clock balancing.
+
 What was not checked
 ====================
 
@@ -1543,9 +1651,14 @@ What was not checked
   only (Timing models).
 - The keep-out is a recommendation. No check across the block's boundary with
   parent shapes has been run.
-- No metal-only fix through a spare has been made. The cost of one spare at
-  SS and each unit's slack against it are estimates from the router's
-  static timing on estimated wires (floorplan chapter, Spare cells).
+- One metal-only fix through the spares has been made, release 1.6's, in
+  the register block, where slack is ample. The cost of one spare at SS in
+  the zoom lanes, CLEAN and CFAR, and each unit's slack against it, are
+  estimates from the router's static timing on estimated wires (floorplan
+  chapter, Spare cells); no fix has been drawn there.
+- The ECO layouts of release 1.6 were judged as the layouts before them.
+  Their bench, coverage and mutant runs take the patched copy
+  (``build/stop_tree``), which carries both ECOs' RTL and bench additions.
 - The ECO layouts were judged the same way. Their bench, coverage and
   mutant runs take the patched copy of the checkout (``build/sat_tree``),
   in which the locked bench carries the ECO's additions; the checkout's own
