@@ -248,17 +248,20 @@ function:
 
 # the release's checks, then the speed grade's and the compact derivative's:
 # lock, design and bench, the flow through placement with its stage checks,
-# the equivalence check and the early sign-off run
+# the equivalence check and the early sign-off run; beside them the
+# stop-on-saturation ECO configuration's lock, design and bench checks
 .PHONY: ci-grade
 ci: test-model test-units function place check-flow check-floorplan check-port-buffers pin-table-check equiv early xcheck scan-check \
-		sat-tests sat-ci
+		sat-tests sat-ci stop-tests
 ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory -o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest stop-ci \
+		> build/ci_stop.log 2>&1 & stop=$$!; \
 	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 ci-grade \
 		> build/ci_1250.log 2>&1 & speed=$$!; \
 	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact ci-grade \
 		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_compact.log 2>&1 & compact=$$!; \
-	status=0; wait $$speed || status=1; wait $$compact || status=1; \
-	cat build/ci_1250.log build/ci_compact.log; exit $$status
+	status=0; wait $$speed || status=1; wait $$compact || status=1; wait $$stop || status=1; \
+	cat build/ci_1250.log build/ci_compact.log build/ci_stop.log; exit $$status
 endif
 
 # The speed grade's and the derivative's checks run side by side, on cores of

@@ -269,5 +269,15 @@ stop-read-views: $(addprefix $(STOP_HANDOFF)/,rdr.lef rdr_slow.lib rdr_fast.lib)
 update-stop-views: $(addprefix $(STOP_HANDOFF)/,rdr_slow.lib rdr_fast.lib)
 	for corner in slow fast; do cp $(STOP_HANDOFF)/rdr_$$corner.lib views/$(CONFIG)_stop_$$corner.lib; done
 
+# CI: the patched copy's unit benches, the stop's cases and planted mutants
+# among them, and the ECO configuration's lock, design and bench checks,
+# whose top-level bench has the stop run
+.PHONY: stop-tests stop-ci
+stop-tests: $(STOP_TREE)/tree.done
+	$(MAKE) -C $(STOP_TREE) --no-print-directory test-units
+
+stop-ci: $(STOP_TREE)/tree.done
+	signoff run signoff/$(CONFIG)_stop.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/stop$(if $(GRADE),_$(GRADE))
+
 # the ECO's hand-off goes with the line's
 handoff-grade: stop-handoff
