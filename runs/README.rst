@@ -391,6 +391,33 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367; 21,686
      - 7,774 to 7,927
+   * - `Stop on saturation, endpoint timing <stop_timing.rst>`_, the changed endpoints on the three released layouts, both extractions
+     - static timing of the starts; rule M1 taken for all three lines
+     - +160.9 (least changed endpoint)
+     - 0
+     - +27.2 (least changed endpoint)
+     - n/a
+     - n/a
+     - 28,367; 21,686
+     - n/a
+   * - `Metal-only ECO <stop_eco.rst>`_, development copies of release 1.5's layouts
+     - frozen, equiv, slack, routing and the ECO goals passed on all three; 13, 16 and 16 spares, 36, 40 and 43 nets
+     - +21.4, +22.8, +25.3
+     - 0
+     - +5.1, +3.5, +7.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - n/a
+   * - `Metal-only ECO <stop_eco.rst>`_, release 1.5.1 layouts, whole sign-off with ``--record``
+     - SIGNOFF PASS on all three (30 passed); metal and via layers only changed
+     - +22.3, +22.8, +25.3
+     - 0
+     - +5.1, +3.5, +7.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,785; 7,927; 7,806
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

@@ -146,6 +146,13 @@ ff93af03..., ``build/flow_1250/sat/final.def`` 3c729e8e...,
 digests are 8262fedd... (1.125 GHz), aa6793ed... (1.25 GHz) and
 59b9f173... (compact).
 
+.. image:: stop_eco.png
+   :width: 400
+
+The 1.125 GHz ECO layout with the 13 spare cells that the change took in
+magenta, beside the register block, drawn by ``make stop-picture`` from
+``build/flow/stop/final.def``.
+
 ``make stop-check`` then passed on each line. Its reports
 (``build/flow*/stop/reports``) give the same spares, counts and slacks,
 before and after, by both extractions, as every table in this record: 13,
