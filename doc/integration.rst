@@ -1601,6 +1601,11 @@ FF (the 1.25 GHz ``SAT_STOP``, sign-off's extraction). A parent closed
 against release 1.5.1's models takes the new models, netlist, GDS and SPEF,
 and needs no change of its floorplan, grid, pin plan or clock balancing.
 
+The release 1.6 run (release record, Release 1.6) gave the same verdicts
+and figures on the same layouts, and read the ECO layouts' models back
+within -0.3 to +0.6 ps (1.125 GHz), -0.2 to +0.6 ps (1.25 GHz) and -0.1 to
++0.8 ps (derivative) of flat timing without the common-path credit.
+
 What was not checked
 ====================
 

@@ -418,6 +418,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367; 21,686
      - 7,785; 7,927; 7,806
+   * - `Release runs <release.rst>`_, release 1.6, clean clone of b8e35ee, all eleven configurations
+     - SIGNOFF PASS on all eleven, make release exit 0, 6,881 s
+     - +21.6 to +25.3
+     - 0
+     - +3.0 to +7.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,774 to 7,927
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
