@@ -365,7 +365,9 @@ The counts
 
 The goals of the sign-off configurations come from the ECO's own plan and
 were set before the first sign-off run. The measured columns are from the
-development copies of the release 1.5 layouts.
+development copies of the release 1.5 layouts; the release 1.5.1 layouts
+gave the same counts, in the whole sign-off runs and in the release 1.6
+run (release record, Release 1.6).
 
 .. list-table::
    :header-rows: 1
