@@ -5,7 +5,7 @@ proc cell_kind {inst} {
   switch -glob -- $master {
     DFFHQN* - SDFH* { return flop }
     ICG* { return gate }
-    BUF* - INV* - HB* { return wire }
+    BUF* - INV* - CKINV* - HB* { return wire }
     default { return logic }
   }
 }

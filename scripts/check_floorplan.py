@@ -136,7 +136,7 @@ def trace_chains(design):
     drivers = {}
     for (inst, pin), net in pin_net.items():
         master = components.get(inst, {}).get("master", "")
-        if (master.startswith("SDFH") and pin == "QN") or (master.startswith(("BUF", "INV", "HB")) and pin == "Y"):
+        if (master.startswith("SDFH") and pin == "QN") or (master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "Y"):
             drivers[net] = (inst, pin)
 
     def source(net, depth=0, inversions=0):
@@ -149,7 +149,7 @@ def trace_chains(design):
         inst, pin = driver
         if pin == "QN":
             return inst, inversions + 1
-        inverting = components[inst]["master"].startswith("INV")
+        inverting = components[inst]["master"].startswith(("INV", "CKINV"))
         return source(pin_net.get((inst, "A")), depth + 1, inversions + inverting)
 
     successor = {}

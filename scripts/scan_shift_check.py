@@ -12,7 +12,7 @@ import sys
 
 SCAN_CELL = "SDFH"
 WIRE_CELLS = ("BUF", "HB")
-INVERTER_CELLS = ("INV",)
+INVERTER_CELLS = ("INV", "CKINV")
 EXTRA_SHIFTS = 48
 
 
