@@ -5,7 +5,9 @@ PORT_BUFFER := BUFx2_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_MEMORY_BUFFER := BUFx4_ASAP7_75t_L
-CTS_MEMORY_LEVELS := 2
+# the spin's memory gates hang one level above the released buffers
+CTS_MEMORY_LEVELS := $(if $(SPIN),3,2)
+CTS_MEMORY_GATES := $(SPIN)
 CTS_CLUSTER_SIZE := 24
 CTS_CLUSTER_DIAMETER := 40
 CTS_NDR := half
@@ -23,6 +25,7 @@ BACKEND_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MEMORY_BUFFER CT
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN ROUTE_HOLD_ARGS HOLD_CELLS \
 	ROUTE_ADJUSTMENT FILL_CELLS
 BACKEND_SETTINGS += $(if $(PORT_BUFFER_REACH),PORT_BUFFER_REACH)
+BACKEND_SETTINGS += $(if $(CTS_MEMORY_GATES),CTS_MEMORY_GATES)
 BACKEND_ENV := $(foreach name,$(BACKEND_SETTINGS),$(name)="$($(name))")
 
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -49,10 +52,13 @@ endef
 $(B)/cts.digest: $(B)/place.odb flow/backend.tcl flow/cts.tcl flow/reports.tcl flow/checks.tcl $(SDC) FORCE
 	$(backend_digest)
 
+# in the spin, each memory's clock is checked in the netlist after the tree
 $(B)/cts.odb: $(B)/cts.digest
 	@mkdir -p $(B)/reports
 	$(call run_backend,flow/cts.tcl,$(B)/cts.log)
 	cat $(B)/reports/cts.summary.txt
+	$(if $(CTS_MEMORY_GATES),python3 scripts/check_mem_clock.py $(B)/cts.v > $(B)/reports/memory_clock_cts.txt \
+		|| { cat $(B)/reports/memory_clock_cts.txt; rm -f $@; exit 1; }; tail -1 $(B)/reports/memory_clock_cts.txt)
 
 $(B)/route.digest: $(B)/cts.odb flow/route.tcl FORCE
 	$(backend_digest)
@@ -74,6 +80,8 @@ $(B)/final.digest: $(B)/eco.odb flow/finish.tcl FORCE
 $(B)/final.odb: $(B)/final.digest
 	$(call run_backend,flow/finish.tcl,$(B)/finish.log)
 	cat $(B)/reports/final.corners.txt
+	$(if $(CTS_MEMORY_GATES),python3 scripts/check_mem_clock.py $(B)/final.v > $(B)/reports/memory_clock_final.txt \
+		|| { cat $(B)/reports/memory_clock_final.txt; rm -f $@; exit 1; }; tail -1 $(B)/reports/memory_clock_final.txt)
 
 # These are written with the database. A rule that reads one also names the
 # database, since make does not look at a file again that a rule without a

@@ -158,11 +158,33 @@ repair_limits
 # The tree builder would give the memories a macro tree of their own, clocked
 # well apart from their wrapper registers. Their clock pins are cut here and
 # hung on the register tree once it stands.
+#
+# In the low-power spin (CTS_MEMORY_GATES) each macro is clocked through a
+# gate of its own, so the gate's clock input is cut instead and the macro pin
+# stays on the gate's output. A macro pin on anything else would clock the
+# memory in every cycle, and no check before the power check would see it.
+set memory_gates [expr {[info exists ::env(CTS_MEMORY_GATES)] && $::env(CTS_MEMORY_GATES) ne ""}]
+proc memory_gate {memory} {
+  set name [$memory getName]
+  set wrapper [lindex [split $name .] 0]
+  set net [[$memory findITerm clk] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  set gate [$::block findInst "$wrapper.u_mem_gate.u_icg"]
+  if {$gate eq "NULL" || $driver eq "NULL" || [$driver getInst] ne $gate || [[$driver getMTerm] getName] ne "GCLK"} {
+    error "memory $name: clock pin not driven by its own gate $wrapper.u_mem_gate.u_icg"
+  }
+  return $gate
+}
+
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   lappend memories $inst
-  [$inst findITerm clk] disconnect
+  if {$memory_gates} {
+    [[memory_gate $inst] findITerm CLK] disconnect
+  } else {
+    [$inst findITerm clk] disconnect
+  }
 }
 
 clock_tree_synthesis \
@@ -208,7 +230,9 @@ if {$roots_moved} {
 # net itself, the pin at the far end of the macro edge was clocked about 60 ps
 # after the wrapper registers, and every memory input needed that much more
 # hold. The read paths keep over 400 ps of slack at SS, so the earlier clock
-# costs nothing.
+# costs nothing. In the spin the gate takes the feed and drives the buffer.
+# The gate adds about 33 ps at FF, so it hangs one level higher
+# (CTS_MEMORY_LEVELS), to keep the macro's clock where the release has it.
 foreach inst $memories {
   set name [$inst getName]
   set wrapper [lindex [split $name .] 0]
@@ -221,7 +245,12 @@ foreach inst $memories {
     set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
   }
   set pin [$inst findITerm clk]
-  $pin connect $feed
+  if {$memory_gates} {
+    set gate [memory_gate $inst]
+    [$gate findITerm CLK] connect $feed
+  } else {
+    $pin connect $feed
+  }
 
   set box [$pin getBBox]
   set macro [$inst getBBox]
@@ -234,9 +263,30 @@ foreach inst $memories {
   set slot [string map {u_ ""} $wrapper]
   insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -load_pins [get_pins $name/clk] \
     -location [list $x $y] -buffer_name clkbuf_mem_$slot -net_name clknet_mem_$slot
-  puts "memory $name clocked from [$feed getName]"
+
+  # the gate beside its buffer, on the far side from the macro
+  if {$memory_gates} {
+    set gate_x [expr {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax] ? $x - 1.5 : $x + 1.5}]
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($y * $dbu)}]
+    puts "memory $name clocked through [$gate getName] from [$feed getName]"
+  } else {
+    puts "memory $name clocked from [$feed getName]"
+  }
 }
 detailed_placement
+
+# each macro pin behind its buffer, on its own gate's output
+if {$memory_gates} {
+  foreach inst $memories {
+    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    set gate [$block findInst "[lindex [split [$inst getName] .] 0].u_mem_gate.u_icg"]
+    set source [[[$buffer getInst] findITerm A] getNet]
+    if {![string match BUF* [[[$buffer getInst] getMaster] getName]] || [$source getFirstOutput] ne [$gate findITerm GCLK]} {
+      error "memory [$inst getName]: clock pin not on its own gate's output through its buffer"
+    }
+  }
+  puts "memory clock pins on their own gates: [llength $memories]"
+}
 
 # scan order by leaf
 # The chains were ordered by location before the tree stood. A hop between
