@@ -26,8 +26,14 @@ DIE_UM := 120.96 179.28
 DERIVATIVE := compact
 # the release's picture width, scaled by the die and its 6 um frame
 PICTURE_WIDTH := 850
+else ifeq ($(GRADE),lp)
+DESIGN_JSON := designs/rdr_lp.json
+CONFIG := rdr_lp
+GRADE_BUILD := build/flow_lp
+DERIVATIVE := lp
+SPIN := lp
 else
-$(error unknown GRADE $(GRADE): empty, 1250 or compact)
+$(error unknown GRADE $(GRADE): empty, 1250, compact or lp)
 endif
 SPEED_GRADE := $(filter 1250,$(GRADE))
 # port buffers farther than this from their pins (um) go to the pins, in
@@ -249,19 +255,23 @@ function:
 # the release's checks, then the speed grade's and the compact derivative's:
 # lock, design and bench, the flow through placement with its stage checks,
 # the equivalence check and the early sign-off run; beside them the
-# stop-on-saturation ECO configuration's lock, design and bench checks
+# stop-on-saturation ECO configuration's lock, design and bench checks, and
+# the low-power spin's, with the unit bench of its memory wrapper
 .PHONY: ci-grade
 ci: test-model test-units function place check-flow check-floorplan check-port-buffers pin-table-check equiv early xcheck scan-check \
 		sat-tests sat-ci stop-tests
 ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest stop-ci \
 		> build/ci_stop.log 2>&1 & stop=$$!; \
+	$(MAKE) --no-print-directory -o $(LP_TREE)/tree.done -o $(LP_TREE).digest GRADE=lp lp-ci \
+		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_lp.log 2>&1 & spin=$$!; \
 	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 ci-grade \
 		> build/ci_1250.log 2>&1 & speed=$$!; \
 	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact ci-grade \
 		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_compact.log 2>&1 & compact=$$!; \
-	status=0; wait $$speed || status=1; wait $$compact || status=1; wait $$stop || status=1; \
-	cat build/ci_1250.log build/ci_compact.log build/ci_stop.log; exit $$status
+	status=0; wait $$speed || status=1; wait $$compact || status=1; wait $$stop || status=1; wait $$spin || status=1; \
+	cat build/ci_1250.log build/ci_compact.log build/ci_stop.log build/ci_lp.log; exit $$status
 endif
 
 # The speed grade's and the derivative's checks run side by side, on cores of
@@ -313,6 +323,10 @@ ifneq ($(DERIVATIVE),)
 	$(MAKE) --no-print-directory $(B)/views/rdr.lef
 	python3 scripts/check_pin_order.py $(B)/views/rdr.lef --like views/rdr.lef --self-test
 endif
+ifneq ($(SPIN),)
+	python3 scripts/check_mem_clock.py $(B)/final.v
+	$(MAKE) --no-print-directory lp-cts-selftest
+endif
 
 # whole sign-off of one grade: the layout from a clean checkout, the sign-off
 # command and the project's own checks, then the Vt recovery ECO and, but in
@@ -325,11 +339,12 @@ signoff-grade: gds views
 	status=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory vt-signoff || status=1; \
+	$(if $(SPIN),python3 scripts/check_mem_clock.py $(B)/vt/final.v || status=1;) \
 	$(if $(DERIVATIVE),$(MAKE) --no-print-directory vt-sims || status=1;) \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-signoff || status=1;) \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-check || status=1;) \
-	$(MAKE) --no-print-directory stop-signoff || status=1; \
-	$(MAKE) --no-print-directory stop-check || status=1; exit $$status
+	$(if $(SPIN),,$(MAKE) --no-print-directory stop-signoff || status=1;) \
+	$(if $(SPIN),,$(MAKE) --no-print-directory stop-check || status=1;) exit $$status
 
 # four-state and scan shift simulations of the Vt-recovered netlist, whose
 # chains are the closed layout's
@@ -347,7 +362,7 @@ release-grade:
 	$(MAKE) --no-print-directory read-views-closed || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory sat-read-views || status=1;) \
-	$(MAKE) --no-print-directory stop-read-views || status=1; \
+	$(if $(SPIN),,$(MAKE) --no-print-directory stop-read-views || status=1;) \
 	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
 # Without a grade, every grade: the release, the speed grade and the compact
@@ -387,6 +402,9 @@ endif
 
 # metal-only ECO of release 1.6 on the released layout
 -include flow/stop.mk
+
+# low-power spin of release 1.7
+-include flow/lp.mk
 
 # the compact derivative's RTL is the ECO's patched copy
 ifeq ($(GRADE),compact)

@@ -707,6 +707,32 @@ and ``rdata[63:0]``. It registers ``ce``, ``we``, ``addr`` and ``wdata``
 without reset and drives ``fakeram_256x64`` from those registers; ``rdata``
 is the macro's output, valid two cycles after the request.
 
+In the low-power spin ``rdr_lp`` (release 1.7) the wrapper also has
+``scan_en`` and gates two clocks, each through a ``clock_gate`` whose test
+enable is ``scan_en``:
+
+- The enable register ``ce_q`` stays on the free ``clk``, so it falls again
+  in the cycle after an access.
+- The macro's ``clk`` is ``clk`` gated by ``ce_q`` (gate ``u_mem_gate``). The
+  gate's latch is open while ``clk`` is low, so in ``func`` (``scan_en`` = 0)
+  the macro sees the rising edge at the end of every cycle in which ``ce_q``
+  is 1, and no other edge. A request presented with ``ce`` = 1 in cycle
+  ``t`` sets ``ce_q`` in cycle ``t + 1``, the macro is clocked at the end of
+  that cycle, and ``rdata`` holds the word in cycle ``t + 2``, as in the
+  released lines.
+- ``we_q``, ``addr_q`` and ``wdata_q`` are clocked by ``clk`` gated by ``ce``
+  (gate ``u_reg_gate``): they load only at the end of a cycle in which ``ce``
+  is 1 and hold otherwise. The macro reads them only when ``ce_q`` is 1,
+  which is when they have just loaded.
+- Between accesses the macro is not clocked, so ``rdata`` holds what the
+  last access drove: after a read, the word read. In the released lines an
+  idle edge, enabled but with ``ce_in`` = 0, made it undefined. Every user
+  takes read data two cycles after its own request, so no user sees the
+  difference.
+- In ``shift`` (``scan_en`` = 1) both gates are open in every cycle, so the
+  wrapper registers shift in their chains and the macro is clocked in every
+  cycle, as in the released lines.
+
 Echo banks
 ----------
 
