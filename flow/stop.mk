@@ -84,6 +84,15 @@ STOP_ENV := STOP_BUILD=$(abspath $(STOP)) STOP_START=$(STOP_START) STOP_HOLD_MAR
 
 .PHONY: stop stop-logic stop-points stop-equiv
 
+# the start is never made here; without it the stage names what builds it
+STOP_START_TARGET := $(if $(DERIVATIVE),vt,sat)
+ifneq ($(STOP_START),$(if $(DERIVATIVE),$(VT),$(SAT)))
+ifeq ($(wildcard $(STOP_START)/final.odb),)
+$(STOP_START)/final.odb:
+	@echo "stop: no start $@; build it first with make$(if $(GRADE), GRADE=$(GRADE)) $(STOP_START_TARGET)"; exit 1
+endif
+endif
+
 $(STOP)/plan.txt: $(STOP)/points.txt $(STOP_START)/final.odb scripts/stop_nets.py
 	@mkdir -p $(STOP)
 	python3 scripts/stop_nets.py --netlist $(STOP_START)/final.v --lib-dir $(ASAP7)/lib/NLDM \
@@ -279,5 +288,7 @@ stop-tests: $(STOP_TREE)/tree.done
 stop-ci: $(STOP_TREE)/tree.done
 	signoff run signoff/$(CONFIG)_stop.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/stop$(if $(GRADE),_$(GRADE))
 
-# the ECO's hand-off goes with the line's
+# the ECO's hand-off goes with the line's; the spin has no ECO
+ifeq ($(SPIN),)
 handoff-grade: stop-handoff
+endif
