@@ -68,3 +68,21 @@ lp-tests: $(LP_TREE)/tree.done
 # CI: the unit bench, and the spin's lock, design and bench checks
 lp-ci: lp-tests
 	signoff run signoff/rdr_lp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/lp
+
+# Sign-off power by unit: release 1.6's 1.125 GHz layout (the stop ECO's,
+# from its sign-off run) beside the spin's Vt-recovered layout, with each
+# unit's idle bound, the memory clock edges per detection and the memory
+# saving for a deselected edge that costs f of an access
+UNIT_POWER_BASE ?= build/signoff/rdr_stop
+UNIT_POWER_BASE_NETLIST ?= build/flow/stop/final.v
+UNIT_POWER_SPIN ?= $(VT_SIGNOFF_OUT)
+UNIT_POWER_SPIN_NETLIST ?= $(VT)/final.v
+.PHONY: unit-power
+unit-power: scripts/unit_power.py
+	python3 scripts/unit_power.py --self-test
+	python3 scripts/unit_power.py $(UNIT_POWER_BASE)/power/instances.tsv $(UNIT_POWER_BASE_NETLIST) --macro-mw 1.5 \
+		--report $(UNIT_POWER_BASE)/report.json --activity $(UNIT_POWER_BASE)/activity/activity.tcl \
+		--compare $(UNIT_POWER_SPIN)/power/instances.tsv --compare-netlist $(UNIT_POWER_SPIN_NETLIST) \
+		--compare-report $(UNIT_POWER_SPIN)/report.json --compare-activity $(UNIT_POWER_SPIN)/activity/activity.tcl \
+		--cycles $$(python3 -c "import json; print(json.load(open('$(UNIT_POWER_SPIN)/report.json'))['figures']['bench_cycles_per_detection'])") \
+		--out $(B)/reports/unit_power.txt --json $(B)/reports/unit_power.json
