@@ -12,6 +12,9 @@ VT_HOLD_GUARD ?= 10
 VT_LOSS_PS ?= 0
 VT_ENV := VT_BUILD=$(abspath $(VT)) VT_SIGNOFF_SPEF=$(abspath $(VIEWS))/rcx.spef VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
 	VT_LOSS_PS=$(VT_LOSS_PS)
+# in the spin, levels of cells around a path that lost slack that the search
+# for swaps to undo may reach when two find none
+VT_ENV += $(if $(SPIN),VT_NEAR_DEPTH=4)
 VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
 
 .PHONY: vt vt-gds vt-views vt-check vt-signoff handoff handoff-grade update-views vt-picture
@@ -138,6 +141,7 @@ handoff: handoff-grade
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=1250 handoff-grade
 	$(MAKE) --no-print-directory GRADE=compact handoff-grade
+	$(MAKE) --no-print-directory GRADE=lp handoff-grade
 endif
 
 # copies the built views over the committed ones, after a change of layout

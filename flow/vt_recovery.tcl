@@ -259,6 +259,7 @@ proc swap {name to} {
 }
 
 # passes
+set near_depth [expr {[info exists ::env(VT_NEAR_DEPTH)] && $::env(VT_NEAR_DEPTH) ne "" ? $::env(VT_NEAR_DEPTH) : 2}]
 set swapped {}
 set undone 0
 foreach threshold $::env(VT_PASSES) {
@@ -284,6 +285,18 @@ foreach threshold $::env(VT_PASSES) {
       set recent [lmap name $names {expr {[dict get $swapped $name] == $threshold ? $name : [continue]}}]
       foreach name [expr {[llength $recent] ? $recent : $names}] {
         dict set back $name 1
+      }
+    }
+    # With VT_NEAR_DEPTH above 2 (the spin), a search that finds nothing
+    # within two levels widens once. A swap farther out can still slow a path
+    # through the slew of a side input, and the spin's worst TT path lost
+    # 0.002 ps to one.
+    if {![dict size $back] && $near_depth > 2} {
+      foreach entry $failing {
+        lassign $entry path side
+        foreach name [swapped_near $path $side $near_depth] {
+          dict set back $name 1
+        }
       }
     }
     if {![dict size $back]} {
