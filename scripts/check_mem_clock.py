@@ -111,8 +111,8 @@ def check(path, expect):
         driver = drivers.get(net)
         if driver != (gate_name, "GCLK"):
             found = f"{driver[0]}/{driver[1]} ({cells[driver[0]][0]})" if driver else f"the {net} port"
-            path = f" through {len(buffers)} buffers from {buffers[0]}" if buffers else ""
-            problems.append(f"clock pin reaches {found}{path}, not {gate_name}/GCLK")
+            route = f" through {len(buffers)} buffers from {buffers[0]}" if buffers else ""
+            problems.append(f"clock pin reaches {found}{route}, not {gate_name}/GCLK")
         gate = cells.get(gate_name)
 
         if gate:
