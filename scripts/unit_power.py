@@ -221,7 +221,9 @@ def unit_of(name, master, wrappers, top, macro):
     if len(parts) == 1:
         return f"{top} (own)" if master.startswith(REGISTERS + (GATE,)) else None
     if parts[0] == "u_core":
-        return "u_core." + parts[1] if len(parts) > 2 else "u_core (own)"
+        # the core's own clock gates (u_core.u_*_gate.u_icg) are not units
+        own = len(parts) == 2 or (len(parts) == 3 and parts[1].endswith("_gate") and master.startswith(GATE))
+        return "u_core (own)" if own else "u_core." + parts[1]
     if parts[0] in wrappers:
         return GATES if parts[1] == "u_mem_gate" else WRAPPERS
     return parts[0]
