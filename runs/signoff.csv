@@ -111,3 +111,17 @@ rdr_compact-stop,setup_slack_ns,0.025332
 rdr_compact-stop,synth_cells,45156
 rdr_compact-stop,timed_endpoints,39238
 rdr_compact-stop,wire_length_um,353602
+rdr_lp,bench_cycles_per_detection,17690
+rdr_lp,cell_area_um2,7766.11
+rdr_lp,core_area_um2,26901.8
+rdr_lp,die_area_um2,28366.8
+rdr_lp,excepted_endpoints,3456
+rdr_lp,exceptions,12
+rdr_lp,hold_slack_ns,0.002502
+rdr_lp,max_delays_ns,15.889
+rdr_lp,period_ns,0.889
+rdr_lp,power_mw,35.4964
+rdr_lp,setup_slack_ns,0.026373
+rdr_lp,synth_cells,43974
+rdr_lp,timed_endpoints,39372
+rdr_lp,wire_length_um,347726
