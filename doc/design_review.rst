@@ -515,3 +515,90 @@ the sets' kinds, counts and tie limits to suffice. Rows M1 to M4.
        1 has a meaning from release 1.6 and that software must write 0 to
        unused bits.
      - The interface specification's register table; the integration notes.
+
+Low-power spin
+==============
+
+The plan of release 1.7, a low-power spin of the 1.125 GHz block with each
+memory's clock gated by its registered enable, was reviewed by tracing the
+released clock tree stage, the memory's typical view and the power check's
+settings through the change before its first layout. Rows P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The released clock tree stage cuts every macro's clock pin, which in
+       the spin is the gate's output net, and hangs it on the free tree
+       behind a buffer of its own. All ten memories are then clocked in
+       every cycle again. The bench, the wrapper's unit bench and the
+       equivalence check before the clock tree all pass, and the fault
+       first shows in the power of a whole layout.
+     - serious
+     - In the spin the stage cuts and hangs the gate's clock input instead,
+       leaves the macro pin on the gate's output behind a buffer at the pin,
+       and stops if a macro pin is driven by anything but its own gate. A
+       netlist check after the clock tree and on the final netlists finds
+       each macro clocked through its own gate, whose enable is the signal
+       on the macro's ``ce_in``, the wrapper's ``ce_q``. The released lines'
+       stage result is unchanged.
+     - ``scripts/check_mem_clock.py`` in the clock tree and finish stages
+       and in ``make own-checks``; ``make lp-cts-selftest`` (the released
+       stage on the spin's placement, all ten macros caught); sign-off's
+       power check of both spin configurations; run record Low-power spin.
+   * - P2
+     - An x1 clock gate at the 25 fF macro pin is slower than the released
+       BUFx4 (about 66 ps at FF and 141 ps at SS against 33 ps and 80 ps)
+       and its slew at SS (291 ps) is beyond the 227 ps of the macro's
+       characterization. Hung where the released buffer hangs, the memory
+       is clocked about 32 ps later at FF, and the memory-input hold slack
+       of +10.5 ps becomes about -22 ps.
+     - moderate
+     - The gate drives a BUFx4 at the macro pin and hangs one level higher
+       on the register tree, so that the macro's clock arrives where the
+       release has it.
+     - ``make GRADE=lp memory-clock`` after the clock tree and on the routed
+       layout (clock arrival and slew at each macro pin, hold into its
+       inputs at FF); sign-off timing in both modes at SS, TT and FF; run
+       record Low-power spin, Memory clock structure.
+   * - P3
+     - With only the 1.5 mW per SRAM fixed, a configuration that set the
+       power check's workload to a stalls run or its corner to SS passes
+       the power check's own tests and lowers ``power_mw`` below the goal
+       with no design change.
+     - moderate
+     - The locked limits fix the workload run (``test=workload``), the mode
+       (``func``) and the corner (TT), and power is taken over the whole
+       run. The spin's workload run carries no folder argument, so that its
+       name is the one that the limits give.
+     - The lock check; sign-off's power check of both spin configurations.
+   * - P4
+     - The memory's typical view charges every clock edge as an access,
+       with no condition on ``ce_in``, so the whole memory saving is the
+       charge for idle edges. A comparison of totals alone shows only what
+       the model assumes.
+     - moderate
+     - The documents give the memory clock edges per detection before and
+       after, memory and logic power apart, and the memory saving for a
+       deselected edge that costs a fraction f = 0, 0.1 and 1 of an access.
+       The logic's own power must fall, and every power figure is marked an
+       estimate.
+     - ``make GRADE=lp unit-power`` on release 1.6's layout and the
+       spin's; the specification, Low-power spin; run record Low-power
+       spin, Power by unit.
+   * - P5
+     - The plan's figures mixed an earlier layout's 65.6 mW with release
+       1.6's 66.50 mW, counted all 74 wrapper registers as gateable
+       (``ce_q`` stays on the free clock) and put R0 at 44% where CFAR
+       reads R1 after eight iterations.
+     - minor
+     - Corrected in the plan. Release 1.6's own sign-off power check is the
+       baseline of every figure.
+     - The power table of the run record Low-power spin, from release 1.6's
+       sign-off power check.

@@ -185,6 +185,58 @@ In the four-lane layout the pin channels were 24% to 62% full after
 placement, taps included. The hold buffers of the memory inputs, about 150
 for each memory, took about 6% more of a channel.
 
+Memory clocks of the low-power spin
+-----------------------------------
+
+The clock tree stage builds the register tree without the memories and then
+hangs each memory on it beside its own wrapper registers. In the released
+lines each macro pin gets a BUFx4 of its own, placed at the pin (3.0 um to
+the west of the macro edge, or 1.5 um to the east) and fed from the tree two
+levels above the leaf buffer of the wrapper's ``ce_q`` register.
+
+In the low-power spin the macro pin stays on its wrapper's clock gate
+(ICGx1), through the same BUFx4 at the pin, and the gate is placed beside
+that buffer, on the side away from the macro. An x1 gate driving the 25 fF
+pin itself would be slower than the buffer (about 66 ps at FF and 141 ps at
+SS, against 33 ps and 80 ps) and its slew at SS, 291 ps, would be beyond
+the 227 ps that the macro's view is characterized for. Behind the gate, the
+buffer keeps the pin's slew where the release has it. The gate's clock input
+is fed from the tree three levels above the ``ce_q`` leaf, one level above
+the released buffer, to make up for the gate's own delay, so that the
+memory's clock arrives where the release has it and the hold margin of the
+memory inputs stays. The stage stops if a macro pin is driven by anything
+but its own gate, and ``scripts/check_mem_clock.py`` checks the same in the
+netlist after the tree and on the final netlists.
+
+On the routed layouts (router's extraction, ``make memory-clock`` with
+``MEMORY_CLOCK_STAGE=final``, run record Low-power spin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, over the ten memories
+     - Release 1.6
+     - Spin
+   * - Clock arrival at the macro pin, FF
+     - 121.8 to 129.9 ps
+     - 110.9 to 123.9 ps
+   * - Clock arrival at the macro pin, SS
+     - 240.9 to 252.4 ps
+     - 220.5 to 237.1 ps
+   * - Clock slew at the macro pin, FF / SS
+     - 30.9 to 32.0 / 63.5 to 64.9 ps
+     - 30.8 to 31.9 / 63.4 to 64.8 ps
+   * - Least hold slack into a memory input, FF
+     - 11.7 ps
+     - 12.9 ps
+   * - Least setup slack into a memory input, SS
+     - 547.0 ps
+     - 524.0 ps
+
+The macro is clocked 6 to 11 ps earlier at FF than in the release, and its
+inputs keep their hold margin. The read paths out of the memories keep over
+400 ps of setup slack at SS (key paths, run record Low-power spin).
+
 Pins
 ====
 

@@ -1606,6 +1606,75 @@ and figures on the same layouts, and read the ECO layouts' models back
 within -0.3 to +0.6 ps (1.125 GHz), -0.2 to +0.6 ps (1.25 GHz) and -0.1 to
 +0.8 ps (derivative) of flat timing without the common-path credit.
 
+Release 1.7: low-power spin
+===========================
+
+Release 1.7 adds the low-power spin ``rdr_lp``, the 1.125 GHz block of
+release 1.6 laid out anew with each memory clocked only in the cycles in
+which it is accessed and with clock gates in four units (specification,
+Low-power spin). The three released lines stay as they are. ``make
+GRADE=lp`` builds the spin into ``build/flow_lp``, and its macro is the
+Vt-recovered layout ``build/flow_lp/vt/final.def``. Its hand-off goes to
+``build/handoff_lp`` (``make handoff`` builds it with the others), with the
+release's file names, ``vt_census.txt`` and ``spare_map.txt``, and its
+models are committed as ``views/rdr_lp_slow.lib`` and
+``views/rdr_lp_fast.lib``.
+
+What a parent sees
+------------------
+
+The pins and the abstract are release 1.6's: ``views/rdr_lp.lef`` equals
+``views/rdr.lef`` byte for byte, so the pin tables above hold and a parent
+can take either macro in the same place. Software sees no change: the
+registers, the link rules and the 17,690 cycles per detection are the
+1.125 GHz line's (interface specification, Low-power spin). The netlist,
+GDS, SPEF and Liberty models are the spin's own, and so are the scan
+chains' lengths and order; the 16 chains keep their ports and clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6, 1.125 GHz
+     - Spin
+   * - Setup / hold slack, SS / FF, both modes
+     - +22.3 / +5.1 ps
+     - +26.4 / +2.5 ps
+   * - Mean ``clk`` arrival at the port registers, SS / FF
+     - 241.3 / 144.1 ps
+     - 252.8 / 150.6 ps
+   * - Port register skew
+     - 9.0 ps
+     - 20.6 ps
+   * - Power on the workload, TT
+     - 66.50 mW
+     - 35.50 mW
+   * - Of it the memories / the logic
+     - 46.61 / 19.90 mW
+     - 19.58 / 15.91 mW
+   * - Static IR drop in the block, worst rail
+     - 0.890%
+     - 0.941%
+   * - Vt census, RVT / SLVT
+     - 61.2% / 4.9%
+     - 59.2% / 4.4%
+
+The clock arrives 11.5 ps later at SS and 6.5 ps later at FF than in
+release 1.6, because the intake's skid entries and other port registers
+are now clocked through gates, which puts a gate and a buffer level of the
+tree in front of them. A parent balanced to release 1.6's models takes the spin's
+models, whose clock arrival is part of every arc. The least hold slack,
++2.5 ps at FF, is on the descriptor inputs, which the spin's models carry;
+the spin's models read back within -0.2 to +0.6 ps of flat timing.
+
+The static drop of 0.941% leaves 1.559% of the 2.5% budget to the parent's
+grid, against 1.610% with release 1.6. The power figures are estimates:
+the memories' 19.58 mW rests on the memory's typical view, which charges an
+idle clock edge as much as an access, and the gates remove 157,940 edges
+per detection. If a real deselected edge costs a fraction f of an access,
+the spin saves f x 27.02 mW in the memories (2.70 mW for f = 0.1) besides
+the 3.99 mW in the logic, which does not rest on the memory model.
+
 What was not checked
 ====================
 

@@ -445,3 +445,15 @@ lengths in cycles, test mode, and the pass-through's 2 cycles. Only the
 times that follow from the ``clk`` period shrink, such as the minimum
 length of ``rst_n`` in ns. The port budgets of each grade are in the
 specification (Speed grade) and the integration notes.
+
+Low-power spin
+==============
+
+The low-power spin ``rdr_lp`` of release 1.7 has the ports, pins,
+registers, link rules, held writes, stop on saturation, resets and test
+mode of release 1.6's 1.125 GHz block, as this page gives them, with the
+same latencies and 17,690 cycles per detection. Its memories are clocked
+only in the cycles in which they are accessed, which is not seen at the
+ports. In test mode every clock gate, the memories' included, is open while
+``scan_en`` is 1, so the chains shift in every cycle. The chains' lengths
+and order are the spin's own, written by its layout flow.

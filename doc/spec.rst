@@ -659,6 +659,120 @@ Each active SRAM is taken at 1.67 mW, the release's 1.5 mW scaled by
 the grade's workload activity. The integration notes give the grade's
 drop and the share left to the parent.
 
+Low-power spin
+==============
+
+The low-power spin ``rdr_lp`` is the 1.125 GHz block of release 1.6, with
+the saturation status and the stop on saturation in its RTL, laid out anew
+with gated clocks and a power goal of 45.0 mW on the workload at TT. Its
+function, ports, registers, latency and throughput are release 1.6's, and
+so are its pins, pin order, outline, floorplan, spare cells, port buffers,
+scan chains, constraints and Vt recovery rule. ``make GRADE=lp`` builds it
+from a patched copy of the RTL (the saturation-status and stop patches, then
+the spin's own), so the released lines' files and netlists stay as they
+are.
+
+Memory clocks
+-------------
+
+Each memory's clock is gated by the wrapper's registered enable ``ce_q``
+(Memory wrapper, below). The floorplan chapter gives the gates' place on
+the clock tree.
+
+Unit clock gates
+----------------
+
+Sign-off's power check of the spin with the memory gates alone was summed
+by unit (``scripts/unit_power.py``), with each unit's idle bound: the
+internal power of its free-running flip-flops in the clock edges on which
+their output does not change, the most that a new gate could save. Every
+unit whose bound was at least 0.2 mW got gates over its free-running
+registers, each enabled by the register's own load condition or, for a
+register that loaded in every cycle, by the valid of the data it takes.
+All gates take ``scan_en`` as test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 44 30
+
+   * - Unit
+     - Idle bound
+     - Gated registers
+     - Enable
+   * - ``u_core.u_zoom``
+     - 1.091 mW
+     - pass settings (45 bits), base phase (32), phase preparation and
+       lane setup (98), each stage of the result pipeline (90, 94, 90, 58),
+       the even word (32) and the R0 and R1 write words (72 each)
+     - the load conditions of the settings; the previous stage's valid; the
+       next cycle's memory write enable
+   * - ``u_intake``
+     - 0.510 mW
+     - each descriptor and patch skid entry (32, 32, 64, 64), the queue's
+       head and tail (32 each), the echo write word and address (72)
+     - the entry's push; the queue's fills; the patch pop
+   * - ``u_regs``
+     - 0.400 mW
+     - access capture (45), decode (27), detection parameters (142),
+       detection and sent counters (32), window read data (16)
+     - the access start; the decode cycle; the reset or a parameter
+       write; the reset or a count pulse; the access
+   * - ``u_core``
+     - 0.226 mW
+     - echo read data (64), R0 and R1 read data (64, 48)
+     - the read or write request two cycles earlier
+
+Idle bounds are those of the spin with the memory gates alone, from the
+power check's own activity (run record Low-power spin, Power by unit). No
+other unit reached 0.2 mW. CLEAN, CFAR, the output queue and the
+fronthaul already gate their data registers, and the rest hold a few
+counters and status bits.
+
+Power
+-----
+
+Power is sign-off's estimate on the workload run (``test=workload``, four
+detections) at TT, over the whole run, in ``func``, with 1.5 mW added for
+each memory, as in release 1.6. The goal is at most 45.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Spin
+   * - Total
+     - 66.50 mW
+     - 35.50 mW
+   * - Memories, with 1.5 mW each
+     - 46.61 mW
+     - 19.58 mW
+   * - Memory clock gates
+     - none
+     - 0.008 mW
+   * - Logic, all but the memories
+     - 19.90 mW
+     - 15.91 mW
+   * - Clock network, in the logic
+     - 3.79 mW
+     - 2.64 mW
+   * - Leakage, in the total
+     - 1.347 mW
+     - 1.347 mW
+   * - Memory clock edges per detection, ten memories
+     - 176,900
+     - 18,960
+
+The memory figure rests on the memory's typical view, which charges
+1.345 pJ on every rise and every fall of its clock with no condition on
+``ce_in``. An idle edge therefore costs as much as an access in the model,
+and the whole 27.02 mW that the memories save is the charge of the 157,940
+edges per detection that the gates remove. If a real deselected edge costs a
+fraction f of an access, the memories save f times that: nothing for
+f = 0, 2.70 mW for f = 0.1 and 27.02 mW for f = 1. The logic's 3.99 mW
+saving does not rest on the memory model. The run record Low-power spin
+gives the power of each unit.
+
 RTL freeze
 ==========
 

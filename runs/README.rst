@@ -427,6 +427,24 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367; 21,686
      - 7,774 to 7,927
+   * - `Low-power spin <lp_spin.rst>`_, trial with the memory gates alone
+     - scan trace stopped at a CKINV link, then routed; sign-off power and IR ERROR on the workload run's name, 25 passed
+     - +23.1 (router)
+     - 0
+     - +6.6 (router)
+     - 0
+     - 0
+     - 28,367
+     - 7,773
+   * - `Low-power spin <lp_spin.rst>`_, released spin with the unit gates, whole sign-off with ``--record``
+     - first Vt recovery lost 0.002 ps at TT; second SIGNOFF PASS on both (28 and 30 passed), 35.50 mW
+     - +26.4
+     - 0
+     - +2.5
+     - 2
+     - 0
+     - 28,367
+     - 7,766
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
