@@ -409,6 +409,14 @@ No unit's idle bound is now 0.2 mW or more. The spare cells' bound is that
 of the unused spare flip-flops, which must stay on the clock to be taken by
 a metal-only ECO.
 
+.. image:: layout_lp.png
+   :width: 400
+
+The released spin, drawn by ``make GRADE=lp vt-picture``
+(``build/flow_lp/vt/layout.png``): outlines, memories, cells by Vt
+flavour, spare cells, the M8 and M9 straps and the pins by edge. Its
+floorplan, pins and spares are the 1.125 GHz line's.
+
 What was not checked
 ====================
 
