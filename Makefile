@@ -134,11 +134,17 @@ congestion-map: $(B)/congestion_map.png
 # and the residual read, and hold at FF of the fronthaul and memory inputs,
 # on the routed layout (KEY_STAGE vt for the Vt-recovered one)
 KEY_BUILD := $(if $(filter vt,$(KEY_STAGE)),$(B)/vt,$(B))
-.PHONY: key-paths
+.PHONY: key-paths key-paths-cts
 key-paths: $(KEY_BUILD)/final.odb flow/key_paths.tcl
 	KEY_PATHS_OUT=$(abspath $(KEY_BUILD))/reports/key_paths.txt KEY_BUILD=$(abspath $(KEY_BUILD)) \
 		$(call run_stage,flow/key_paths.tcl,$(KEY_BUILD)/reports/key_paths.log)
 	cat $(KEY_BUILD)/reports/key_paths.txt
+
+# the same after the clock tree, before routing, on the placement estimate
+key-paths-cts: $(B)/cts.odb flow/key_paths.tcl
+	KEY_PATHS_OUT=$(abspath $(B))/reports/key_paths_cts.txt KEY_DB=$(abspath $(B))/cts.odb \
+		$(call run_stage,flow/key_paths.tcl,$(B)/reports/key_paths_cts.log)
+	cat $(B)/reports/key_paths_cts.txt
 
 # setup slack at SS of the endpoints listed in ENDPOINTS_IN (one pin a line)
 # on the layout in ENDPOINTS_BUILD, by the router's extraction and by

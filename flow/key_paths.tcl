@@ -1,10 +1,20 @@
 # worst setup slack at SS of the echo read (memory to the core's read
 # register), the sample broadcast (that register to the lanes) and the
 # residual read, and worst hold slack at FF of the fronthaul inputs and the
-# memory inputs, on a routed layout and the router's extraction
+# memory inputs, on a routed layout and the router's extraction, or after the
+# clock tree on the placement estimate (KEY_DB)
 source [file join [file dirname [info script]] backend.tcl]
-read_db $::env(KEY_BUILD)/final.odb
-read_spef $::env(KEY_BUILD)/final.spef
+
+# after the clock tree, wires come from the placement estimate
+if {[info exists ::env(KEY_DB)] && $::env(KEY_DB) ne ""} {
+  read_db $::env(KEY_DB)
+  stage_parasitics
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  estimate_parasitics -placement
+} else {
+  read_db $::env(KEY_BUILD)/final.odb
+  read_spef $::env(KEY_BUILD)/final.spef
+}
 read_constraints
 
 set memories [get_cells -quiet {u_echo*.u_mem u_res*.u_mem}]

@@ -110,6 +110,31 @@ hung it on the free tree, and the memory clock check failed on all ten:
   FAIL u_echo0.u_mem: clock pin reaches the clk port through 5 buffers from clkbuf_mem_echo04438, not u_echo0.u_mem_gate.u_icg/GCLK
   memory clock check FAIL: 0 of 10 memories on their own gates (build/flow_lp/selftest_cts/cts.v)
 
+Key paths after the clock tree, before routing, on the placement estimate
+(``make key-paths-cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.6
+     - Released spin
+   * - Echo read into the core, setup at SS
+     - +385.2 ps
+     - +324.9 ps
+   * - Sample broadcast to the lanes, setup at SS
+     - +450.2 ps
+     - +441.8 ps
+   * - Residual read, setup at SS
+     - +572.0 ps
+     - +614.6 ps
+   * - Fronthaul input hold, FF
+     - +11.5 ps
+     - +15.8 ps
+   * - Memory input hold, FF
+     - +14.2 ps
+     - +14.4 ps
+
 Key paths of the routed layouts, router's extraction (``make key-paths``):
 
 .. list-table::
