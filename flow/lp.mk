@@ -84,5 +84,5 @@ unit-power: scripts/unit_power.py
 		--report $(UNIT_POWER_BASE)/report.json --activity $(UNIT_POWER_BASE)/activity/activity.tcl \
 		--compare $(UNIT_POWER_SPIN)/power/instances.tsv --compare-netlist $(UNIT_POWER_SPIN_NETLIST) \
 		--compare-report $(UNIT_POWER_SPIN)/report.json --compare-activity $(UNIT_POWER_SPIN)/activity/activity.tcl \
-		--cycles $$(python3 -c "import json; print(json.load(open('$(UNIT_POWER_SPIN)/report.json'))['figures']['bench_cycles_per_detection'])") \
+		--cycles $$(python3 -c "import json; print(int(json.load(open('$(UNIT_POWER_SPIN)/report.json'))['figures']['bench_cycles_per_detection']))") \
 		--out $(B)/reports/unit_power.txt --json $(B)/reports/unit_power.json
