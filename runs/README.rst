@@ -445,6 +445,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367
      - 7,766
+   * - `Release runs <release.rst>`_, release 1.7, clean clone of 03455bf, all thirteen configurations
+     - SIGNOFF PASS on all thirteen, read-backs within bound; make release exit 2 in its last step (power by unit), 7,740 s
+     - +21.6 to +26.4
+     - 0
+     - +2.5 to +7.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,766 to 7,927
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

@@ -434,6 +434,10 @@ No unit's idle bound is now 0.2 mW or more. The spare cells' bound is that
 of the unused spare flip-flops, which must stay on the clock to be taken by
 a metal-only ECO.
 
+The release run on a fresh clone of 03455bf (release record, Release 1.7)
+rebuilt both spin layouts with the same digests and gave the same verdicts
+and figures, and its ``make GRADE=lp unit-power`` the table above.
+
 .. image:: layout_lp.png
    :width: 400
 
