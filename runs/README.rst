@@ -454,6 +454,15 @@ router's adjusted capacity, and DRC the router's violations.
      - 0
      - 28,367; 21,686
      - 7,766 to 7,927
+   * - `Release runs <release.rst>`_, release 1.7, clean clone of 6af7987, beside make ci (failed)
+     - speed grade's closed sign-off FAIL: routing check's OpenROAD killed out of memory; run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
