@@ -371,31 +371,31 @@ release-grade:
 	$(if $(SPIN),,$(MAKE) --no-print-directory stop-read-views || status=1;) \
 	cat build/release$(if $(GRADE),_$(GRADE)).time; exit $$status
 
-# Without a grade, every grade: the release, the speed grade, the compact
-# derivative and the low-power spin side by side, each on cores of its own
-# with a log of its own and sign-off at 4 jobs, so that the four fit the
-# machine's 48 GB (three at 8 jobs, beside layout builds, ran out of it). The
-# spin, with two configurations against four, takes the smallest share. The
+# Without a grade, every grade: the release and the speed grade side by side
+# with the compact derivative and then the low-power spin, each stream on a
+# third of the cores with a log of its own and sign-off at 5 jobs, as
+# release 1.6 ran. Four streams at 4 jobs ran out of the machine's 48 GB in
+# two runs of three (the kernel killed a routing check's OpenROAD). The
 # patched copies are built first and not remade, so that no stream rebuilds
 # them under another. Last, the spin's power is set by unit beside the
 # release's, from both sign-off runs.
 SIGNOFF_JOBS ?= 8
-RELEASE_CPUS = $(shell cores=$$(nproc); [ $$cores -ge 8 ] \
-	&& echo $$(($(1) * cores / 4))-$$((($(1) + 1) * cores / 4 - 1)) || echo 0-$$((cores - 1)))
+RELEASE_CPUS = $(shell cores=$$(nproc); third=$$((cores / 3)); \
+	[ $$third -ge 2 ] && echo $$(($(1) * third))-$$(($(1) * third + third - 1)) || echo 0-$$((cores - 1)))
 release_stream = $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest \
 	-o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest -o $(LP_TREE)/tree.done -o $(LP_TREE).digest GRADE=$(2) \
-	CPUS=$(call RELEASE_CPUS,$(1)) SIM_CPUS=$(call RELEASE_CPUS,$(1)) SIGNOFF_JOBS=4 $(3)-grade \
+	CPUS=$(call RELEASE_CPUS,$(1)) SIM_CPUS=$(call RELEASE_CPUS,$(1)) SIGNOFF_JOBS=5 $(3)-grade \
 	> build/$(3)$(if $(2),_$(2)).log 2>&1
 ifeq ($(GRADE),)
 signoff release:
 	$(MAKE) --no-print-directory sat-tree stop-tree lp-tree
 	mkdir -p build
 	status=0; \
-	$(call release_stream,1,,$@) & first=$$!; \
-	$(call release_stream,2,1250,$@) & second=$$!; \
-	$(call release_stream,3,compact,$@) & third=$$!; \
-	$(call release_stream,0,lp,$@) & fourth=$$!; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
+	$(call release_stream,0,,$@) & first=$$!; \
+	$(call release_stream,1,1250,$@) & second=$$!; \
+	{ third=0; $(call release_stream,2,compact,$@) || third=1; \
+		$(call release_stream,2,lp,$@) || third=1; exit $$third; } & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
 	cat build/$@.log build/$@_1250.log build/$@_compact.log build/$@_lp.log; \
 	$(MAKE) --no-print-directory GRADE=lp unit-power || status=1; exit $$status
 else
