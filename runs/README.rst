@@ -463,6 +463,15 @@ router's adjusted capacity, and DRC the router's violations.
      - n/a
      - n/a
      - n/a
+   * - `Release runs <release.rst>`_, release 1.7, clean clone of 6af7987, alone (failed)
+     - 1.125 GHz closed sign-off FAIL: routing check's OpenROAD killed out of memory; run stopped; release now three streams at 5 jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
