@@ -65,7 +65,7 @@
    "+test=reset_config +seed=5",
    "+test=reset_sweep +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
    "+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=cases +cases=fractional,edge,floor +seed=8",
+   "+test=cases +cases=fractional,edge,nyquist,floor +seed=8",
    "+test=cases +cases=tie,overflow,none,threshold +seed=9 +desc_late"
   ]
  },

@@ -65,7 +65,7 @@
    "+test=reset_config +seed=5 +cases_dir=build/sat_tree/tests/cases",
    "+test=reset_sweep +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +cases_dir=build/sat_tree/tests/cases",
    "+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +cases_dir=build/sat_tree/tests/cases",
-   "+test=cases +cases=fractional,edge,floor,saturation +seed=8 +cases_dir=build/sat_tree/tests/cases",
+   "+test=cases +cases=fractional,edge,nyquist,floor,saturation +seed=8 +cases_dir=build/sat_tree/tests/cases",
    "+test=cases +cases=tie,overflow,none,threshold,formed +seed=9 +desc_late +cases_dir=build/sat_tree/tests/cases",
    "+test=saturation +seed=10 +cases_dir=build/sat_tree/tests/cases"
   ]

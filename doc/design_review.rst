@@ -102,10 +102,15 @@ README and in the pending list.
        subtraction leaves 0.89 there and CLEAN extracts a false target.
      - serious
      - Each output's phase starts about the aperture centre (-31.5 steps in
-       the chirp pass, -15.5 in the range pass).
-     - Model test, aperture centre: the residual after one iteration is
-       checked against theory, and the check fails with the phase counted
-       from zero.
+       the chirp pass, -15.5 in the range pass), from the bin's frequency
+       carried to 33 bits with the step read as signed, so that the 16 bins
+       of a pass share one phase reference where the grid crosses half the
+       sample rate.
+     - Model test, aperture centre: six targets on fine cells, four on grids
+       that cross half the sample rate, leave at most 1% of the peak on every
+       cell after one iteration; the check fails with the phase counted from
+       zero and with the reference taken from the wrapped 32-bit word. Bench
+       case ``nyquist``: one refined word for each of four such targets.
    * - R11
      - Software that rewrites a group of parameters under traffic lets
        detections start between the writes and run with mixed settings.

@@ -220,12 +220,12 @@ Registers
      - ``ZSTEP_D``
      - RW, held
      - 0x0080_0000
-     - fine Doppler step (phase units per chirp)
+     - fine Doppler step (phase units per chirp, signed)
    * - 0x011
      - ``ZSTEP_R``
      - RW, held
      - 0x0100_0000
-     - fine range step (phase units per sample)
+     - fine range step (phase units per sample, signed)
    * - 0x012
      - ``SHIFT``
      - RW, held

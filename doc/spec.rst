@@ -129,39 +129,44 @@ There is no interpolation. The half-step offset in ``T`` places each of the
 Phase plan
 ----------
 
-All phase arithmetic is modulo ``2**32``. A frequency word ``f`` is also read
-as a signed 32-bit value ``fs``. The phase of each output starts about the
-centre of the aperture, so that a target on a fine cell gives a real, zero-phase
-response at its neighbours:
+All phase arithmetic is modulo ``2**32``. Each of the 16 bins of a pass has a
+frequency ``F`` carried to 33 bits, from the pass's centre and step with the
+step read as a signed 32-bit value (chirp pass and range pass below). Its low
+32 bits are the bin's frequency word ``f = F mod 2**32``. The phase of each
+output starts about the centre of the aperture, from ``F``, so that all the
+bins of a pass share one phase reference and a target on a fine cell gives a
+real, zero-phase response at every cell of the map:
 
-- chirp pass (64 chirps): ``start(f) = floor(-63 * fs / 2) mod 2**32``
-- range pass (32 samples): ``start(f) = floor(-31 * fs / 2) mod 2**32``
+- chirp pass (64 chirps): ``start(F) = floor(-63 * F / 2) mod 2**32``
+- range pass (32 samples): ``start(F) = floor(-31 * F / 2) mod 2**32``
 
-and the phase at step ``n`` is ``start(f) + n * f``. The floor of a negative
-half-integer rounds down (an arithmetic right shift).
+and the phase at step ``n`` is ``start(F) + n * f``. ``F`` is read as an
+unsigned 33-bit value; any integer equal to it modulo ``2**33`` gives the same
+start, so the reference is that of the unwrapped frequency however the grid
+lies about half the sample rate (``f`` near ``2**31``).
 
 Chirp pass
 ----------
 
 The descriptor carries the Doppler centre ``D`` (``desc_data[15:8]``) and the
 range centre ``R`` (``desc_data[7:0]``), both in units of ``2**24`` phase per
-step. For fine Doppler bin ``k`` (0 to 15)::
+step. For fine Doppler bin ``k`` (0 to 15), with ``ZSTEP_D`` read as signed::
 
-    fk = (D * 2**24 + (k - 8) * ZSTEP_D) mod 2**32
+    Fk = (D * 2**24 + (k - 8) * ZSTEP_D) mod 2**33,  fk = Fk mod 2**32
 
 For range sample ``r`` (0 to 31) and chirp ``c`` (0 to 63), with the patch
 sample ``x[r][c]``::
 
-    A[r][k] = sum over c of x[r][c] * w(start(fk) + c * fk)
+    A[r][k] = sum over c of x[r][c] * w(start(Fk) + c * fk)
     Y[r][k] = sat16(rhe(A[r][k], SHIFT_C))
 
 Range pass
 ----------
 
-For fine range bin ``m`` (0 to 15)::
+For fine range bin ``m`` (0 to 15), with ``ZSTEP_R`` read as signed::
 
-    gm = (R * 2**24 + (m - 8) * ZSTEP_R) mod 2**32
-    B[m][k] = sum over r of Y[r][k] * w(start(gm) + r * gm)
+    Gm = (R * 2**24 + (m - 8) * ZSTEP_R) mod 2**33,  gm = Gm mod 2**32
+    B[m][k] = sum over r of Y[r][k] * w(start(Gm) + r * gm)
     Z[m][k] = sat24(rhe(B[m][k], SHIFT_R))
 
 The 32 range samples of a patch are taken as the fast-time samples of the

@@ -227,7 +227,7 @@ diff -ruN a/rtl/rdr_zoom.sv b/rtl/rdr_zoom.sv
  );
  
    localparam int GROUPS = (16 + LANES - 1) / LANES;
-@@ -395,6 +397,22 @@
+@@ -399,6 +401,22 @@
      end
    end
  

@@ -1,9 +1,9 @@
-diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/Makefile b/tb/Makefile
+diff -ruN a/tb/Makefile b/tb/Makefile
 --- a/tb/Makefile
 +++ b/tb/Makefile
 @@ -25,7 +25,8 @@
  	"+test=registers +seed=7 +verilator+rand+reset+2 +verilator+seed+7" \
- 	"+test=cases +cases=fractional,edge,floor,saturation +seed=8" \
+ 	"+test=cases +cases=fractional,edge,nyquist,floor,saturation +seed=8" \
  	"+test=cases +cases=tie,overflow,none,threshold,formed +seed=9 +desc_late" \
 -	"+test=saturation +seed=10"
 +	"+test=saturation +seed=10" \
@@ -11,7 +11,7 @@ diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/Makefile b/tb/Makefile
  
  # the same switches as the sign-off build
  $(BUILD)/obj/bench: $(SOURCES)
-diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -71,6 +71,9 @@
@@ -182,7 +182,7 @@ diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  A random start state comes from ``+verilator+rand+reset+2
  +verilator+seed+N`` in a run's plusargs. The sign-off build uses
  ``--x-initial unique``, and the run's own seed overrides the
-diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/rdr_tb.sv b/tb/rdr_tb.sv
+diff -ruN a/tb/rdr_tb.sv b/tb/rdr_tb.sv
 --- a/tb/rdr_tb.sv
 +++ b/tb/rdr_tb.sv
 @@ -322,7 +322,7 @@
@@ -528,7 +528,7 @@ diff -ruN -x build -x '*.hex' -x __pycache__ a/tb/rdr_tb.sv b/tb/rdr_tb.sv
  
    // reset runs
  
-diff -ruN -x build -x '*.hex' -x __pycache__ a/tests/periph/Makefile b/tests/periph/Makefile
+diff -ruN a/tests/periph/Makefile b/tests/periph/Makefile
 --- a/tests/periph/Makefile
 +++ b/tests/periph/Makefile
 @@ -112,3 +112,62 @@
@@ -594,7 +594,7 @@ diff -ruN -x build -x '*.hex' -x __pycache__ a/tests/periph/Makefile b/tests/per
 +endef
 +
 +$(foreach name,$(STOP_MUTANTS),$(eval $(call stop_mutant,$(name))))
-diff -ruN -x build -x '*.hex' -x __pycache__ a/tests/periph/tb_regs.sv b/tests/periph/tb_regs.sv
+diff -ruN a/tests/periph/tb_regs.sv b/tests/periph/tb_regs.sv
 --- a/tests/periph/tb_regs.sv
 +++ b/tests/periph/tb_regs.sv
 @@ -152,7 +152,7 @@

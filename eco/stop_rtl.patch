@@ -1,4 +1,4 @@
-diff -u a/rtl/rdr_regs.sv b/rtl/rdr_regs.sv
+diff -ruN a/rtl/rdr_regs.sv b/rtl/rdr_regs.sv
 --- a/rtl/rdr_regs.sv
 +++ b/rtl/rdr_regs.sv
 @@ -161,7 +161,6 @@

@@ -256,6 +256,31 @@ def case_fractional():
     return case
 
 
+def case_nyquist():
+    writes = []
+    steps = [(0x0080_0000, 0x0100_0000), (-0x0080_0000 & rm.MASK32, -0x0100_0000 & rm.MASK32)]
+    for det, (zstep_d, zstep_r) in zip((0, 3), steps):
+        writes += parameter_writes(det, zstep_d=zstep_d, zstep_r=zstep_r, gain=0x7FFF, floor=256000,
+                                   iterations=8, cfar_scale=0x0400,
+                                   win_r=flat_window(rm.SAMPLES, rm.signed(zstep_r, 32)),
+                                   win_d=flat_window(rm.CHIRPS, rm.signed(zstep_d, 32)))
+    case = Case("nyquist", "single targets on fine grids that cross half the sample rate, in either pass", writes)
+    scenes = [
+        (128, 64, 8, 8, 8000, 0.0),
+        (60, 128, 8, 5, 8000, 1.3),
+        (128, 128, 3, 12, 6000, 2.1),
+        (129, 126, 11, 2, 7000, 4.0),
+    ]
+    for det, (doppler, range_centre, m, k, amplitude, phase) in enumerate(scenes):
+        case.add(descriptor(0xF097 + 0x0101 * det, doppler, range_centre),
+                 scene(case.params(det), doppler, range_centre, [(m, k, amplitude, phase)], 0, 0, tapered=False))
+    case.run()
+    for (_, _, m, k, _, _), trace in zip(scenes, case.traces):
+        assert [(m0, k0) for _, m0, k0, _ in trace.targets] == [(m, k)], trace.targets
+        assert len(trace.words) == 1
+    return case
+
+
 def case_edge():
     case = Case("edge", "targets in the corners and on the edges of the map, with cut rings",
                 tapered_writes(BIN_D // 2, BIN_R // 2, cfar_scale=0x1800, iterations=8))
@@ -388,7 +413,7 @@ def case_threshold():
     return case
 
 
-CASES = [case_workload, case_stalls, case_held, case_fractional, case_edge, case_floor, case_tie,
+CASES = [case_workload, case_stalls, case_held, case_fractional, case_edge, case_nyquist, case_floor, case_tie,
          case_overflow, case_none, case_threshold]
 
 

@@ -5,6 +5,7 @@ import math
 import numpy as np
 
 MASK32 = (1 << 32) - 1
+MASK33 = (1 << 33) - 1
 
 CHIRPS = 64
 SAMPLES = 32
@@ -267,18 +268,22 @@ class Refiner:
         u = (phase >> 22) & 0x3FF
         return _CS[u], _SN[u]
 
-    def start_phase(self, word, steps):
-        return (-(steps - 1) * signed(word, 32) >> 1) & MASK32
+    def start_phase(self, frequency, steps):
+        # the bin's 33-bit frequency: one phase reference for the whole pass
+        return (-(steps - 1) * frequency >> 1) & MASK32
 
-    def phases(self, words, steps):
+    def phases(self, frequencies, steps):
         rows = []
-        for word in words:
-            start = self.start_phase(word, steps)
+        for frequency in frequencies:
+            start = self.start_phase(frequency, steps)
+            word = frequency & MASK32
             rows.append([(start + n * word) & MASK32 for n in range(steps)])
         return np.array(rows, dtype=np.int64)
 
     def frequency_words(self, centre, step):
-        return [((centre << 24) + (index - 8) * step) & MASK32 for index in range(FINE)]
+        """Each bin's frequency carried to 33 bits, with the step read as
+        signed; its low 32 bits are the bin's frequency word."""
+        return [((centre << 24) + (index - 8) * signed(step, 32)) & MASK33 for index in range(FINE)]
 
     # zoom
 

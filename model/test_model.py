@@ -51,8 +51,16 @@ class MirroredSteps(rm.Refiner):
 
 class PhaseFromFirstStep(rm.Refiner):
 
-    def start_phase(self, word, steps):
+    def start_phase(self, frequency, steps):
         return 0
+
+
+class WrappedReference(rm.Refiner):
+    """Start phase from the wrapped 32-bit word read as signed, so the bins of a
+    pass on either side of half the sample rate start half a turn apart."""
+
+    def start_phase(self, frequency, steps):
+        return (-(steps - 1) * rm.signed(frequency & rm.MASK32, 32) >> 1) & rm.MASK32
 
 
 class HighestAddress(rm.Refiner):
@@ -162,43 +170,64 @@ def check_fine_position(refiner):
     return "%d targets, largest distance %.3f fine cells" % (len(scenes), worst), failures
 
 
-def centred_response(steps, offset):
+def centred_response(steps, offset, step):
+    """The zoom's own real response, in Q1.15, at a fine offset for a step."""
     if offset == 0:
         return 32767
-    angle = math.pi * offset / (2 * steps)
-    return math.floor(32767 * math.sin(math.pi * offset / 2) / (steps * math.sin(angle)) + 0.5)
+    angle = math.pi * offset * rm.signed(step, 32) / 2**32
+    return math.floor(32767 * math.sin(steps * angle) / (steps * math.sin(angle)) + 0.5)
+
+
+# zstep_d, zstep_r, doppler, range, m, k: the first target lies one cell from
+# a grid that crosses half the sample rate in the range pass; the next ones
+# on grids that cross it in the chirp pass (D = 128), in the range pass
+# (R = 128), in both, with negative steps and with wider steps
+APERTURE_SCENES = [
+    (1 << 25, 1 << 26, 60, 140, 6, 9),
+    (0x0080_0000, 0x0100_0000, 128, 64, 8, 8),
+    (0x0080_0000, 0x0100_0000, 60, 128, 8, 8),
+    (0x0080_0000, 0x0100_0000, 128, 128, 3, 12),
+    (-0x0080_0000 & rm.MASK32, -0x0100_0000 & rm.MASK32, 129, 126, 11, 2),
+    (1 << 25, 1 << 26, 126, 131, 14, 1),
+]
 
 
 def check_aperture_centre(refiner):
-    """Residual next to a target on a fine cell after one CLEAN iteration.
+    """Residual on every cell of the map after one CLEAN iteration, for a
+    target on a fine cell, with the zoom's own response as the windows.
 
-    The bound is 1% of the peak magnitude. The zoom's own errors are the
-    truncated 10-bit phase (at most pi/1024 rad on any term), the 15-bit
-    table and windows and one rounding a stage, all well below 1%. A phase
-    counted from the first step turns the nearest Doppler neighbours by
-    31.5 * pi / 64 rad against the real window, which leaves a residual of
-    about 0.9 of the peak there.
+    The bound is 1% of the peak magnitude on every cell. The zoom's own
+    errors are the truncated 10-bit phase (at most pi/1024 rad on any term),
+    the 15-bit table and windows and one rounding a stage, all well below 1%.
+    A phase counted from the first step turns the nearest Doppler neighbours
+    by 31.5 * pi / 64 rad against the real window, which leaves a residual of
+    about 0.9 of the peak there. A phase reference taken from the wrapped
+    32-bit word turns the bins on the far side of half the sample rate by
+    half a turn, which doubles their response instead of removing it.
     """
     failures = []
-    half_d = 1 << 25
-    half_r = 1 << 26
-    win_r = [centred_response(32, i - 32 if i >= 16 else i) for i in range(32)]
-    win_d = [centred_response(64, i - 32 if i >= 16 else i) for i in range(32)]
-    registers = {rm.ZSTEP_D: half_d, rm.ZSTEP_R: half_r, rm.GAIN: 0x7FFF, rm.ITER: 1}
-    registers.update({rm.WIN_R + i: value & 0xFFFF for i, value in enumerate(win_r)})
-    registers.update({rm.WIN_D + i: value & 0xFFFF for i, value in enumerate(win_d)})
-    params = rm.Params(registers)
-    m0, k0 = 6, 9
-    trace, _, _ = single_target_trace(refiner, params, 60, 140, m0, k0, 8192, phase=0.7)
-    _, m, k, pw = trace.targets[0]
-    if (m, k) != (m0, k0):
-        return "", ["target found at (%d, %d), not (%d, %d)" % (m, k, m0, k0)]
-    residual = refiner.power(trace.residual)
-    worst = max(int(residual[m0 + dm][k0 + dk]) for dm in (-1, 0, 1) for dk in (-1, 0, 1) if dm or dk)
-    ratio = math.sqrt(worst / pw)
-    if ratio > 0.01:
-        failures.append("neighbour residual %.4f of the peak exceeds 0.01" % ratio)
-    return "peak magnitude %.0f, largest neighbour residual %.5f of it" % (math.sqrt(pw), ratio), failures
+    worst_all = 0.0
+    for zstep_d, zstep_r, doppler, range_centre, m0, k0 in APERTURE_SCENES:
+        win_r = [centred_response(32, i - 32 if i >= 16 else i, zstep_r) for i in range(32)]
+        win_d = [centred_response(64, i - 32 if i >= 16 else i, zstep_d) for i in range(32)]
+        registers = {rm.ZSTEP_D: zstep_d, rm.ZSTEP_R: zstep_r, rm.GAIN: 0x7FFF, rm.ITER: 1}
+        registers.update({rm.WIN_R + i: value & 0xFFFF for i, value in enumerate(win_r)})
+        registers.update({rm.WIN_D + i: value & 0xFFFF for i, value in enumerate(win_d)})
+        params = rm.Params(registers)
+        trace, _, _ = single_target_trace(refiner, params, doppler, range_centre, m0, k0, 8192, phase=0.7)
+        scene = "D %d, R %d, steps %08x %08x" % (doppler, range_centre, zstep_d, zstep_r)
+        _, m, k, pw = trace.targets[0]
+        if (m, k) != (m0, k0):
+            failures.append("%s: target found at (%d, %d), not (%d, %d)" % (scene, m, k, m0, k0))
+            continue
+        residual = refiner.power(trace.residual)
+        worst = max(int(value) for value in residual.reshape(-1))
+        ratio = math.sqrt(worst / pw)
+        worst_all = max(worst_all, ratio)
+        if ratio > 0.01:
+            failures.append("%s: residual %.4f of the peak exceeds 0.01" % (scene, ratio))
+    return ("%d targets, largest residual on any cell %.5f of the peak"
+            % (len(APERTURE_SCENES), worst_all)), failures
 
 
 def clean_map():
@@ -380,7 +409,7 @@ def main():
         ("rounding and saturation", check_rounding, model, [RoundHalfUp(), Wrapping()]),
         ("twiddle table", check_twiddles, model, [NoHalfStep()]),
         ("fine position", check_fine_position, model, [MirroredSteps()]),
-        ("aperture centre", check_aperture_centre, model, [PhaseFromFirstStep()]),
+        ("aperture centre", check_aperture_centre, model, [PhaseFromFirstStep(), WrappedReference()]),
         ("CLEAN overflow", check_clean_overflow, model, [Wrapping()]),
         ("saturated tie", check_saturated_tie, model, [HighestAddress()]),
         ("CFAR ring and comparison", check_cfar, model, [RingWithoutEdges()]),

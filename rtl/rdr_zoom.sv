@@ -56,13 +56,15 @@ module rdr_zoom #(
   // pass settings
   logic [31:0] freq_step;
   logic [7:0]  centre;
-  logic [31:0] base;
-  logic [31:0] base_next;
+  logic [32:0] base;
+  logic [32:0] base_next;
   logic [4:0]  shift;
   logic        setup;
 
   assign setup = state == SETUP;
-  assign base_next = {centre, 24'd0} - {freq_step[28:0], 3'd0};
+  // bin 0's frequency, centre * 2^24 - 8 * step with the step read as signed,
+  // carried to 33 bits so that every bin of a pass keeps one phase reference
+  assign base_next = {1'b0, centre, 24'd0} - {freq_step[29:0], 3'd0};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -82,7 +84,7 @@ module rdr_zoom #(
   logic        prep_busy;
   logic [1:0]  prep_lane;
   logic [3:0]  prep_group;
-  logic [31:0] prep_freq;
+  logic [32:0] prep_freq;
   logic        put_valid;
   logic [1:0]  put_lane;
   logic [31:0] put_freq;
@@ -115,8 +117,10 @@ module rdr_zoom #(
   end
 
   // start phase about the aperture centre
-  // floor(-(n - 1) * f / 2) is floor(f / 2) - (n / 2) * f for an even n
-  assign start_phase = {prep_freq[31], prep_freq[31:1]} - (range_pass ? prep_freq << 4 : prep_freq << 5);
+  // floor(-(n - 1) * f / 2) is floor(f / 2) - (n / 2) * f for an even n; f is
+  // the bin's 33-bit frequency, so the half term takes bit 32 and the lane
+  // word, (n / 2) * f modulo 2^32, only the low 32 bits
+  assign start_phase = prep_freq[32:1] - (range_pass ? {prep_freq[27:0], 4'd0} : {prep_freq[26:0], 5'd0});
 
   always_ff @(posedge clk) begin
     if (setup) begin
@@ -125,11 +129,11 @@ module rdr_zoom #(
       if (prep_lane == LAST_LANE && prep_group == LAST_GROUP) begin
         prep_freq <= base;
       end else begin
-        prep_freq <= prep_freq + freq_step;
+        prep_freq <= prep_freq + {freq_step[31], freq_step};
       end
     end
     put_lane  <= prep_lane;
-    put_freq  <= prep_freq;
+    put_freq  <= prep_freq[31:0];
     put_start <= start_phase;
   end
 

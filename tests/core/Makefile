@@ -3,7 +3,7 @@
 BUILD ?= build/rtl_core/bench
 LANES ?= 2
 STALL ?= 30
-CASES ?= workload stalls held fractional edge floor tie overflow none threshold
+CASES ?= workload stalls held fractional edge nyquist floor tie overflow none threshold
 
 RTL := $(addprefix rtl/,rdr_core.sv rdr_seq.sv rdr_zoom.sv rdr_lane.sv rdr_twiddle.sv \
 	rdr_twiddle_table.sv rdr_clean.sv rdr_cfar.sv clock_gate.sv)
