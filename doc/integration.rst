@@ -692,6 +692,8 @@ rules for the parent:
   release, provided it stays low for its minimum length.
 - Both clocks run throughout a reset. Do not stop or gate ``clk`` or
   ``cfg_clk`` while either reset is low.
+- Either clock may be stopped and restarted while both resets are high. Its
+  domain keeps its state and resumes with it.
 - ``rst_n`` must also reset the upstream sender of ``desc_`` and ``patch_``
   (the FFT/CFAR block), which restarts after it with a descriptor and the
   first beat of a patch. A sender left in mid-patch would splice every later
@@ -1528,7 +1530,7 @@ What software sees
   release 1.6 layout, and its first saturation then holds ``HOLD`` at 1
   against every later write of 0 (design review, row M4).
 - Addresses, other bits, the register port's protocol and latency, and the
-  detection's cycle count (17,690 cycles per detection) are unchanged.
+  detection's cycle count (17,698 cycles per detection) are unchanged.
 
 What a parent sees
 ------------------
@@ -1626,7 +1628,7 @@ What a parent sees
 The pins and the abstract are release 1.6's: ``views/rdr_lp.lef`` equals
 ``views/rdr.lef`` byte for byte, so the pin tables above hold and a parent
 can take either macro in the same place. Software sees no change: the
-registers, the link rules and the 17,690 cycles per detection are the
+registers, the link rules and the 17,698 cycles per detection are the
 1.125 GHz line's (interface specification, Low-power spin). The netlist,
 GDS, SPEF and Liberty models are the spin's own, and so are the scan
 chains' lengths and order; the 16 chains keep their ports and clocks.

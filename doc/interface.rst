@@ -130,9 +130,12 @@ holds chirp ``c = b >> 4`` and range samples ``2p`` and ``2p + 1`` with
 ``2p + 1``; in each, I is the upper 16 bits and Q the lower.
 
 The ``n``-th descriptor after a reset belongs to the ``n``-th patch after
-that reset. Descriptors and patches may arrive in any interleaving. The
-block holds two patches. A patch is accepted into a free slot at up to one
-beat a cycle, and ``patch_ready`` falls when no slot is free.
+that reset. Descriptors and patches may arrive in any interleaving when
+the two links are driven independently. A sender that offers them one after
+the other may be at most two descriptors ahead of the patches, or two
+patches ahead of the descriptors. The block holds two patches. A patch is
+accepted into a free slot at up to one beat a cycle, and ``patch_ready``
+falls when no slot is free.
 
 Refined detections
 ------------------
@@ -173,8 +176,9 @@ them a meaning. Bit 1 of ``CTRL``, unused in the releases before 1.6,
 arms the stop on saturation from release 1.6 on. Reads have no side
 effects.
 
-The latency of an access is a few cycles of each clock through the
-crossing, except for a held write (below).
+Outside resets, an access other than a held write (below) is acknowledged
+by the 8th rising edge of ``cfg_clk`` after ``reg_req`` rises, and
+``reg_ack`` falls by the 2nd after ``reg_req`` falls.
 
 Registers
 ---------
@@ -200,7 +204,8 @@ Registers
      - RO
      - 0x1
      - bit 0 ``IDLE`` (no detection running), bits 2:1 slot 1 and slot 0
-       full, bits 4:3 descriptors held (0 to 2), bits 8:5 entries in the
+       full (holding a whole patch; patches fill slot 0 first after a
+       reset, then alternate), bits 4:3 descriptors held (0 to 2), bits 8:5 entries in the
        output queue (0 to 8). Bit 9 ``SAT``, release 1.6: 1 while any bit
        of the register ``SAT`` is 1
    * - 0x002
@@ -452,7 +457,7 @@ Low-power spin
 The low-power spin ``rdr_lp`` of release 1.7 has the ports, pins,
 registers, link rules, held writes, stop on saturation, resets and test
 mode of release 1.6's 1.125 GHz block, as this page gives them, with the
-same latencies and 17,690 cycles per detection. Its memories are clocked
+same latencies and 17,698 cycles per detection. Its memories are clocked
 only in the cycles in which they are accessed, which is not seen at the
 ports. In test mode every clock gate, the memories' included, is open while
 ``scan_en`` is 1, so the chains shift in every cycle. The chains' lengths

@@ -628,9 +628,11 @@ No latency inside the block changes. The cycle table above holds as it
 stands, the running maximum's compare and select stays a single-cycle loop,
 and a residual-bank read reaches the running maximum in 10 cycles, within
 the 12 that the CLEAN timing rules allow. The pass-through keeps its 2
-cycles. A detection with 8 iterations takes 17,690 cycles in both grades
-(bench ``+test=workload``), 14.15 us at 0.800 ns against 15.73 us at
-0.889 ns.
+cycles. A detection with 8 iterations takes 17,698 cycles in both grades,
+whatever its data, 284 cycles for each iteration (15,710 with ``ITER`` of 1):
+14.16 us at 0.800 ns against 15.73 us at 0.889 ns. That is the spacing of
+successive detections' ends with patches offered back to back,
+``refined_ready`` high and ``LANES`` of 3.
 
 Timing plan
 -----------
