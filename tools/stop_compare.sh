@@ -51,11 +51,12 @@ for cell in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re
             readers.setdefault(net.strip(), []).append((cell.group(1), cell.group(2), pin))
 
 def scan_only(net):
-    # read by scan inputs alone, through the chains' delay cells and buffers
+    # read by scan inputs alone, through the chains' delay cells, buffers
+    # and the inverter pairs that repair puts on long scan nets
     for master, name, pin in readers.get(net, []):
         if pin == "SI":
             continue
-        if not (master.startswith(("HB", "BUF")) and pin == "A" and scan_only(outputs[name])):
+        if not (master.startswith(("HB", "BUF", "INV")) and pin == "A" and scan_only(outputs[name])):
             return False
     return True
 
