@@ -3,7 +3,7 @@ rdr,bench_cycles_per_detection,17690
 rdr,cell_area_um2,7774.45
 rdr,core_area_um2,26901.8
 rdr,die_area_um2,28366.8
-rdr,excepted_endpoints,3434
+rdr,excepted_endpoints,3430
 rdr,exceptions,12
 rdr,hold_slack_ns,0.002974
 rdr,max_delays_ns,15.889
@@ -17,7 +17,7 @@ rdr-sat,bench_cycles_per_detection,17690
 rdr-sat,cell_area_um2,7784.55
 rdr-sat,core_area_um2,26901.8
 rdr-sat,die_area_um2,28366.8
-rdr-sat,excepted_endpoints,3450
+rdr-sat,excepted_endpoints,3446
 rdr-sat,exceptions,12
 rdr-sat,hold_slack_ns,0.004941
 rdr-sat,max_delays_ns,15.889
@@ -31,7 +31,7 @@ rdr-stop,bench_cycles_per_detection,17690
 rdr-stop,cell_area_um2,7784.55
 rdr-stop,core_area_um2,26901.8
 rdr-stop,die_area_um2,28366.8
-rdr-stop,excepted_endpoints,3452
+rdr-stop,excepted_endpoints,3448
 rdr-stop,exceptions,12
 rdr-stop,hold_slack_ns,0.005101
 rdr-stop,max_delays_ns,15.889
@@ -45,7 +45,7 @@ rdr_1250,bench_cycles_per_detection,17690
 rdr_1250,cell_area_um2,7916.58
 rdr_1250,core_area_um2,26901.8
 rdr_1250,die_area_um2,28366.8
-rdr_1250,excepted_endpoints,3430
+rdr_1250,excepted_endpoints,3434
 rdr_1250,exceptions,12
 rdr_1250,hold_slack_ns,0.003845
 rdr_1250,max_delays_ns,15.8
@@ -59,7 +59,7 @@ rdr_1250-sat,bench_cycles_per_detection,17690
 rdr_1250-sat,cell_area_um2,7926.97
 rdr_1250-sat,core_area_um2,26901.8
 rdr_1250-sat,die_area_um2,28366.8
-rdr_1250-sat,excepted_endpoints,3446
+rdr_1250-sat,excepted_endpoints,3450
 rdr_1250-sat,exceptions,12
 rdr_1250-sat,hold_slack_ns,0.003083
 rdr_1250-sat,max_delays_ns,15.8
@@ -73,7 +73,7 @@ rdr_1250-stop,bench_cycles_per_detection,17690
 rdr_1250-stop,cell_area_um2,7926.97
 rdr_1250-stop,core_area_um2,26901.8
 rdr_1250-stop,die_area_um2,28366.8
-rdr_1250-stop,excepted_endpoints,3448
+rdr_1250-stop,excepted_endpoints,3452
 rdr_1250-stop,exceptions,12
 rdr_1250-stop,hold_slack_ns,0.003497
 rdr_1250-stop,max_delays_ns,15.8
@@ -115,7 +115,7 @@ rdr_lp,bench_cycles_per_detection,17690
 rdr_lp,cell_area_um2,7766.11
 rdr_lp,core_area_um2,26901.8
 rdr_lp,die_area_um2,28366.8
-rdr_lp,excepted_endpoints,3456
+rdr_lp,excepted_endpoints,3460
 rdr_lp,exceptions,12
 rdr_lp,hold_slack_ns,0.002502
 rdr_lp,max_delays_ns,15.889
