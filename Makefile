@@ -258,32 +258,38 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(CONFIG).toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/function$(if $(GRADE),_$(GRADE))
 
-# the release's checks, then the speed grade's and the compact derivative's:
-# lock, design and bench, the flow through placement with its stage checks,
-# the equivalence check and the early sign-off run; beside them the
-# stop-on-saturation ECO configuration's lock, design and bench checks, and
-# the low-power spin's, with the unit bench of its memory wrapper
-.PHONY: ci-grade
-ci: test-model test-units function place check-flow check-floorplan check-port-buffers pin-table-check equiv early xcheck scan-check \
-		sat-tests sat-ci stop-tests
-ifeq ($(GRADE),)
-	$(MAKE) --no-print-directory lp-tree
-	$(MAKE) --no-print-directory -o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest stop-ci \
-		> build/ci_stop.log 2>&1 & stop=$$!; \
-	$(MAKE) --no-print-directory -o $(LP_TREE)/tree.done -o $(LP_TREE).digest GRADE=lp lp-ci \
-		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_lp.log 2>&1 & spin=$$!; \
-	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=1250 ci-grade \
-		> build/ci_1250.log 2>&1 & speed=$$!; \
-	$(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest GRADE=compact ci-grade \
-		CPUS=$(CI_SECOND_CPUS) SIM_CPUS=$(CI_SECOND_CPUS) > build/ci_compact.log 2>&1 & compact=$$!; \
-	status=0; wait $$speed || status=1; wait $$compact || status=1; wait $$stop || status=1; wait $$spin || status=1; \
-	cat build/ci_1250.log build/ci_compact.log build/ci_stop.log build/ci_lp.log; exit $$status
-endif
+# CI: the release's own checks (ci-base); without a grade, beside them the
+# speed grade's and the compact derivative's lock, design and bench, the flow
+# through placement with its stage checks, the equivalence check and the
+# early sign-off run (ci-grade), then the stop-on-saturation ECO
+# configuration's and the low-power spin's lock, design and bench checks with
+# the spin's memory wrapper bench. Three streams, each on a third of the
+# cores with a log of its own, as the release runs; the patched copies are
+# built first and not remade, so that no stream rebuilds them under another.
+.PHONY: ci-base ci-grade
+ci-base: test-model test-units function place check-flow check-floorplan check-port-buffers pin-table-check equiv early \
+		xcheck scan-check sat-tests sat-ci stop-tests
 
-# The speed grade's and the derivative's checks run side by side, on cores of
-# their own where the machine has them. The patched copy is built by then and
-# is not remade, so that neither run rebuilds it under the other.
-CI_SECOND_CPUS := $(shell cores=$$(nproc); [ $$cores -gt 9 ] && echo 8-$$((cores - 1)) || echo $(CPUS))
+ci_stream = $(MAKE) --no-print-directory -o $(SAT_TREE)/tree.done -o $(SAT_TREE).digest \
+	-o $(STOP_TREE)/tree.done -o $(STOP_TREE).digest -o $(LP_TREE)/tree.done -o $(LP_TREE).digest GRADE=$(2) \
+	CPUS=$(call RELEASE_CPUS,$(1)) SIM_CPUS=$(call RELEASE_CPUS,$(1)) $(3) > build/ci_$(4).log 2>&1
+
+ifeq ($(GRADE),)
+ci:
+	$(MAKE) --no-print-directory sat-tree stop-tree lp-tree
+	mkdir -p build
+	status=0; \
+	$(call ci_stream,0,,ci-base,base) & base=$$!; \
+	$(call ci_stream,1,1250,ci-grade,1250) & speed=$$!; \
+	{ third=0; $(call ci_stream,2,compact,ci-grade,compact) || third=1; \
+		$(call ci_stream,2,,stop-ci,stop) || third=1; \
+		$(call ci_stream,2,lp,lp-ci,lp) || third=1; exit $$third; } & third=$$!; \
+	wait $$base || status=1; wait $$speed || status=1; wait $$third || status=1; \
+	cat build/ci_base.log build/ci_1250.log build/ci_compact.log build/ci_stop.log build/ci_lp.log; \
+	echo "make ci: $$(test $$status = 0 && echo passed || echo FAILED)"; exit $$status
+else
+ci: ci-base
+endif
 
 ci-grade:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
