@@ -82,7 +82,10 @@ layout:
      - ``build/signoff/rdr_vt/report.json``, SIGNOFF PASS, 31 checks passed
 
 Each report records the digests of the files it judged, and those of the
-layouts, views and constraints match the files now in the checkout.
+constraints match the files now in the checkout. The layouts and models of
+those runs are release 1.2's; release 1.8 lays out every macro again, with
+the same pins, abstract and constraints, and its measured figures are in
+Release 1.8, at the end.
 Figures that are the same in both runs are given once, from the release run
 of the Vt-recovered layout. Figures from other commands name the command.
 Budgets, limits and settings are not measured and name the file that sets
@@ -1632,6 +1635,8 @@ registers, the link rules and the 17,698 cycles per detection are the
 1.125 GHz line's (interface specification, Low-power spin). The netlist,
 GDS, SPEF and Liberty models are the spin's own, and so are the scan
 chains' lengths and order; the 16 chains keep their ports and clocks.
+The figures below are those of release 1.7's layouts (its release run on
+03455bf); release 1.8's layouts replace them (Release 1.8).
 
 .. list-table::
    :header-rows: 1
@@ -1677,8 +1682,94 @@ per detection. If a real deselected edge costs a fraction f of an access,
 the spin saves f x 27.02 mW in the memories (2.70 mW for f = 0.1) besides
 the 3.99 mW in the logic, which does not rest on the memory model.
 
+Release 1.8: phase reference
+============================
+
+Release 1.8 mends the zoom's phase reference (specification, Phase plan)
+and lays out all four macros again from the mended RTL through their
+builds: the 1.125 GHz block and the speed grade with the saturation-status
+and the metal-only stop ECO, the compact derivative with the stop ECO, the
+spin with its Vt recovery. The figures measured on release 1.8's layouts
+are these; the other figures of these notes come from the runs they name,
+on earlier releases' layouts.
+
+What software sees
+------------------
+
+A refined detection differs from every earlier release's only where a
+pass's 16 fine frequencies lie on both sides of half the sample rate: with
+the reset steps, a Doppler centre ``D`` from 125 to 131 or a range centre
+``R`` from 121 to 135, and more values with wider steps. There the block now
+removes a target and its response; before, it could send false targets and
+miss the true one. ``ZSTEP_D`` and ``ZSTEP_R`` are read as signed. Registers,
+link rules and the 17,698 cycles per detection are unchanged.
+
+What a parent sees
+------------------
+
+Each LEF equals its line's release 1.6 and 1.7 abstract, so the pin tables
+and the keep-out hold. The GDS, netlists, SPEF, Liberty models, scan chain
+order and spare map of all four macros are new. Figures of the release run
+of release 1.8 (release record, Release 1.8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.25 GHz
+     - Compact
+     - Spin
+   * - Setup / hold slack, SS / FF, both modes
+     - +24.6 / +4.7 ps
+     - +20.2 / +5.4 ps
+     - +22.2 / +4.7 ps
+     - +38.7 / +1.7 ps
+   * - Mean ``clk`` arrival at the port registers, SS / FF
+     - 248.3 / 148.1 ps
+     - 243.2 / 145.8 ps
+     - 257.5 / 153.5 ps
+     - 253.6 / 151.3 ps
+   * - Port register skew
+     - 21.8 ps
+     - 14.4 ps
+     - 21.4 ps
+     - 36.7 ps
+   * - Static IR drop in the block, worst rail
+     - 0.882%
+     - 0.965%
+     - 1.135%
+     - 0.729%
+   * - Power on the workload, TT
+     - 66.39 mW
+     - 73.89 mW
+     - 66.36 mW
+     - 35.34 mW
+   * - Vt census, RVT / SLVT
+     - 64.1% / 5.1%
+     - 58.5% / 5.5%
+     - 65.1% / 4.3%
+     - 61.6% / 4.8%
+   * - Models against flat timing
+     - -0.3 to +0.6 ps
+     - -0.2 to +0.6 ps
+     - fails at ``fh_out_data[148]``
+     - -0.2 to +0.5 ps
+
+The compact derivative's models put the late clock-to-output arc of
+``fh_out_data[148]`` 152 to 154 ps above flat timing at SS and about 80 ps at
+FF: its pass-through register was placed 120 um below its bit's row, and
+the bit runs about 280 um through four repair buffers, where the model
+writer's late arc departs from flat timing. Flat timing meets there with at
+least +96 ps at SS. A parent timed with these models sees that output up to
+154 ps later than it is; every other port group lies within 1 ps.
+
 What was not checked
 ====================
+
+- The figures in this list come from the runs they name, on earlier
+  releases' layouts; on release 1.8's only the figures of Release 1.8 and
+  of the release record were measured.
 
 - The block was not timed flat inside a parent. Inside the ECO layouts, the
   smallest hold margin at FF between two of the block's registers is

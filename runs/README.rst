@@ -472,6 +472,33 @@ router's adjusted capacity, and DRC the router's violations.
      - n/a
      - n/a
      - n/a
+   * - `Zoom phase reference <phase_reference.rst>`_, development build of the mended sources, all four lines
+     - every chain routed and its ECOs made; the speed grade's stop ECO stopped once on the equivalence script (fixed)
+     - +12.2 to +30.9 (router)
+     - 0
+     - +5.1 to +6.2 (router)
+     - 0
+     - 0
+     - 28,367; 21,686
+     - 7,775 to 7,915
+   * - `Release runs <release.rst>`_, release 1.8, clean clone of 9e129e0, all thirteen configurations
+     - record check FAIL in ten (excepted endpoints moved by four), compact read-backs FAIL at one output; exit 2, 9,725 s
+     - +20.2 to +38.7
+     - 0
+     - +1.7 to +5.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,775 to 7,915
+   * - `Release runs <release.rst>`_, release 1.8, clean clone of 733ce14, all thirteen configurations
+     - SIGNOFF PASS on all thirteen; compact read-backs FAIL at one output, the rest within bound; exit 2, 9,394 s
+     - +20.2 to +38.7
+     - 0
+     - +1.7 to +5.4
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,775 to 7,915
 
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default

@@ -441,7 +441,8 @@ and figures, and its ``make GRADE=lp unit-power`` the table above.
 .. image:: layout_lp.png
    :width: 400
 
-The released spin, drawn by ``make GRADE=lp vt-picture``
+The spin as release 1.8 lays it out again from the mended RTL (run record
+Zoom phase reference), drawn by ``make GRADE=lp vt-picture``
 (``build/flow_lp/vt/layout.png``): outlines, memories, cells by Vt
 flavour, spare cells, the M8 and M9 straps and the pins by edge. Its
 floorplan, pins and spares are the 1.125 GHz line's.

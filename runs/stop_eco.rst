@@ -151,7 +151,9 @@ digests are 8262fedd... (1.125 GHz), aa6793ed... (1.25 GHz) and
 
 The 1.125 GHz ECO layout with the 13 spare cells that the change took in
 magenta, beside the register block, drawn by ``make stop-picture`` from
-``build/flow/stop/final.def``.
+``build/flow/stop/final.def``, as release 1.8 lays the line out again from
+the mended RTL (run record Zoom phase reference); its ECO again took 13
+spares.
 
 ``make stop-check`` then passed on each line. Its reports
 (``build/flow*/stop/reports``) give the same spares, counts and slacks,
