@@ -98,7 +98,7 @@ $(B)/floorplan.odb: $(B)/floorplan.digest
 	$(call run_stage,flow/floorplan.tcl,$(B)/floorplan.log)
 	! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(B)/floorplan.log
 
-$(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
+$(B)/place.digest: $(B)/floorplan.odb flow/place.tcl flow/passthru_place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
 		scripts/scan_order.py FORCE
 	$(digest)
 

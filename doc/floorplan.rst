@@ -296,6 +296,28 @@ tree starts near the centre of its sinks. The other south pins keep their
 places west of R0 and east of R1, with ``rst_n`` and ``cfg_clk`` nearest the
 residual pair.
 
+Pass-through registers
+======================
+
+The two register stages of the fronthaul pass-through stand at the edges:
+stage 1 (``u_passthru.mid_*``) in the west margin and stage 2
+(``u_passthru.out_*``) in the east margin, each register in the core row
+nearest its bit's pins, 1.296 um inside the core edge or at the nearest free
+site of that row where a tap or a spare cell stands there. Each bit thus
+spends its input budget at the west edge and its output budget at the east
+edge, and crosses the field once, from stage 1 to stage 2.
+
+The placement stage puts the 514 registers there before anything else is
+placed (``flow/passthru_place.tcl``), finding stage 1 as the flip-flop whose
+``D`` is an ``fh_in_`` pin's net and stage 2 as the flip-flop whose ``QN``
+reaches an ``fh_out_`` pin through inverters and buffers. They stay fixed
+through the first global placement, the scan stitching and the incremental
+placement, and are released before legalization and repair, which move a
+register by a few rows at most. Left to the placer, a register follows its
+scan neighbours, and one at a chain's end is drawn to that chain's pin on
+the south edge. The floorplan check holds every pass-through register in its
+margin within 2.16 um of its pins' height.
+
 Routing layers
 ==============
 

@@ -19,6 +19,8 @@ EDGE_RULES = [
     ("south", r"^(refined_|reg_|clk$|rst_n$|cfg_clk$|cfg_rst_n$|test_mode$|scan_en$|scan_in\[|scan_out\[)"),
 ]
 TAP_REACH_UM = 30.0
+# a pass-through register lies within this of its bit's pins' height
+PASSTHRU_ROW_REACH_UM = 2.16
 PLACED_GROWTH = 0.06
 MAX_SCAN_EN_FANOUT = 64
 # an ECO joins its new flip-flops to the nearest chain, so its layouts are
@@ -341,6 +343,35 @@ def check(design, plan, settings, chains, sizes, signal_layers):
             if not twin or abs(twin["y"] - pin["y"]) > 1e-6:
                 fault(f"pin {name} has no fronthaul output at its height")
 
+    # pass-through registers: stage 1 in the west margin, stage 2 in the east
+    # margin, each by its bit's pins
+    west_zone = min((zone[0] for slot, zone in zones), default=None)
+    east_zone = max((zone[2] for slot, zone in zones), default=None)
+    stages = {"mid": ("fh_in_", "west"), "out": ("fh_out_", "east")}
+    found = {"mid": 0, "out": 0}
+    astray = []
+    for name, c in cells.items():
+        match = re.match(r"u_passthru\.(mid|out)_(valid|data\[(\d+)\])", name)
+        if not match:
+            continue
+        stage = match.group(1)
+        found[stage] += 1
+        prefix, side = stages[stage]
+        pin = design["pins"].get(prefix + ("valid" if match.group(2) == "valid" else f"data[{match.group(3)}]"))
+        box = box_of(c, sizes)
+        off = abs((box[1] + box[3]) / 2 - (pin["box"][1] + pin["box"][3]) / 2) if pin else float("inf")
+        outside = box[2] > west_zone if side == "west" else box[0] < east_zone
+        if outside or off > PASSTHRU_ROW_REACH_UM:
+            astray.append((off, name, side, box))
+    for off, name, side, box in sorted(astray, reverse=True)[:3]:
+        fault(f"pass-through register {name} at ({box[0]:.3f}, {box[1]:.3f}) um is not in the {side} margin "
+              f"within {PASSTHRU_ROW_REACH_UM} um of its pins' height ({off:.3f} um off)")
+    if len(astray) > 3:
+        fault(f"{len(astray)} pass-through registers in all lie astray")
+    for stage, count in found.items():
+        if count != 257:
+            fault(f"{count} pass-through registers of stage {stage}, not 257")
+
     # routing layers of the flow
     low, high = signal_layers
     if LAYER_ORDER.index(high) > LAYER_ORDER.index("M7") or LAYER_ORDER.index(low) < 0:
@@ -408,6 +439,14 @@ def damage(design, plan, chains):
     d = copy.deepcopy(design)
     d["pins"]["fh_out_data[7]"]["y"] += 0.128
     yield "fronthaul bit out of line", d, plan, chains
+    d = copy.deepcopy(design)
+    name = next(n for n in d["components"] if n.startswith("u_passthru.out_data[148]"))
+    d["components"][name].update(x=57.348, y=7.56)
+    yield "pass-through register off its row", d, plan, chains
+    d = copy.deepcopy(design)
+    name = next(n for n in d["components"] if n.startswith("u_passthru.mid_data[7]"))
+    d["components"][name].update(x=31.0)
+    yield "pass-through register out of the west margin", d, plan, chains
     d = copy.deepcopy(design)
     d["pins"]["reg_ack"]["layer"] = "M8"
     yield "pin above M7", d, plan, chains
