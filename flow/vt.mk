@@ -12,9 +12,9 @@ VT_HOLD_GUARD ?= 10
 VT_LOSS_PS ?= 0
 VT_ENV := VT_BUILD=$(abspath $(VT)) VT_SIGNOFF_SPEF=$(abspath $(VIEWS))/rcx.spef VT_PASSES="$(VT_PASSES)" VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_HOLD_GUARD=$(VT_HOLD_GUARD) \
 	VT_LOSS_PS=$(VT_LOSS_PS)
-# in the spin, levels of cells around a path that lost slack that the search
-# for swaps to undo may reach when two find none
-VT_ENV += $(if $(SPIN),VT_NEAR_DEPTH=4)
+# levels of cells around a path that lost slack that the search for swaps to
+# undo may reach when two find none, in every line
+VT_ENV += VT_NEAR_DEPTH=4
 VT_SIGNOFF_OUT ?= build/signoff/$(CONFIG)_vt
 
 .PHONY: vt vt-gds vt-views vt-check vt-signoff handoff handoff-grade update-views vt-picture

@@ -287,10 +287,9 @@ foreach threshold $::env(VT_PASSES) {
         dict set back $name 1
       }
     }
-    # With VT_NEAR_DEPTH above 2 (the spin), a search that finds nothing
-    # within two levels widens once. A swap farther out can still slow a path
-    # through the slew of a side input, and the spin's worst TT path lost
-    # 0.002 ps to one.
+    # With VT_NEAR_DEPTH above 2, a search that finds nothing within two
+    # levels widens once: a swap farther out can still slow a path through
+    # the slew of a side input, by a few thousandths of a picosecond.
     if {![dict size $back] && $near_depth > 2} {
       foreach entry $failing {
         lassign $entry path side
