@@ -82,12 +82,58 @@ puts "nets to route: $open of [dict size $changed] changed"
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $out_dir/reports/route.congestion.rpt
+# standing nets with wires on M1 to M3 within 0.3 um of a box
+proc standing_near {boxes} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] ni {M1 M2 M3}} continue
+        foreach window $boxes {
+          lassign $window a0 b0 a1 b1
+          if {[$box xMin] < $a1 + 300 && [$box xMax] > $a0 - 300 && [$box yMin] < $b1 + 300 && [$box yMax] > $b0 - 300} {
+            dict set found [$net getName] 1
+            break
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # a further call goes on from the wires of the last one
 for {set call 1} {$call <= 3} {incr call} {
-  detailed_route \
-    -output_drc $out_dir/reports/route.drc.rpt \
-    -or_seed 1 \
-    -droute_end_iter 64
+  # A pin that the standing wiring shuts in (DRT-0073) stops the router; the
+  # standing nets beside it are then released for the next try.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $out_dir/reports/route.drc.rpt \
+      -or_seed 1 \
+      -droute_end_iter 64
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set shut {}
+    foreach {match inst_name pin_name} [regexp -all -inline {DRT-0073\] No access point for ([^ /]+)/([^ .(]+)} $log] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} continue
+      set box [$iterm getBBox]
+      lappend shut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $shut]} { error $message }
+    set blamed [standing_near $shut]
+    set handle [open $out_dir/blamed_nets.txt w]
+    puts $handle [join [dict keys $blamed] \n]
+    close $handle
+    puts "router violations: [llength $shut] pins shut in by standing wiring, [dict size $blamed] standing nets beside them"
+    error "the route stopped on pin access, see the log"
+  }
   set report [open $out_dir/reports/route.drc.rpt]
   set text [read $report]
   close $report
