@@ -75,8 +75,94 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   }
 }
 
+# The setup and hold constraint of each input port as flat timing gives it,
+# counted as the writer counts its own: from the port's arrival, after its
+# driving cell, to the capturing clock pin, against the clock port's arrival,
+# with the library's check and without the uncertainty, which the parent
+# applies. The writer carries one slew a pin, the larger of rise and fall,
+# so its constraint departs from flat timing where a path's two slews differ;
+# scripts/adjust_model.py takes each constraint at these two slews from the
+# writer's table and folds in the difference.
+set point_line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$}
+set value_line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(.*\S)\s*$}
+proc port_check {port side edge} {
+  global point_line value_line
+  with_output_to_variable text {
+    report_checks -${edge}_from $port -path_delay $side -format full_clock_expanded -fields {slew} -digits 6
+  }
+  set at [string first "data arrival time" $text]
+  if {$at < 0} { return {} }
+  set name [get_full_name $port]
+  set pin_time ""
+  set end_time ""
+  foreach line [split [string range $text 0 $at] \n] {
+    if {[regexp $point_line $line -> slew incr time dir point kind]} {
+      if {$point eq $name && $kind eq "in"} {
+        set pin_time $time
+        set pin_slew $slew
+      }
+      set end_time $time
+    } elseif {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+output external delay} $line]} {
+      return {}
+    }
+  }
+  set clock ""
+  set clock_time ""
+  set register_time ""
+  set check ""
+  foreach line [split [string range $text $at end] \n] {
+    if {$clock eq "" && [regexp {clock (\S+) \((rise|fall) edge\)} $line -> clock clock_edge]} continue
+    if {[regexp $point_line $line -> slew incr time dir point kind]} {
+      if {$clock_time eq "" && $kind eq "in"} {
+        set clock_time $time
+        set clock_slew $slew
+      } elseif {$clock_time ne ""} {
+        set register_time $time
+      }
+    } elseif {[regexp $value_line $line -> incr time what]} {
+      if {$what in {"library setup time" "library hold time"}} { set check $incr }
+    }
+  }
+  if {$pin_time eq "" || $clock eq "" || $clock_edge ne "rise" || $clock_time eq "" || $register_time eq "" || $check eq ""} {
+    return {}
+  }
+  set data [expr {$end_time - $pin_time}]
+  set latency [expr {$register_time - $clock_time}]
+  if {$side eq "max"} {
+    set constraint [expr {$data - $check - $latency}]
+  } else {
+    set constraint [expr {$latency + $check - $data}]
+  }
+  return [list $clock $constraint $clock_slew $pin_slew]
+}
+
+set inputs {}
+set clock_ports {}
+foreach clock [get_clocks *] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set checks {}
+  foreach {side kind} {max setup_rising min hold_rising} {
+    foreach edge {rise fall} {
+      set found [port_check $port $side $edge]
+      if {![llength $found]} continue
+      lassign $found clock constraint clock_slew data_slew
+      lappend checks [format {"%s %s_constraint": {"clock": %s, "constraint_ps": %.4f, "clock_slew_ps": %.4f, "data_slew_ps": %.4f}} \
+        $kind $edge [json_string $clock] $constraint $clock_slew $data_slew]
+    }
+  }
+  if {[llength $checks]} {
+    lappend inputs "    [json_string $name]: \{[join $checks {, }]\}"
+  }
+}
+puts "views: flat constraints of [llength $inputs] input ports"
+
 set out [open $::env(VIEW_OUT) w]
 puts $out "\{\n  \"corner\": [json_string $corner],\n  \"spef\": [json_string $::env(VIEW_SPEF)],"
 puts $out "  \"memories_to_outputs\": \[[join $memories {, }]\],"
-puts $out "  \"clocks\": \{\n[join $entries ",\n"]\n  \}\n\}"
+puts $out "  \"clocks\": \{\n[join $entries ",\n"]\n  \},"
+puts $out "  \"inputs\": \{\n[join $inputs ",\n"]\n  \}\n\}"
 close $out

@@ -20,7 +20,14 @@ arc related to that clock takes the difference:
   early clock-to-output    - (late reference - late derate x mean)
 
 The mean is that of the extraction named by --contract, the one the block is
-signed off with; each extraction keeps its own reference arrivals. The
+signed off with; each extraction keeps its own reference arrivals.
+
+The writer carries one slew a pin, the larger of rise and fall, so its setup
+and hold constraints at the inputs depart from flat timing where a path's
+rise and fall slews differ. The terms give, for each input port and edge, the constraint
+that flat timing makes at the slews of the constraints' driving cells; each
+such table takes, as a uniform offset, that constraint less its own value at
+those two slews (the slew term). A slew term over 20 ps stops the run. The
 models of the extractions are then merged table by table, value by value:
 each other model's table is taken onto the contract model's index values, and
 the merged table holds the larger setup and hold constraint, the later late
@@ -209,6 +216,33 @@ def offset_and_scale(table, terms, scale):
     raise Failure(f"pin {table['pin']}: timing type {kind} is not handled")
 
 
+SLEW_TERM_LIMIT_PS = 20.0
+
+
+def slew_term(table, templates, inputs):
+    """Flat constraint less the writer's at the flat slews, for an input's
+    setup or hold table; None where the terms have no such constraint."""
+    if table["kind"] not in ("setup_rising", "hold_rising") or \
+            table["name"] not in ("rise_constraint", "fall_constraint"):
+        return None
+    entry = inputs.get(table["pin"], {}).get(f"{table['kind']} {table['name']}")
+    if entry is None or entry["clock"] != table["related"]:
+        return None
+    grid = axes(templates, table)
+    variables = [variable for variable, _ in grid]
+    if sorted(variables) != ["constrained_pin_transition", "related_pin_transition"]:
+        raise Failure(f"pin {table['pin']}: table {table['name']} is indexed by {variables}, not by the two slews")
+    at = {"related_pin_transition": entry["clock_slew_ps"], "constrained_pin_transition": entry["data_slew_ps"]}
+    (first, xs), (second, ys) = grid
+    by_row = [interpolate(ys, row, at[second]) for row in table["rows"]]
+    writer = interpolate(xs, by_row, at[first])
+    term = entry["constraint_ps"] - writer
+    if abs(term) > SLEW_TERM_LIMIT_PS:
+        raise Failure(f"pin {table['pin']}: {table['kind']} {table['name']} is {writer:.2f} ps in the writer's model "
+                      f"and {entry['constraint_ps']:.2f} ps flat, more apart than a slew term explains")
+    return term
+
+
 def pick(table, values):
     kind, name = table["kind"], table["name"]
     if kind == "min_clock_tree_path" or (kind == "rising_edge" and table["early"] and name.startswith("cell")):
@@ -241,12 +275,14 @@ def main():
         if args.contract not in names:
             raise Failure(f"--contract {args.contract} is not one of the models {names}")
         read = {}
+        terms_path_of = {}
         for name, lib, terms_path in args.model:
             terms = json.load(open(terms_path))
             if terms.get("memories_to_outputs"):
                 raise Failure(f"{terms_path}: memories launch outputs ({terms['memories_to_outputs'][:3]}), "
                               "so one derate cannot scale their clock-to-output arcs")
             read[name] = (parse(lib), terms)
+            terms_path_of[name] = terms_path
         contract = read[args.contract][1]["clocks"]
         report = {"derates": scale, "contract": args.contract, "extractions": {}}
         adjusted = {}
@@ -259,11 +295,20 @@ def main():
                     "contract_mean_ps": mean,
                     "late_term_ps": entry["late_ps"] - scale["late"] * mean,
                     "early_term_ps": scale["early"] * mean - entry["early_ps"]}
-            report["extractions"][name] = {"corner": terms["corner"], "clocks": clock_terms}
+            if "inputs" not in terms:
+                raise Failure(f"{terms_path_of[name]}: no input constraints for the slew terms")
+            slew_terms = {}
             result = []
             for table in tables:
                 factor, offset = offset_and_scale(table, clock_terms, scale)
+                term = slew_term(table, templates, terms["inputs"])
+                if term is not None:
+                    offset += term
+                    slew_terms[f"{table['pin']} {table['kind']} {table['name']}"] = round(term, 3)
                 result.append([[value * factor + offset for value in row] for row in table["rows"]])
+            widest = max(slew_terms.items(), key=lambda item: abs(item[1]), default=(None, 0.0))
+            report["extractions"][name] = {"corner": terms["corner"], "clocks": clock_terms,
+                                           "slew_terms": slew_terms, "widest_slew_term": list(widest)}
             adjusted[name] = (templates, tables, result)
 
         base_lines, base_templates, base_tables = read[args.contract][0]
@@ -305,6 +350,10 @@ def main():
                 note.append(f"   {name} extraction, {clock}: reference {terms['reference']}, "
                             f"late term {terms['late_term_ps']:+.2f} ps, early term {terms['early_term_ps']:+.2f} ps "
                             f"against a mean of {terms['contract_mean_ps']:.2f} ps;")
+        for name, entry in report["extractions"].items():
+            pin, term = entry["widest_slew_term"]
+            note.append(f"   {name} extraction: slew terms on {len(entry['slew_terms'])} input constraint tables, "
+                        f"the widest {term:+.2f} ps ({pin});")
         note.append(f"   merged over the extractions {', '.join(adjusted)}, the worst of each value. */")
         merged_lines[0:1] = [f"/* {args.stamp} */"] + note
         with open(args.output, "w") as handle:
@@ -316,7 +365,25 @@ def main():
             for clock, terms in entry["clocks"].items():
                 print(f"{entry['corner']} {name} {clock}: late term {terms['late_term_ps']:+.2f} ps, "
                       f"early term {terms['early_term_ps']:+.2f} ps")
+            pin, term = entry["widest_slew_term"]
+            print(f"{entry['corner']} {name}: slew terms on {len(entry['slew_terms'])} tables, "
+                  f"the widest {term:+.2f} ps ({pin})")
         print(f"wrote {args.output} from {len(base_tables)} tables of {len(adjusted)} models")
+
+        # the limit on the slew terms must stop a flat constraint 100 ps off
+        lines, templates, tables = read[args.contract][0]
+        inputs = read[args.contract][1]["inputs"]
+        table = next((t for t in tables if slew_term(t, templates, inputs) is not None), None)
+        if table is None:
+            raise Failure("self-test: no input constraint table has a flat constraint to compare")
+        damaged = json.loads(json.dumps(inputs))
+        damaged[table["pin"]][f"{table['kind']} {table['name']}"]["constraint_ps"] += 100.0
+        try:
+            slew_term(table, templates, damaged)
+        except Failure as caught:
+            print(f"adjust_model self-test: a flat constraint 100 ps off is caught ({caught})")
+        else:
+            raise Failure(f"self-test: a flat constraint 100 ps off at {table['pin']} was not caught")
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"adjust_model: {error}", file=sys.stderr)
         sys.exit(1)
