@@ -134,8 +134,11 @@ proc layout_net {target} {
 # other new cells on new nets, repeated until chains of new cells settle. A
 # gate in front of a moved D pin sits between the old D net's driver and
 # the flip-flop alone, since those carry the capture's worst path. The
-# flip-flop takes its spare first, and each gate then the nearest free
-# spare of its master, the gate with the most pins in place first.
+# flip-flop takes its spare first; then the gates in front of moved D pins
+# take theirs, the capture with the least setup slack on the start first,
+# since a gate that came later could find the near spares of its master
+# gone; then each other gate the nearest free spare of its master, the gate
+# with the most pins in place first.
 set place {}
 set taken {}
 proc points {name} {
@@ -216,6 +219,21 @@ proc take {name} {
 
 settle
 take flop
+# the gates in front of moved D pins, the capture with the least setup slack
+# on the start first
+set last_gates {}
+foreach entry $targets {
+  lassign $entry inst pin target
+  dict for {name gate} $gates {
+    if {[dict exists $gate pins Y] && [dict get $gate pins Y] eq $target} {
+      lappend last_gates [list $name [get_property [sta::db_to_sta_pin [$inst findITerm $pin]] slack_max]]
+    }
+  }
+}
+foreach entry [lsort -real -index 1 $last_gates] {
+  settle
+  take [lindex $entry 0]
+}
 while {[dict size $taken] < [dict size $gates]} {
   settle
   set best ""
