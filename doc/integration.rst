@@ -1696,13 +1696,19 @@ on earlier releases' layouts.
 What software sees
 ------------------
 
-A refined detection differs from every earlier release's only where a
-pass's 16 fine frequencies lie on both sides of half the sample rate: with
-the reset steps, a Doppler centre ``D`` from 125 to 131 or a range centre
-``R`` from 121 to 135, and more values with wider steps. There the block now
+A refined detection differs from every earlier release's where a pass's 16
+fine frequencies lie on both sides of half the sample rate (with the reset
+steps, a Doppler centre ``D`` from 125 to 131 or a range centre ``R`` from
+121 to 135, and more values with wider steps), and in a detection that
+saturates where they all lie above it (with the reset steps, a ``D`` from
+132 or an ``R`` from 136). Where they lie on both sides, the block now
 removes a target and its response; before, it could send false targets and
-miss the true one. ``ZSTEP_D`` and ``ZSTEP_R`` are read as signed. Registers,
-link rules and the 17,698 cycles per detection are unchanged.
+miss the true one. Where they all lie above, every result of the pass
+changes sign, which the symmetric rounding hides while nothing saturates;
+the 16-bit and 24-bit saturations are not symmetric, so a result that clips
+now clips at the other end of its range, and the refined words, and
+sometimes ``SAT``, differ. ``ZSTEP_D`` and ``ZSTEP_R`` are read as signed.
+Registers, link rules and the 17,698 cycles per detection are unchanged.
 
 What a parent sees
 ------------------
