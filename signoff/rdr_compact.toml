@@ -26,6 +26,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
 
+[[retimed]]
+registers = ["u_core.u_clean.gi_part*", "u_core.u_clean.gq_part*", "u_core.u_clean.cw_i_part*", "u_core.u_clean.cw_q_part*", "u_core.u_cfar.ring_part*"]
+reason = "synthesis splits each two-dimensional partial-product array into flip-flops named by three indices, which no RTL name pairs; the equivalence check of the placed netlist against the RTL (make equiv) proves them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
