@@ -83,9 +83,9 @@ layout:
 
 Each report records the digests of the files it judged, and those of the
 constraints match the files now in the checkout. The layouts and models of
-those runs are release 1.2's; release 1.8 lays out every macro again, with
+those runs are release 1.2's; release 1.9 lays out every macro again, with
 the same pins, abstract and constraints, and its measured figures are in
-Release 1.8, at the end.
+Release 1.9, at the end.
 Figures that are the same in both runs are given once, from the release run
 of the Vt-recovered layout. Figures from other commands name the command.
 Budgets, limits and settings are not measured and name the file that sets
@@ -551,7 +551,8 @@ derated by 10%.
 Each corner is timed on two extractions: the router's, and sign-off's,
 which the views stage makes again with OpenRCX (``flow/rcx.tcl``). On each,
 the model writer makes a model, and the block is timed flat with its full
-constraints for the arrivals of the two reference registers.
+constraints for the arrivals of the two reference registers and for the
+setup and hold constraint of each input port.
 ``scripts/adjust_model.py`` then makes the hand-off model from the two. The
 first comment lines of each Liberty file give the terms that it applied.
 
@@ -564,6 +565,19 @@ first comment lines of each Liberty file give the terms that it applied.
   mean less its early arrival. Setup constraints and late clock-to-output
   arcs are increased by them, hold constraints are increased and early
   clock-to-output arcs decreased.
+- Each setup and hold table of an input port is offset by its slew term:
+  flat timing at the constraints' driving cells (``BUFx2`` on every input,
+  the clock ports included) gives the constraint, counted as the writer
+  counts it, and the table is shifted so that it takes that value at those
+  two slews. The writer carries one slew a pin, the larger of rise and
+  fall, so it overstates a constraint where a path's two slews differ. On
+  release 1.9's layouts the term is -6.2 to -6.4 ps at SS (-2.4 ps at FF)
+  on the compact derivative's ``desc_valid`` setup tables, -1.7 ps at SS on
+  the spin's, and at most 0.09 ps in magnitude on every other table of every
+  macro (``rdr_slow.terms.json`` and ``rdr_fast.terms.json`` of the views
+  stage, development build of 65bcd3a). Away from those slews the tables keep the writer's slopes, so a
+  parent that drives an input with far slower edges than ``BUFx2`` should
+  allow for that.
 - The model of each extraction is taken onto the same index values, and
   the worse value of the two stands in every table.
 
@@ -1636,7 +1650,7 @@ registers, the link rules and the 17,698 cycles per detection are the
 GDS, SPEF and Liberty models are the spin's own, and so are the scan
 chains' lengths and order; the 16 chains keep their ports and clocks.
 The figures below are those of release 1.7's layouts (its release run on
-03455bf); release 1.8's layouts replace them (Release 1.8).
+03455bf); release 1.9's layouts replace them (Release 1.9).
 
 .. list-table::
    :header-rows: 1
@@ -1689,9 +1703,7 @@ Release 1.8 mends the zoom's phase reference (specification, Phase plan)
 and lays out all four macros again from the mended RTL through their
 builds: the 1.125 GHz block and the speed grade with the saturation-status
 and the metal-only stop ECO, the compact derivative with the stop ECO, the
-spin with its Vt recovery. The figures measured on release 1.8's layouts
-are these; the other figures of these notes come from the runs they name,
-on earlier releases' layouts.
+spin with its Vt recovery. Release 1.9 lays them out again (Release 1.9).
 
 What software sees
 ------------------
@@ -1715,8 +1727,36 @@ What a parent sees
 
 Each LEF equals its line's release 1.6 and 1.7 abstract, so the pin tables
 and the keep-out hold. The GDS, netlists, SPEF, Liberty models, scan chain
-order and spare map of all four macros are new. Figures of the release run
-of release 1.8 (release record, Release 1.8):
+order and spare map of all four macros were new; release 1.9's replace
+them.
+
+Release 1.9: pass-through registers at the edges
+================================================
+
+Release 1.9 places the fronthaul pass-through registers in the margins by
+their pins (floorplan, Pass-through registers), mends two ECO stages that
+the new layouts exposed, folds flat timing's input constraints into the
+timing models (Timing models, the slew term), and lays out all four macros
+again through their builds. The figures measured on release 1.9's layouts
+are these; the other figures of these notes come from the runs they name,
+on earlier releases' layouts.
+
+What software sees
+------------------
+
+Nothing: the RTL, the registers, the link rules and the 17,698 cycles per
+detection are release 1.8's.
+
+What a parent sees
+------------------
+
+Each LEF equals its line's release 1.6 to 1.8 abstract, so the pin tables
+and the keep-out hold. The GDS, netlists, SPEF, Liberty models, scan chain
+order and spare map of all four macros are new. Each fronthaul bit's stage-1
+register stands in the west margin and its stage-2 register in the east
+margin, within 1.8 um of the bit's pins' height, so the input and output
+budgets are spent at the edges. Figures of the release run of release 1.9
+(release record, Release 1.9):
 
 .. list-table::
    :header-rows: 1
@@ -1727,54 +1767,50 @@ of release 1.8 (release record, Release 1.8):
      - Compact
      - Spin
    * - Setup / hold slack, SS / FF, both modes
-     - +24.6 / +4.7 ps
-     - +20.2 / +5.4 ps
-     - +22.2 / +4.7 ps
-     - +38.7 / +1.7 ps
+     - +34.1 / +5.7 ps
+     - +14.7 / +3.9 ps
+     - +16.9 / +4.7 ps
+     - +26.9 / +6.2 ps
    * - Mean ``clk`` arrival at the port registers, SS / FF
-     - 248.3 / 148.1 ps
-     - 243.2 / 145.8 ps
-     - 257.5 / 153.5 ps
-     - 253.6 / 151.3 ps
+     - 246.8 / 148.7 ps
+     - 234.7 / 140.1 ps
+     - 237.7 / 141.6 ps
+     - 243.7 / 145.5 ps
    * - Port register skew
-     - 21.8 ps
-     - 14.4 ps
-     - 21.4 ps
-     - 36.7 ps
+     - 13.9 ps
+     - 18.2 ps
+     - 11.4 ps
+     - 31.3 ps
    * - Static IR drop in the block, worst rail
-     - 0.882%
-     - 0.965%
-     - 1.135%
-     - 0.729%
+     - 0.866%
+     - 1.041%
+     - 1.363%
+     - 0.975%
    * - Power on the workload, TT
-     - 66.39 mW
-     - 73.89 mW
-     - 66.36 mW
-     - 35.34 mW
+     - 65.98 mW
+     - 73.76 mW
+     - 66.43 mW
+     - 35.05 mW
    * - Vt census, RVT / SLVT
-     - 64.1% / 5.1%
-     - 58.5% / 5.5%
-     - 65.1% / 4.3%
-     - 61.6% / 4.8%
+     - 63.3% / 4.4%
+     - 55.7% / 7.6%
+     - 60.6% / 6.8%
+     - 59.4% / 4.2%
    * - Models against flat timing
-     - -0.3 to +0.6 ps
-     - -0.2 to +0.6 ps
-     - fails at ``fh_out_data[148]``
-     - -0.2 to +0.5 ps
+     - -0.2 to +0.7 ps
+     - -0.3 to +0.7 ps
+     - -0.6 to +0.7 ps
+     - -0.3 to +0.5 ps
 
-The compact derivative's models put the late clock-to-output arc of
-``fh_out_data[148]`` 152 to 154 ps above flat timing at SS and about 80 ps at
-FF: its pass-through register was placed 120 um below its bit's row, and
-the bit runs about 280 um through four repair buffers, where the model
-writer's late arc departs from flat timing. Flat timing meets there with at
-least +96 ps at SS. A parent timed with these models sees that output up to
-154 ps later than it is; every other port group lies within 1 ps.
+The timing models carry the slew term (Timing models). Their read-back
+against flat timing lies within -0.6 to +0.7 ps in every port group of
+every layout, the fronthaul outputs included.
 
 What was not checked
 ====================
 
 - The figures in this list come from the runs they name, on earlier
-  releases' layouts; on release 1.8's only the figures of Release 1.8 and
+  releases' layouts; on release 1.9's only the figures of Release 1.9 and
   of the release record were measured.
 
 - The block was not timed flat inside a parent. Inside the ECO layouts, the

@@ -741,8 +741,8 @@ Power
 Power is sign-off's estimate on the workload run (``test=workload``, four
 detections) at TT, over the whole run, in ``func``, with 1.5 mW added for
 each memory, against the 1.125 GHz line laid out from the same RTL without
-the gates. The goal is at most 45.0 mW. Figures of release 1.8's layouts
-(release record, Release 1.8):
+the gates. The goal is at most 45.0 mW. Figures of release 1.9's layouts
+(release record, Release 1.9):
 
 .. list-table::
    :header-rows: 1
@@ -751,23 +751,23 @@ the gates. The goal is at most 45.0 mW. Figures of release 1.8's layouts
      - 1.125 GHz line
      - Spin
    * - Total
-     - 66.39 mW
-     - 35.34 mW
+     - 65.98 mW
+     - 35.05 mW
    * - Memories, with 1.5 mW each
-     - 46.62 mW
-     - 19.58 mW
+     - 46.59 mW
+     - 19.59 mW
    * - Memory clock gates
      - none
-     - 0.009 mW
+     - 0.008 mW
    * - Logic, all but the memories
-     - 19.77 mW
-     - 15.76 mW
+     - 19.38 mW
+     - 15.46 mW
    * - Clock network, in the logic
-     - 3.87 mW
-     - 2.57 mW
+     - 3.58 mW
+     - 2.42 mW
    * - Leakage, in the total
-     - 1.348 mW
-     - 1.349 mW
+     - 1.345 mW
+     - 1.346 mW
    * - Memory clock edges per detection, ten memories
      - 176,980
      - 18,968
@@ -775,10 +775,10 @@ the gates. The goal is at most 45.0 mW. Figures of release 1.8's layouts
 The memory figure rests on the memory's typical view, which charges
 1.345 pJ on every rise and every fall of its clock with no condition on
 ``ce_in``. An idle edge therefore costs as much as an access in the model,
-and the whole 27.04 mW that the memories save is the charge of the 158,012
+and the whole 27.01 mW that the memories save is the charge of the 158,012
 edges per detection that the gates remove. If a real deselected edge costs a
 fraction f of an access, the memories save f times that: nothing for
-f = 0, 2.70 mW for f = 0.1 and 27.04 mW for f = 1. The logic's 4.01 mW
+f = 0, 2.70 mW for f = 0.1 and 27.01 mW for f = 1. The logic's 3.92 mW
 saving does not rest on the memory model. The run record Low-power spin
 gives the power of each unit.
 

@@ -500,6 +500,34 @@ router's adjusted capacity, and DRC the router's violations.
      - 28,367; 21,686
      - 7,775 to 7,915
 
+   * - `Pass-through registers at the edges <passthru_placement.rst>`_, development build of 65bcd3a's sources, all four lines
+     - every chain routed and its ECOs made; the 1.125 GHz Vt recovery and the speed grade's saturation ECO route stopped once each (fixed); compact read-backs -0.6 to +0.7 ps with the slew term
+     - +10.2 to +44.5 (router)
+     - 0
+     - +5.2 to +7.5 (router)
+     - 0
+     - 0
+     - 28,367; 21,686
+     - 7,747 to 7,966
+   * - `Release runs <release.rst>`_, release 1.9, clean clone of e6126c3
+     - 1.125 GHz and 1.25 GHz closed SIGNOFF PASS; compact closed SIGNOFF FAIL in the rtl check alone (partial-product registers without partners); stopped after 1 h 12 min
+     - +16.9 to +51.8
+     - 0
+     - +3.9 to +5.8
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,828 to 7,966
+   * - `Release runs <release.rst>`_, release 1.9, clean clone of d050b7b, all thirteen configurations
+     - SIGNOFF PASS on all thirteen; every read-back within the bound (-0.6 to +0.7 ps); exit 0, 11,025 s
+     - +14.7 to +51.8
+     - 0
+     - +3.9 to +6.2
+     - n/a
+     - 0
+     - 28,367; 21,686
+     - 7,747 to 7,976
+
 The pictures are drawn by ``make picture`` from the placed DEF.
 ``place_lanes3.png`` is the latest placement, with the default
 ``LANES`` = 3, and ``route_lanes3.png`` the same design routed, drawn at
